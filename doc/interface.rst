@@ -251,13 +251,18 @@ Credits and the ready signals
 Every credit counter, on either side, starts at zero after reset. The
 receiver grants its initial credits by pulses, one a cycle.
 
-* The tracker raises ``cxl_lst_ready[p]`` once its port unit is out of reset.
-  The controller must not send M2S credits while it is low.
+* The tracker raises ``cxl_lst_ready[p]`` once its port unit is out of reset
+  and every bank has cleared its table. The controller must not send M2S
+  credits while it is low. A controller may grant at most 127 Req and 127
+  RwD credits a port.
+* ``cxl_ctl_ready[p]``, once high, stays high until the next core-domain
+  reset.
 * The tracker sends its 64 NDR and 64 DRS credits on port ``p`` only once
   every bank has cleared its table and ``cxl_ctl_ready[p]`` is high.
 
 The same scheme runs on every crossing between the partitions and the
-channel registers inside the tracker.
+channel registers inside the tracker. Each bank grants 8 response slots to
+the port unit, and each lane of a bank holds 4 requests.
 
 Partition ports
 ---------------
@@ -424,7 +429,7 @@ packet on after one register, except one that it takes.
      - software's own, passed on unchanged
    * - 31:0
      - data
-     - write data, or read data when done is set
+     - write data; on a read answered with done set, the read data
 
 A packet for node 6'h15 with done clear is taken when the node is idle and
 the core domain is out of reset. The node then writes or reads the register
@@ -494,11 +499,16 @@ Resets
 
 A core-domain reset is applied together with the CXL controllers' CXL.mem
 transaction reset. Requests in flight are abandoned and get no completion.
-While ``rst_n`` is low, and until every bank has cleared its table (64 cycles
-after release), ``mesh_req_ready`` is low, ``mesh_cpl_valid``,
-``cxl_req_valid``, ``cxl_rwd_valid``, ``cxl_lst_ready`` and every credit
-output are low. ``CONTROL.enable`` then keeps ``mesh_req_ready`` low until
-software sets it through the ring. A ring-domain reset alone resets the ring
+From the third rising ``clk`` edge after ``rst_n`` falls until every bank has
+cleared its table (64 cycles after release), ``mesh_req_ready`` is low, and
+``mesh_cpl_valid``, ``cxl_req_valid``, ``cxl_rwd_valid``, ``cxl_lst_ready``
+and every credit output are low. ``CONTROL.enable`` then keeps ``mesh_req_ready`` low until
+software sets it through the ring. A ring access that is in its handshake
+when the core domain enters reset is abandoned: the node sends the packet on
+with done clear and becomes idle. ``rst_n`` must stay low for at least four
+``ring_clk`` cycles (40 ns) with both clocks running, so that the ring node
+sees it, and ``ring_rst_n`` for at least four ``ring_clk`` cycles.
+A ring-domain reset alone resets the ring
 node, loses a ring access in flight, and leaves the core domain and its
 traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low.
 
@@ -514,10 +524,12 @@ registers, checks the core's quota and computes its bank and set:
   ``x[5:0] ^ x[11:6] ^ x[17:12] ^ x[23:18] ^ x[29:24] ^ {4'b0, x[31:30]}``;
 * the stored tag is ``L[39:8]``.
 
-A core's count rises when the top accepts its request and falls when its
-completion leaves on the mesh. A request whose core is at its quota waits in
-the stop's input register, with ``mesh_req_ready`` low, until the count
-falls.
+A core's count rises when its request leaves the stop's input register,
+which holds up to two requests, and falls one cycle after its completion
+leaves on the mesh. A request whose core is at its quota stays in the input
+register, and ``mesh_req_ready`` is low while it waits there or while the
+register is full. A core can therefore have up to two requests a stop
+accepted on the mesh beyond its quota.
 
 Each bank keeps a table of lines in flight, 64 sets of 8 ways. At most one
 M2S transaction is outstanding for a line. The outcome depends on what the

@@ -15,7 +15,7 @@ module lst_fifo #(
 );
 
   localparam PTR = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam [PTR-1:0] LAST = DEPTH - 1;
+  localparam integer LAST = DEPTH - 1;
 
   reg [WIDTH-1:0]  slots [0:DEPTH-1];
   reg [PTR-1:0]    rd_ptr;
@@ -30,10 +30,10 @@ module lst_fifo #(
       used   <= 0;
     end else begin
       if (push) begin
-        wr_ptr <= (wr_ptr == LAST) ? {PTR{1'b0}} : wr_ptr + 1'b1;
+        wr_ptr <= (wr_ptr == LAST[PTR-1:0]) ? {PTR{1'b0}} : wr_ptr + 1'b1;
       end
       if (pop) begin
-        rd_ptr <= (rd_ptr == LAST) ? {PTR{1'b0}} : rd_ptr + 1'b1;
+        rd_ptr <= (rd_ptr == LAST[PTR-1:0]) ? {PTR{1'b0}} : rd_ptr + 1'b1;
       end
       used <= used + push - pop;
     end
