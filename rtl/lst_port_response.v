@@ -1,0 +1,64 @@
+// Response arbiter and output register of one bank
+module lst_port_response (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire [3:0]  request,
+  input  wire [47:0] response,
+  output wire [3:0]  grant,
+  input  wire        bank_credit,
+  output reg         bank_valid,
+  output reg  [11:0] bank_data
+);
+
+  reg        credit_in;
+  reg  [3:0] credits;
+  wire       open;
+  wire       taken;
+
+  // Port arbitration
+  assign open = (credits != 4'd0);
+
+  lst_rr_arbiter #(
+    .N (4)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (reset_n),
+    .request (request & {4{open}}),
+    .advance (1'b1),
+    .grant   (grant)
+  );
+
+  assign taken = |grant;
+
+  // Bank credits
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      credit_in <= 1'b0;
+      credits   <= 4'd0;
+    end else begin
+      credit_in <= bank_credit;
+      if (credit_in & !taken) begin
+        credits <= credits + 4'd1;
+      end else if (!credit_in & taken) begin
+        credits <= credits - 4'd1;
+      end
+    end
+  end
+
+  // Output register
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      bank_valid <= 1'b0;
+    end else begin
+      bank_valid <= taken;
+    end
+  end
+
+  always @(posedge clk) begin
+    bank_data <= ({12{grant[0]}} & response[11:0])
+               | ({12{grant[1]}} & response[23:12])
+               | ({12{grant[2]}} & response[35:24])
+               | ({12{grant[3]}} & response[47:36]);
+  end
+
+endmodule

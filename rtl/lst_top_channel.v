@@ -1,0 +1,62 @@
+// Channel registers between one bank and the port unit, and the bank's status
+module lst_top_channel (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [3:0]  bank_m2s_valid,
+  // Bit 63 (the upper opcode bit) is always 0, so it is not registered.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [63:0] bank_m2s_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output reg  [3:0]  bank_m2s_credit,
+  output reg         bank_s2m_valid,
+  output reg  [11:0] bank_s2m_data,
+  input  wire        bank_s2m_credit,
+  output reg  [3:0]  port_m2s_valid,
+  output wire [63:0] port_m2s_data,
+  input  wire [3:0]  port_m2s_credit,
+  input  wire        port_s2m_valid,
+  input  wire [11:0] port_s2m_data,
+  output reg         port_s2m_credit,
+  input  wire [11:0] bank_sts_lines,
+  input  wire [4:0]  bank_sts_retries,
+  output reg  [11:0] lines,
+  output reg  [4:0]  retries
+);
+
+  reg [62:0] m2s_data;
+
+  // Valids and credits
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_m2s_valid  <= 4'd0;
+      bank_m2s_credit <= 4'd0;
+      bank_s2m_valid  <= 1'b0;
+      port_s2m_credit <= 1'b0;
+    end else begin
+      port_m2s_valid  <= bank_m2s_valid;
+      bank_m2s_credit <= port_m2s_credit;
+      bank_s2m_valid  <= port_s2m_valid;
+      port_s2m_credit <= bank_s2m_credit;
+    end
+  end
+
+  // Headers
+  always @(posedge clk) begin
+    m2s_data      <= bank_m2s_data[62:0];
+    bank_s2m_data <= port_s2m_data;
+  end
+
+  assign port_m2s_data = {1'b0, m2s_data};
+
+  // Status
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lines   <= 12'd0;
+      retries <= 5'd0;
+    end else begin
+      lines   <= bank_sts_lines;
+      retries <= bank_sts_retries;
+    end
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+// Two-entry buffer whose oldest entry always sits in the head register
+module lst_top_skid #(
+  parameter WIDTH = 64
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             scan_en,
+  input  wire             push,
+  input  wire [WIDTH-1:0] push_data,
+  input  wire             pop,
+  output reg              head_valid,
+  output wire [WIDTH-1:0] head,
+  output reg              skid_valid
+);
+
+  reg  [WIDTH-1:0] head_data;
+  reg  [WIDTH-1:0] skid_data;
+  wire             head_load;
+  wire             skid_load;
+  wire             head_clk;
+  wire             skid_clk;
+
+  // Entry loads
+  assign head_load = (!head_valid || pop) && (push || skid_valid);
+  assign skid_load = push && head_valid && (!pop || skid_valid);
+
+  // Occupancy
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      head_valid <= skid_valid || push || (head_valid && !pop);
+      skid_valid <= skid_load || (skid_valid && !pop);
+    end
+  end
+
+  // Entries
+  lst_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : push_data;
+  end
+
+  lst_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always @(posedge skid_clk) begin
+    skid_data <= push_data;
+  end
+
+  assign head = head_data;
+
+endmodule
