@@ -71,8 +71,8 @@ These are the figures of one ``make model`` run with four verifier threads. The 
      - 46 s
      - no error
    * - Message model, 2 ways, 3 lines
-     - 14,731,507
-     - 383 s
+     - 14,511,781
+     - 382 s
      - no error, too slow for ``make model``
    * - Pipeline model, 1 way, 2 lines, ready queues of one
      - 6,109,486
@@ -116,9 +116,9 @@ The rules left these points open. The models use the choices below, and the bank
 - The L0 compare applies to prefetches as well, so a prefetch never completes ahead of an older request to its line.
 - L0 takes an S2M response only when the walk queue has a free slot for it and for every response lookup in L1 and L2.
 - Prefetch no-fill completions wait in a one-entry queue. A prefetch (new or woken) is admitted only when that queue has more free slots than there are prefetch lookups in L1 and L2. The no-fill queue has priority over the walk engine at the completion output.
-- A freed record wakes only the record retries of its own port. This is safe only because the per-port limits add up to the whole pool (4 ports of 128 records each make 512), so when no record is free every port holds 128 and will free one. A RECORDS setting above 128 breaks this, so either the setting stays at 128 or below, or the wake-up goes to every port.
+- In the model a freed record wakes only the record retries of its own port. That is safe only while the per-port limits add up to no more than the pool (4 ports of 128 records make 512), so that when no record is free every port holds its limit and will free one. RECORDS may be set up to 256, so the bank wakes the record retries of every port instead. A wake-up that finds no record only sends the entry to sleep again, so the wider rule keeps every property that the model checks.
 
 What the models leave out
 -------------------------
 
-Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 383 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
+Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 382 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
