@@ -11,7 +11,9 @@ Top-level ports
 ---------------
 
 All ports but the ring's are in the ``clk`` domain. Every port has a register
-next to its pin.
+next to its pin. Once reset has acted, a data output is 0 in every cycle in
+which its valid is low (``cxl_m2s_data`` of a port while neither of its
+valids is high). The reserved bits of every header are 0.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,9 @@ Mesh completion
 
 Every accepted request gets exactly one completion, on the stop that sent it.
 A completion moves when ``mesh_cpl_valid[s]`` and ``mesh_cpl_ready[s]`` are
-both high.
+both high. Once valid, a completion and its data stay unchanged until they
+move. A nofill completion has error 0, tag 0 and the port that the line
+decodes to.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +496,9 @@ Registers
      - read only, outstanding requests of core c
 
 Other indexes read 0 and ignore writes. Configuration registers sit in the
-core domain and reset with it.
+core domain and reset with it. BANK_RETRIES counts the requests in the bank's
+retry queue. For example, a load and then a store to a ninth line of a full
+set read 2, and a load waiting for a waiter record reads 1.
 
 Resets
 ------
@@ -505,12 +511,15 @@ cleared its table (64 cycles after release), ``mesh_req_ready`` is low, and
 and every credit output are low. ``CONTROL.enable`` then keeps ``mesh_req_ready`` low until
 software sets it through the ring. A ring access that is in its handshake
 when the core domain enters reset is abandoned: the node sends the packet on
-with done clear and becomes idle. ``rst_n`` must stay low for at least four
+with done clear and becomes idle. The access may or may not have been
+carried out before the reset. ``rst_n`` must stay low for at least four
 ``ring_clk`` cycles (40 ns) with both clocks running, so that the ring node
 sees it, and ``ring_rst_n`` for at least four ``ring_clk`` cycles.
 A ring-domain reset alone resets the ring
 node, loses a ring access in flight, and leaves the core domain and its
-traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low.
+traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low. Ring packets that
+arrive while ``ring_rst_n`` is low, or in the first two ``ring_clk`` cycles
+after it rises, are lost.
 
 Request handling
 ----------------
@@ -564,7 +573,7 @@ request finds there:
      - waits for a response to the set, then is handled again
    * - prefetch
      - any entry, or no free way
-     - completes at once with nofill, no M2S
+     - completes with nofill, no M2S (behind any older request to the line that waits)
    * - any
      - its port's waiter records used up
      - waits for a record to free, then is handled again
