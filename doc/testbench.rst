@@ -1,0 +1,370 @@
+Top-level testbench
+===================
+
+The testbench ``lst_tb`` drives the whole tracker, instance ``dut`` of
+``lst_top``, through its pins only. Four mesh stop models send requests and take
+completions, four CXL controller models take M2S headers and return responses,
+and a ring model plays software and the other ring nodes. A reference model,
+written from the interface document and not from the RTL, checks every
+completion, every M2S header, every credit and every ring packet as it
+appears. The partitions are tested where they stand, inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/lst_tb.sv``
+     - clocks, resets, the design, the pin monitor, the ring model and the twelve runs
+   * - ``tb/lst_ref_pkg.sv``
+     - field formats, the line hash and interleave decode, the reference model, the shared controls of the models
+   * - ``tb/lst_mesh_model.sv``
+     - the four mesh stops
+   * - ``tb/lst_cxl_model.sv``
+     - the four CXL controllers
+   * - ``tb/files.f``, ``tb/runs.txt``
+     - the bench's own file list, and one line of plusargs for each run
+
+Clocks and stimulus
+-------------------
+
+``clk`` runs at ``+period_ns`` (1.0 by default) and ``ring_clk`` at 10 ns with a
+2.37 ns offset, so that ring edges fall between core edges and the crossings see
+a real phase difference. Every input of the design changes 100 ps after the clock edge of its
+domain. We do this because several input registers sit behind clock gates, and
+a change in the same time step as the edge races the gated clock in Verilator
+(we saw the port unit leave reset one edge late that way).
+
+All randomness comes from one generator in the package, seeded by ``+seed``,
+so a run repeats exactly in every process and in both simulators. Every run
+starts the same way: ``rst_n`` and ``ring_rst_n`` low (20 ``clk`` cycles after
+five ``ring_clk`` cycles), a wait for ``STATUS.ready`` through the ring, a
+check that ``CONTROL`` still reads 0, and then the run's own configuration of
+``INTERLEAVE``, ``QUOTA``, ``RECORDS`` and ``CONTROL.enable``.
+
+The models
+----------
+
+A mesh stop keeps a request on its port, unchanged, until it is taken. It gives
+every request an id that none of its outstanding requests has, and every store a
+write-buffer index that no outstanding store has, so that the reference model
+can name each one. Loads and prefetches carry random ``wbuf`` bits and every
+request carries random reserved bits, which the tracker must ignore. The stop
+lowers ``mesh_cpl_ready`` at random, with the percentage each run sets.
+
+A controller raises ``cxl_ctl_ready`` a set number of cycles after ``rst_n``
+rises and grants 32 Req and 32 RwD credits once ``cxl_lst_ready`` is high,
+never before. It returns a credit 2 to 4 cycles after each header that it takes.
+It answers each MemRd with a DRS and each MemWr with an NDR after a random
+delay, picking at random among the answers that are due, so responses leave
+out of order and an NDR and a DRS often leave together on one port. Each
+response carries random tag bits 15:12 and reserved bits, and the error bit at
+the run's rate. A run can hold the responses of chosen lines or of a port, stop
+the credits of a port, force pairs (an NDR only together with a DRS while both
+kinds are outstanding), and send headers whose tags name nothing in flight. The
+controllers take their transaction reset with ``rst_n``.
+
+The ring model sends software's packets from a queue and, in the ring run, the
+traffic of other nodes in 40% of the free cycles. A packet that comes back with
+done clear is sent again. An access that is lost in a ring reset, or abandoned
+in a core reset, is sent again after 200 ring cycles.
+
+The reference model
+-------------------
+
+The model keeps, for every line, the requests accepted on the mesh and the M2S
+transactions sent for it, and for every tag the transaction in flight. It does
+not copy the bank's pipeline. It checks each event against what the interface
+document allows at that moment, and leaves free what the document leaves free:
+the order between stops and between banks, the order of merged loads, and
+whether a prefetch finds an entry when that depends on timing.
+
+On an M2S header it checks the opcode against the valid that carries it, that
+``wbuf`` is 0 on a Req, the port against the interleave decode, the bank and
+set in the tag against the line hash with a way below 8, that no transaction
+with that tag is in flight, that the line has no other transaction in flight and
+has an outstanding request of the right kind. A MemWr belongs to exactly one
+outstanding store, the one with its ``wbuf``.
+
+On a completion it checks id, core, opcode (3 returns as 2), the decoded port,
+``wbuf`` (the store's, else 0) and the reserved bits. A store's completion must
+carry the tag and error bit of its own MemWr and follow its NDR. A load or a
+filled prefetch must match a MemRd of its line with the same tag and error
+bit, whose DRS was sent before the completion, and which had no completion
+before the load was accepted. A filled prefetch also needs a MemRd sent after
+it was accepted, since it allocated that read. Where several reads of a line
+fit, the model takes the earliest one. A no-fill completion must be a prefetch
+with tag 0 and error 0, and is allowed only if another request to its line was
+outstanding at some point between the prefetch's acceptance and its
+completion, or eight other lines of its set were. An entry exists only while
+one of its requests is outstanding, so a no-fill outside those windows is a
+fault.
+
+Order is checked per stop, because requests of one stop for one line reach the
+bank in order. Between two requests of one stop to one line, the younger must
+be served by a later transaction, or by the same read when the younger is a
+load joining it. A store must not send its MemWr while an older store of its
+stop to the line waits, and a load must not complete ahead of an older store of
+its stop. Pairs of loads are compared only when each fits exactly one read.
+
+At each mesh accept the model holds a core to its quota plus the requests of
+that core among the last two accepted on each stop, which may still wait in the
+stop's input register. At the end of a run nothing may be outstanding, no line
+may have more MemRd than loads and filled prefetches, and every controller must
+hold 64 NDR and 64 DRS credits again.
+
+Checks on every cycle
+---------------------
+
+Once ``rst_n`` has been low for 16 cycles, an assertion requires every control
+output (``mesh_req_ready``, ``mesh_cpl_valid``, ``cxl_req_valid``,
+``cxl_rwd_valid``, the S2M credits and ``cxl_lst_ready``) to be known, and
+another requires ``ring_out_valid`` to be known once ``ring_rst_n`` has been low
+for three ring cycles. These catch unknowns in the four-state simulator and
+judge nothing before reset has acted, as gate-level runs from random states
+need. The same outputs must be low from the third edge after ``rst_n`` falls
+until 64 cycles after it rises, and ``mesh_req_ready`` must stay low while
+``CONTROL.enable`` is known to be 0. A completion must stay on its port,
+unchanged, until it is taken, and a valid header must not hold unknown bits.
+
+The ring model checks every packet out against the one in. A packet for
+another node, or with done set, must come out unchanged one ring cycle later. A
+packet for the tracker with done clear must be taken when the node is idle and
+the core domain has been out of reset for 300 ``clk`` cycles, and must be
+passed on unchanged while the node is busy or the core domain is in reset. The
+node's answer must carry the node, write bit, index and sequence of the access
+it took (and a write's data unchanged) with done set, and may only appear in a
+cycle in which no packet is passed on. ``ring_out_valid`` must be low from the
+third ring cycle of a ring reset. Within three ring cycles after a ring reset
+ends any outcome is accepted, and software sends a lost access again.
+
+Runs
+----
+
+Each run has one line in ``tb/runs.txt``. A watchdog ends a run with an error
+at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Drives
+     - Checks, besides the reference model
+     - Finding
+   * - ``workload``
+     - one uncontended load, then four stops streaming 7,000 distinct sequential
+       lines each (70% loads, 20% stores, 8% prefetches), quota 32, responses
+       after 40 to 120 cycles, 5% errors, completions taken 90% of cycles
+     - ``FIGURE req_to_m2s_cycles`` from the load's mesh accept to its Req;
+       ``FIGURE lines_per_kcycle``, M2S headers over 8,000 cycles after 2,500
+       cycles of warm-up, with every stop still busy. The latency is held to
+       its limit. This run gives the activity for power.
+     - DR-2
+   * - ``random``
+     - as ``workload`` with random distinct lines, random cores, granule 2
+     - ``FIGURE random_lines_per_kcycle`` over 4,000 cycles after 2,500
+     - DR-3
+   * - ``collide``
+     - eight loads merging on one held line; load, store, load on one line;
+       store, load and a prefetch on a held write; then 2,800 requests from all
+       stops and cores over twelve lines in two sets and elsewhere, with gaps,
+       10% errors and backpressure; then the protocol model cases below
+     - one MemRd for the merged loads; the store waits for the DRS and the
+       loads behind it for the NDR; the prefetch completes no-fill while the
+       write is held; per-line order
+     - DR-6
+   * - ``fullset``
+     - twice: eight held lines of one set, a prefetch to a ninth line and one
+       to a held line, then a load and a store to the ninth line; one way is
+       freed, then all
+     - both prefetches no-fill; no M2S for the ninth line while the set is
+       full; ``BANK_LINES`` 8, ``BANK_RETRIES`` 2, ``CORE_COUNT`` of the waiting
+       cores 1; the load gets the freed way and the store waits behind its read
+     - DR-4, DR-5
+   * - ``records``
+     - ``RECORDS`` 2, 0, 300 and 128: loads merged on a held line of one bank
+       and port, then a load to an empty set of the same port and a load for
+       another port
+     - the empty-set load waits only when the port's records are used up
+       (``RECORDS`` 0 acts as 1, 300 as 256), and goes out when the held
+       response frees records, not on a response to its own set; the other
+       port is not held back; ``BANK_RETRIES`` counts the waiting loads
+     - DR-4
+   * - ``hotset``
+     - 2,400 requests from all 32 cores over twelve lines of one set
+     - everything completes in order per stop; ``BANK_RETRIES`` at most 16
+     - DR-5
+   * - ``port_stall``
+     - stop 0 streams lines of every port, stops 1 to 3 only lines of the other
+       three; one port gets no M2S credit for 4,000 cycles
+     - ``FIGURE stall_other_lines_per_kcycle``, completions of stops 1 to 3 over
+       3,000 cycles of the stall, at least 1,000; then everything completes
+     - DR-5
+   * - ``s2m_pairs``
+     - 6,000 alternating loads and stores to random lines with forced
+       NDR/DRS pairs; then four stops each on a 4 KB stride (granule 6)
+     - at least 1,000 cycles with an NDR and a DRS on one port;
+       ``FIGURE stride_lines_per_kcycle`` over 2,000 cycles
+     - DR-1, DR-2
+   * - ``badtag_quota``
+     - 3,200 requests while 120 responses with tags that name nothing in flight
+       are sent (a set that the traffic never uses, way 8 to 15, or a
+       transaction of the other kind); then ``QUOTA`` 4 with twelve held loads
+       of one core on stop 0; then ``QUOTA`` 0
+     - the tags are dropped without effect and their credits return; stop 0
+       holds 4 counted and at most two waiting requests, another core on stop 1
+       completes, ``CORE_COUNT`` reads 4; under ``QUOTA`` 0 no request goes out
+       and ``CORE_COUNT`` reads 0
+     - DR-5
+   * - ``core_reset``
+     - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
+       cycles in mid-traffic; the controllers wait 150 cycles before
+       ``cxl_ctl_ready``
+     - outputs low through reset and clear; registers back at their reset
+       values; a request presented before ``CONTROL.enable`` is taken in the
+       first cycle of ``mesh_req_ready``; the held lines go out again into a
+       cleared table; no S2M credit before ``cxl_ctl_ready``
+     - DR-8, DR-9
+   * - ``ring_reset``
+     - three times, in mid-traffic: ``ring_rst_n`` low for 4 to 6 ring cycles
+       while a write is in flight, and a read sent in the first ring cycle
+       after the reset ends
+     - core traffic completes untouched; the registers keep their values;
+       ``ring_out_valid`` low in reset; the read returns the right value
+     - DR-9
+   * - ``ring``
+     - every register; unused indexes; all-ones writes; two packets back to
+       back; traffic under one, two and four ports (``INTERLEAVE`` 0x00, 0x15,
+       0x32, 0x27); six held lines; ``CONTROL.enable`` cleared; a read while
+       ``rst_n`` is low; other nodes' packets throughout
+     - reset values; writable fields 0x1, 0x37, 0x3F, 0x1FF; unused indexes read
+       0 and ignore writes; the second packet comes back with done clear;
+       ``BANK_LINES`` and ``CORE_COUNT`` of the held lines; no request taken
+       while disabled; the read comes back with done clear while the core is
+       in reset, then is carried out
+     - DR-8, DR-9
+
+Findings DR-7, DR-10 and DR-11 concern timing, pin layers and spare cells, and
+are covered by the layout runs, not by this bench.
+
+Protocol model cases
+--------------------
+
+The collision cases of the protocol models are replayed at the end of
+``collide``. Cases 1, 3, 4 and 5 run once for every gap of 0 to 8 cycles
+between the two requests that collide. Case 2 frees records one at a time, then
+in bursts 0 to 8 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - How the bench runs and checks it
+   * - Order retry behind a woken retry
+     - A load to a full set waits; one held line is released and, after the
+       gap, a second load to the same line arrives from another stop. Exactly
+       one MemRd for the line, and both loads complete while the other seven
+       lines are still held.
+   * - Record freed in the cycle of a record retry
+     - Port 1 of one bank holds 128 records (one of them a store) and 24 more
+       loads wait. Each of the first twelve releases must let exactly one
+       waiting load out within 30 cycles of the released line's completion.
+   * - Allocation right behind an allocation
+     - A store and, after the gap, a load to two empty ways of one set, both
+       held and then released in either order. Two different tags.
+   * - Prefetch behind a retrying store
+     - A load holds a line, a store from another stop waits, and after the gap
+       a prefetch from a third stop follows. From a gap of 2, the prefetch must
+       not complete before the DRS, and it completes no-fill while the NDR is
+       held.
+   * - Prefetch behind a retry still in L2
+     - A store, a load and (after the gap, filled with unrelated loads) a
+       prefetch to one line from stop 0; the NDR is held for 20 cycles. The
+       prefetch completes no-fill and only after the NDR.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+     - Target
+   * - ``req_to_m2s_cycles``
+     - ``workload``
+     - cycles from an uncontended request's mesh accept to its Req at the CXL pin
+     - at most 13
+   * - ``lines_per_kcycle``
+     - ``workload``
+     - new lines (M2S headers) per 1,000 cycles in the steady window
+     - at least 1,969
+   * - ``random_lines_per_kcycle``
+     - ``random``
+     - the same with random lines
+     - 1,969 aimed at
+   * - ``stride_lines_per_kcycle``
+     - ``s2m_pairs``
+     - the same on a 4 KB stride
+     - none
+   * - ``stall_other_lines_per_kcycle``
+     - ``port_stall``
+     - completions of the three free stops while one port has no credit
+     - at least 1,000, checked by the bench
+
+The bench fails a run on ``req_to_m2s_cycles`` above 13 and on
+``stall_other_lines_per_kcycle`` below 1,000. The throughput figures are only
+printed, and sign-off judges ``lines_per_kcycle`` against its goal. We measure
+it late and long because the first 1,500 cycles carry no responses and run
+ahead, and the rate then swings by about 3% over a few thousand cycles (from
+1,914 to 2,044 in 4,000-cycle windows over five seeds, about 1,975 on
+average).
+
+Running it
+----------
+
+The bench builds with Verilator exactly as sign-off builds it, from the
+project's root::
+
+   verilator --binary --timing -j 4 --top-module lst_tb -Mdir build/tb/obj \
+       rtl/*.v models/*.v -f tb/files.f
+   build/tb/obj/Vlst_tb +test=workload +seed=1 +period_ns=1.0
+
+and each line of ``tb/runs.txt`` is one run. The same files also run in the
+four-state simulator (tools/README.rst), which the project uses for the check
+that no control output is unknown after reset.
+
+Results
+-------
+
+On the current RTL every run ends with ``BENCH PASS`` in Verilator and in the
+four-state simulator. The twelve Verilator runs take 7.1 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``req_to_m2s_cycles``
+     - 12
+   * - ``lines_per_kcycle``
+     - 1,989
+   * - ``random_lines_per_kcycle``
+     - 1,898
+   * - ``stride_lines_per_kcycle``
+     - 2,000
+   * - ``stall_other_lines_per_kcycle``
+     - 1,661
+
+Limits of the bench
+-------------------
+
+The order between stops is free, so an overtaking between requests of two
+different stops is not seen. Pairs of merged loads are compared only when
+their reads are unambiguous. The no-fill check is a necessary condition: a
+prefetch that should have found an entry but allocated is caught only through
+the second transaction it opens on the line. Data outputs while their valid is
+low, and ``scan_out``, are not checked.

@@ -1,0 +1,1586 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the tracker
+module lst_tb;
+  import lst_ref_pkg::*;
+
+  localparam int RESET_GRACE = 3;
+  localparam int CLEAR_CYCLES = 64;
+  localparam int CORE_UP_CYCLES = 300;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_PHASE_NS = 2.37;
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  longint watchdog_cycles = 60000;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic [3:0]   mesh_req_valid;
+  logic [3:0]   mesh_req_ready;
+  logic [447:0] mesh_req_data;
+  logic [3:0]   mesh_cpl_valid;
+  logic [3:0]   mesh_cpl_ready;
+  logic [255:0] mesh_cpl_data;
+  logic [3:0]   cxl_req_valid;
+  logic [3:0]   cxl_rwd_valid;
+  logic [255:0] cxl_m2s_data;
+  logic [3:0]   cxl_req_credit;
+  logic [3:0]   cxl_rwd_credit;
+  logic [3:0]   cxl_ndr_valid;
+  logic [127:0] cxl_ndr_data;
+  logic [3:0]   cxl_drs_valid;
+  logic [127:0] cxl_drs_data;
+  logic [3:0]   cxl_ndr_credit;
+  logic [3:0]   cxl_drs_credit;
+  logic [3:0]   cxl_lst_ready;
+  logic [3:0]   cxl_ctl_ready;
+  logic [3:0]   ndr_injected;
+  logic [3:0]   drs_injected;
+  logic         ring_in_valid = 1'b0;
+  logic [63:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic [23:0]  scan_out;
+
+  // Design and its neighbours
+  lst_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .mesh_req_valid (mesh_req_valid),
+    .mesh_req_ready (mesh_req_ready),
+    .mesh_req_data  (mesh_req_data),
+    .mesh_cpl_valid (mesh_cpl_valid),
+    .mesh_cpl_ready (mesh_cpl_ready),
+    .mesh_cpl_data  (mesh_cpl_data),
+    .cxl_req_valid  (cxl_req_valid),
+    .cxl_rwd_valid  (cxl_rwd_valid),
+    .cxl_m2s_data   (cxl_m2s_data),
+    .cxl_req_credit (cxl_req_credit),
+    .cxl_rwd_credit (cxl_rwd_credit),
+    .cxl_ndr_valid  (cxl_ndr_valid),
+    .cxl_ndr_data   (cxl_ndr_data),
+    .cxl_drs_valid  (cxl_drs_valid),
+    .cxl_drs_data   (cxl_drs_data),
+    .cxl_ndr_credit (cxl_ndr_credit),
+    .cxl_drs_credit (cxl_drs_credit),
+    .cxl_lst_ready  (cxl_lst_ready),
+    .cxl_ctl_ready  (cxl_ctl_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (24'd0),
+    .scan_out       (scan_out)
+  );
+
+  lst_mesh_model u_mesh (
+    .clk            (clk),
+    .mesh_req_valid (mesh_req_valid),
+    .mesh_req_ready (mesh_req_ready),
+    .mesh_req_data  (mesh_req_data),
+    .mesh_cpl_valid (mesh_cpl_valid),
+    .mesh_cpl_ready (mesh_cpl_ready),
+    .mesh_cpl_data  (mesh_cpl_data)
+  );
+
+  lst_cxl_model u_cxl (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cxl_req_valid  (cxl_req_valid),
+    .cxl_rwd_valid  (cxl_rwd_valid),
+    .cxl_m2s_data   (cxl_m2s_data),
+    .cxl_req_credit (cxl_req_credit),
+    .cxl_rwd_credit (cxl_rwd_credit),
+    .cxl_ndr_valid  (cxl_ndr_valid),
+    .cxl_ndr_data   (cxl_ndr_data),
+    .cxl_drs_valid  (cxl_drs_valid),
+    .cxl_drs_data   (cxl_drs_data),
+    .cxl_ndr_credit (cxl_ndr_credit),
+    .cxl_drs_credit (cxl_drs_credit),
+    .cxl_lst_ready  (cxl_lst_ready),
+    .cxl_ctl_ready  (cxl_ctl_ready),
+    .ndr_injected   (ndr_injected),
+    .drs_injected   (drs_injected)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Core-domain monitor
+  longint cycle = 0;
+  longint reset_low_cycles = 0;
+  longint reset_high_cycles = 0;
+  bit core_reset_acted = 1'b0;
+  bit enable_known_zero = 1'b1;
+  int core_resets = 0;
+  logic [3:0] held_cpl_valid = '0;
+  logic [255:0] held_cpl_data = '0;
+  bit ready_seen[STOPS] = '{default: 1'b0};
+  bit first_ready_taken[STOPS] = '{default: 1'b0};
+
+  function automatic void fail(string message);
+    model.report(message);
+  endfunction
+
+  always @(posedge clk) begin
+    logic [27:0] control_outputs;
+    bit quiet_required;
+
+    cycle++;
+    model.cycle = cycle;
+    control_outputs = {mesh_req_ready, mesh_cpl_valid, cxl_req_valid, cxl_rwd_valid, cxl_ndr_credit,
+                       cxl_drs_credit, cxl_lst_ready};
+
+    // Reset tracking: a core reset abandons everything in flight, together with the controllers
+    if (rst_n !== 1'b1) begin
+      if (reset_low_cycles == 0) begin
+        model.abandon();
+        core_resets++;
+      end
+      reset_low_cycles++;
+      reset_high_cycles = 0;
+      if (reset_low_cycles >= 16) begin
+        core_reset_acted = 1'b1;
+      end
+      enable_known_zero = 1'b1;
+      held_cpl_valid = '0;
+      for (int stop = 0; stop < STOPS; stop++) begin
+        ready_seen[stop] = 1'b0;
+      end
+    end else begin
+      reset_low_cycles = 0;
+      reset_high_cycles++;
+    end
+
+    // No control output is unknown once reset has acted, and data is 0 while its valid is low
+    if (core_reset_acted) begin
+      assert (!$isunknown(control_outputs))
+        else $error("cycle %0d: unknown control output %b", cycle, control_outputs);
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (mesh_cpl_valid[stop] === 1'b0 && mesh_cpl_data[64*stop +: 64] !== 64'd0) begin
+          fail($sformatf("stop %0d: completion data %h while valid is low", stop, mesh_cpl_data[64*stop +: 64]));
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (cxl_req_valid[port] === 1'b0 && cxl_rwd_valid[port] === 1'b0 && cxl_m2s_data[64*port +: 64] !== 64'd0) begin
+          fail($sformatf("port %0d: M2S data %h while no valid is high", port, cxl_m2s_data[64*port +: 64]));
+        end
+      end
+    end
+
+    // Ports stay shut from reset to the end of the table clear, and until enable is set
+    quiet_required = core_reset_acted &&
+                     ((rst_n !== 1'b1 && reset_low_cycles > RESET_GRACE) ||
+                      (rst_n === 1'b1 && reset_high_cycles <= CLEAR_CYCLES));
+    if (quiet_required && control_outputs !== '0) begin
+      fail($sformatf("control outputs %b during reset or table clear (rst_n low %0d, high %0d cycles)",
+                     control_outputs, reset_low_cycles, reset_high_cycles));
+    end
+    if (core_reset_acted && enable_known_zero && !(rst_n !== 1'b1 && reset_low_cycles <= RESET_GRACE) &&
+        mesh_req_ready !== 4'b0000) begin
+      fail($sformatf("mesh_req_ready %b while CONTROL.enable is 0", mesh_req_ready));
+    end
+
+    if (rst_n === 1'b1 && core_reset_acted) begin
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (mesh_req_ready[stop] === 1'b1 && !ready_seen[stop]) begin
+          ready_seen[stop] = 1'b1;
+          first_ready_taken[stop] = mesh_req_valid[stop] === 1'b1;
+        end
+        if (mesh_req_valid[stop] === 1'b1 && mesh_req_ready[stop] === 1'b1) begin
+          model.accept(stop, mesh_req_data[112*stop +: 112]);
+        end
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        if (cxl_req_valid[port] === 1'b1 || cxl_rwd_valid[port] === 1'b1) begin
+          if ($isunknown(cxl_m2s_data[64*port +: 64])) begin
+            fail($sformatf("port %0d: unknown M2S header", port));
+          end
+        end
+        if (cxl_req_valid[port] === 1'b1) begin
+          model.m2s(port, 1'b0, cxl_m2s_data[64*port +: 64]);
+        end
+        if (cxl_rwd_valid[port] === 1'b1) begin
+          model.m2s(port, 1'b1, cxl_m2s_data[64*port +: 64]);
+        end
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        if (cxl_drs_valid[port] === 1'b1) begin
+          if (model.response(port, 1'b0, cxl_drs_data[32*port +: 32]) == drs_injected[port]) begin
+            fail($sformatf("port %0d: DRS %h does not match what the controller meant", port,
+                           cxl_drs_data[32*port +: 32]));
+          end
+        end
+        if (cxl_ndr_valid[port] === 1'b1) begin
+          if (model.response(port, 1'b1, cxl_ndr_data[32*port +: 32]) == ndr_injected[port]) begin
+            fail($sformatf("port %0d: NDR %h does not match what the controller meant", port,
+                           cxl_ndr_data[32*port +: 32]));
+          end
+        end
+      end
+
+      // A completion stays on its port, unchanged, until it is taken.
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (held_cpl_valid[stop] &&
+            (mesh_cpl_valid[stop] !== 1'b1 || mesh_cpl_data[64*stop +: 64] !== held_cpl_data[64*stop +: 64])) begin
+          fail($sformatf("stop %0d: completion %h withdrawn before it was taken", stop,
+                         held_cpl_data[64*stop +: 64]));
+        end
+        if (mesh_cpl_valid[stop] === 1'b1) begin
+          if ($isunknown(mesh_cpl_data[64*stop +: 64])) begin
+            fail($sformatf("stop %0d: unknown completion header", stop));
+          end
+          if (mesh_cpl_ready[stop] === 1'b1) begin
+            model.complete(stop, mesh_cpl_data[64*stop +: 64]);
+          end
+        end
+        held_cpl_valid[stop] = mesh_cpl_valid[stop] === 1'b1 && mesh_cpl_ready[stop] !== 1'b1;
+        held_cpl_data[64*stop +: 64] = mesh_cpl_data[64*stop +: 64];
+      end
+    end
+
+    if (cycle > watchdog_cycles) begin
+      $error("watchdog: test %s still running at cycle %0d, %0d requests outstanding", test_name, cycle,
+             model.pending_count);
+      $finish;
+    end
+  end
+
+  // Ring model: software at one end, other nodes' traffic, and a check of every packet out
+  ring_packet_t ring_outbox[$];
+  ring_packet_t ring_open[bit [15:0]];
+  ring_packet_t ring_done[bit [15:0]];
+  bit ring_bounced[bit [15:0]];
+  int ring_bounce_count = 0;
+  bit [15:0] ring_sequence = 16'h0100;
+  int unsigned ring_noise_percent = 0;
+  logic previous_in_valid = 1'b0;
+  ring_packet_t previous_in = '0;
+  bit node_busy = 1'b0;
+  bit node_unknown = 1'b1;
+  bit abandon_possible = 1'b0;
+  ring_packet_t busy_packet = '0;
+  longint ring_low_edges = 0;
+  longint ring_high_edges = 0;
+  bit ring_reset_acted = 1'b0;
+  int ring_resets = 0;
+  int ring_reset_length = 0;
+  bit ring_reset_active = 1'b0;
+  logic previous_rst_n = 1'b0;
+
+  function automatic bit done_of(ring_packet_t answer, ring_packet_t request);
+    return answer.node == request.node && answer.done && answer.write == request.write &&
+           answer.index == request.index && answer.sequence_number == request.sequence_number &&
+           (!request.write || answer.data == request.data);
+  endfunction
+
+  function automatic void deliver(ring_packet_t answer);
+    ring_done[answer.sequence_number] = answer;
+  endfunction
+
+  function automatic bit open_answer(ring_packet_t answer);
+    return ring_open.exists(answer.sequence_number) && done_of(answer, ring_open[answer.sequence_number]);
+  endfunction
+
+  // The node's answer, or the abandoned access, which software sends again
+  function automatic void answer(ring_packet_t packet);
+    abandon_possible = 1'b0;
+    if (packet.done) begin
+      deliver(packet);
+    end else if (ring_open.exists(packet.sequence_number)) begin
+      ring_bounced[packet.sequence_number] = 1'b1;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    automatic ring_packet_t out = ring_out_data;
+    automatic bit out_valid = ring_out_valid === 1'b1;
+    automatic bit core_down = rst_n !== 1'b1 && reset_low_cycles > 30;
+    automatic bit core_up = rst_n === 1'b1 && reset_high_cycles > CORE_UP_CYCLES && core_reset_acted;
+
+    // A core reset abandons the access that the node holds: it comes back with done clear.
+    if (previous_rst_n === 1'b1 && rst_n !== 1'b1 && node_busy) begin
+      abandon_possible = 1'b1;
+    end
+    previous_rst_n = rst_n;
+
+    if (ring_rst_n !== 1'b1) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+      if (ring_low_edges >= 3) begin
+        ring_reset_acted = 1'b1;
+      end
+      if (ring_reset_acted && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is not low during ring reset");
+      end
+      node_busy = 1'b0;
+      node_unknown = 1'b1;
+      abandon_possible = 1'b0;
+    end else begin
+      if (ring_low_edges != 0) begin
+        ring_resets++;
+      end
+      ring_low_edges = 0;
+      ring_high_edges++;
+      if (ring_reset_acted) begin
+        assert (!$isunknown(ring_out_valid)) else $error("ring_out_valid unknown at ring edge %0d", ring_high_edges);
+      end
+      if (ring_reset_acted && ring_out_data !== 64'd0 && !out_valid) begin
+        fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
+      end
+      if (ring_high_edges <= 3) begin
+        // Packets that arrive in the first two cycles after a ring reset are lost.
+        if (out_valid) begin
+          fail($sformatf("ring_out %h in the first cycles after a ring reset", out));
+        end
+        node_busy = 1'b0;
+        node_unknown = 1'b0;
+      end else if (previous_in_valid && previous_in.node == RING_NODE && !previous_in.done) begin
+        automatic bit must_pass = (node_busy && !node_unknown) || core_down;
+        automatic bit must_take = !node_busy && !node_unknown && core_up;
+        if (out_valid && out == previous_in) begin
+          if (must_take) begin
+            fail($sformatf("idle ring node passed on %h", previous_in));
+          end
+          if (ring_open.exists(out.sequence_number)) begin
+            ring_bounced[out.sequence_number] = 1'b1;
+            ring_bounce_count++;
+          end
+        end else if (!out_valid) begin
+          if (must_pass) begin
+            fail($sformatf("ring packet %h lost while the node was busy or the core in reset", previous_in));
+          end
+          node_busy = 1'b1;
+          node_unknown = 1'b0;
+          busy_packet = previous_in;
+        end else if ((node_busy && done_of(out, busy_packet)) || (node_unknown && open_answer(out)) ||
+                     (abandon_possible && out == busy_packet)) begin
+          if (core_down) begin
+            fail($sformatf("ring node took %h while the core was in reset", previous_in));
+          end
+          answer(out);
+          node_busy = 1'b1;
+          node_unknown = 1'b0;
+          busy_packet = previous_in;
+        end else begin
+          fail($sformatf("ring_out %h after packet %h", out, previous_in));
+        end
+      end else if (previous_in_valid) begin
+        if (!out_valid || out != previous_in) begin
+          fail($sformatf("ring packet %h not passed on, out %0d %h", previous_in, out_valid, out));
+        end
+      end else if (out_valid) begin
+        if ((node_busy && done_of(out, busy_packet)) || (node_unknown && open_answer(out)) ||
+            (abandon_possible && out == busy_packet)) begin
+          answer(out);
+          node_busy = 1'b0;
+          node_unknown = 1'b0;
+        end else begin
+          fail($sformatf("unexpected ring_out %h", out));
+        end
+      end
+    end
+
+    previous_in_valid = ring_in_valid;
+    previous_in = ring_in_data;
+
+    // Software and the other nodes drive the ring input. A requested ring reset holds the
+    // outbox, so that its first packet goes out in the cycle in which the reset ends.
+    if (ring_reset_length > 0) begin
+      ring_reset_length--;
+      ring_reset_active = 1'b1;
+      ring_rst_n <= #(INPUT_DELAY) 1'b0;
+      ring_in_valid <= #(INPUT_DELAY) 1'b0;
+    end else if (ring_reset_active) begin
+      ring_reset_active = 1'b0;
+      ring_rst_n <= #(INPUT_DELAY) 1'b1;
+      ring_in_valid <= #(INPUT_DELAY) ring_outbox.size() != 0;
+      if (ring_outbox.size() != 0) begin
+        ring_in_data <= #(INPUT_DELAY) ring_outbox.pop_front();
+      end
+    end else if (ring_outbox.size() != 0) begin
+      ring_in_valid <= #(INPUT_DELAY) 1'b1;
+      ring_in_data <= #(INPUT_DELAY) ring_outbox.pop_front();
+    end else if (random_range(99) < ring_noise_percent) begin
+      ring_packet_t noise;
+      noise = {random_word(), random_word()};
+      if (noise.node == RING_NODE) begin
+        noise.done = 1'b1;
+      end
+      noise.sequence_number[15:12] = 4'hF;
+      ring_in_valid <= #(INPUT_DELAY) 1'b1;
+      ring_in_data <= #(INPUT_DELAY) noise;
+    end else begin
+      ring_in_valid <= #(INPUT_DELAY) 1'b0;
+      ring_in_data <= #(INPUT_DELAY) {random_word(), random_word()};
+    end
+  end
+
+  // Ring access by software: resend a packet that comes back with done clear
+  task automatic ring_access(bit write, bit [7:0] index, bit [31:0] data, output bit [31:0] result);
+    ring_packet_t packet;
+    int attempts = 0;
+    bit finished = 1'b0;
+
+    packet = '0;
+    packet.node = RING_NODE;
+    packet.write = write;
+    packet.index = index;
+    packet.sequence_number = ring_sequence;
+    packet.data = data;
+    ring_sequence = (ring_sequence == 16'hEFFF) ? 16'h0100 : ring_sequence + 16'd1;
+    ring_open[packet.sequence_number] = packet;
+    while (!finished) begin
+      int resets_before = ring_resets + core_resets;
+      int waited = 0;
+      ring_outbox.push_back(packet);
+      forever begin
+        @(posedge ring_clk);
+        waited++;
+        if (ring_done.exists(packet.sequence_number)) begin
+          result = ring_done[packet.sequence_number].data;
+          ring_done.delete(packet.sequence_number);
+          finished = 1'b1;
+          break;
+        end
+        if (ring_bounced.exists(packet.sequence_number)) begin
+          ring_bounced.delete(packet.sequence_number);
+          break;
+        end
+        if (waited > 200) begin
+          if (ring_resets + core_resets == resets_before) begin
+            fail($sformatf("ring access to index %h timed out", index));
+          end
+          break;
+        end
+      end
+      attempts++;
+      if (attempts > 200) begin
+        fail($sformatf("ring access to index %h never carried out", index));
+        finished = 1'b1;
+      end
+    end
+    ring_open.delete(packet.sequence_number);
+  endtask
+
+  task automatic ring_write(bit [7:0] index, bit [31:0] data);
+    bit [31:0] ignored;
+    // The write takes effect before its done packet is seen, so the looser value holds meanwhile.
+    if (index == REG_CONTROL && data[0]) begin
+      enable_known_zero = 1'b0;
+    end
+    if (index == REG_QUOTA && data[5:0] > quota) begin
+      quota = data[5:0];
+    end
+    ring_access(1'b1, index, data, ignored);
+    case (index)
+      REG_CONTROL: enable_known_zero = !data[0];
+      REG_INTERLEAVE: interleave = data & 32'h37;
+      REG_QUOTA: quota = data[5:0];
+      REG_RECORDS: records = data[8:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic ring_read(bit [7:0] index, output bit [31:0] data);
+    ring_access(1'b0, index, 32'd0, data);
+  endtask
+
+  task automatic expect_register(bit [7:0] index, bit [31:0] expected);
+    bit [31:0] value;
+    ring_read(index, value);
+    if (value != expected) begin
+      fail($sformatf("register %h reads %h, expected %h", index, value, expected));
+    end
+  endtask
+
+  // Common steps
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit stimulus_empty();
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (stimulus[stop].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited = 0;
+    while (!(stimulus_empty() && mesh_req_valid === 4'b0000 && model.is_empty())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles, %0d requests outstanding", limit,
+                       model.pending_count));
+        model.finish();
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_transactions(bit [39:0] line, int count, int limit);
+    int waited = 0;
+    while (model.transaction_count(line) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("line %h: %0d M2S transactions after %0d cycles, expected %0d", line,
+                       model.transaction_count(line), limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint count, int limit);
+    int waited = 0;
+    while (model.accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests accepted after %0d cycles, expected %0d", model.accepted, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void push(int stop, bit [39:0] line, bit [1:0] opcode, int core);
+    mesh_request_t request = '0;
+    request.line = line;
+    request.opcode = opcode;
+    request.core = core[4:0];
+    stimulus[stop].push_back(request);
+  endfunction
+
+  function automatic bit [1:0] random_opcode(int load_percent, int store_percent, int prefetch_percent);
+    int draw = random_range(99);
+    if (draw < load_percent) begin
+      return OP_LOAD;
+    end
+    if (draw < load_percent + store_percent) begin
+      return OP_STORE;
+    end
+    if (draw < load_percent + store_percent + prefetch_percent) begin
+      return OP_PREFETCH;
+    end
+    return OP_RESERVED;
+  endfunction
+
+  function automatic int completed_of(bit [39:0] line);
+    int count = 0;
+    if (model.lines.exists(line)) begin
+      foreach (model.lines[line].requests[position]) begin
+        count += (model.lines[line].requests[position].complete_cycle >= 0) ? 1 : 0;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_completed(bit [39:0] line, int count, int limit, string message);
+    int waited = 0;
+    while (completed_of(line) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("line %h: %s (%0d of %0d complete after %0d cycles)", line, message, completed_of(line),
+                       count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Eight lines of one set in flight, their responses held
+  task automatic fill_set(int bank, int set, output bit [39:0] ways[WAYS]);
+    for (int way = 0; way < WAYS; way++) begin
+      ways[way] = pick_line(bank, set, -1);
+      hold_line[ways[way]] = 1'b1;
+      push(way % STOPS, ways[way], OP_LOAD, 24 + way);
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      wait_transactions(ways[way], 1, 1000);
+    end
+  endtask
+
+  function automatic request_record request_of(bit [39:0] line, bit [1:0] opcode, int which);
+    if (!model.lines.exists(line)) begin
+      return null;
+    end
+    foreach (model.lines[line].requests[position]) begin
+      if (model.lines[line].requests[position].request.opcode == opcode) begin
+        if (which == 0) begin
+          return model.lines[line].requests[position];
+        end
+        which--;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // Power-up or core reset: wait for the table clear, then program the tracker
+  task automatic wait_ready();
+    bit [31:0] status = 32'd0;
+    int polls = 0;
+    while (!status[0]) begin
+      ring_read(REG_STATUS, status);
+      polls++;
+      if (polls > 50) begin
+        fail("STATUS.ready never set");
+        return;
+      end
+    end
+    check(status[1] == 1'b0, $sformatf("STATUS reserved bit reads 1 (%h)", status));
+  endtask
+
+  task automatic expect_defaults();
+    expect_register(REG_CONTROL, 32'h0);
+    expect_register(REG_INTERLEAVE, 32'h20);
+    expect_register(REG_QUOTA, 32'd16);
+    expect_register(REG_RECORDS, 32'd128);
+    expect_register(REG_STATUS, 32'h1);
+    interleave = 32'h20;
+    quota = 16;
+    records = 128;
+  endtask
+
+  task automatic configure(bit [31:0] interleave_value, int quota_value, int records_value);
+    ring_write(REG_INTERLEAVE, interleave_value);
+    ring_write(REG_QUOTA, quota_value);
+    ring_write(REG_RECORDS, records_value);
+    ring_write(REG_CONTROL, 32'h1);
+    expect_register(REG_STATUS, 32'h5);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    ring_rst_n <= #(INPUT_DELAY) 1'b1;
+    repeat (20) @(posedge clk);
+    rst_n <= #(INPUT_DELAY) 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk);
+    rst_n <= #(INPUT_DELAY) 1'b0;
+    cycles(length);
+    hold_line.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      hold_port[port] = 1'b0;
+      stall_port[port] = 1'b0;
+    end
+    rst_n <= #(INPUT_DELAY) 1'b1;
+  endtask
+
+  // Throughput over a steady window of streaming traffic
+  task automatic measure(string figure, int warmup, int window, output longint rate);
+    longint start_lines;
+    longint lines;
+    cycles(warmup);
+    start_lines = model.m2s_reads + model.m2s_writes;
+    cycles(window);
+    lines = model.m2s_reads + model.m2s_writes - start_lines;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      check(stimulus[stop].size() != 0, $sformatf("stop %0d ran out of requests inside the window", stop));
+    end
+    rate = lines * 1000 / window;
+    $display("FIGURE %s %0d", figure, rate);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    bit [39:0] base[STOPS];
+    bit [39:0] probe;
+    longint accept_cycle;
+    longint latency;
+    longint rate;
+
+    configure(32'h20, 32, 128);
+    response_delay_min = 40;
+    response_delay_max = 120;
+    error_percent = 5;
+    completion_ready_percent = 90;
+
+    // One uncontended load, mesh pin to CXL pin
+    probe = {random_word(), 8'(random_word())};
+    push(0, probe, OP_LOAD, 0);
+    wait_transactions(probe, 1, 500);
+    accept_cycle = model.lines[probe].requests[0].accept_cycle;
+    latency = model.lines[probe].transactions[0].issue_cycle - accept_cycle;
+    $display("FIGURE req_to_m2s_cycles %0d", latency);
+    check(latency <= 13, $sformatf("request to M2S took %0d cycles, the limit is 13", latency));
+    drain(2000);
+
+    for (int stop = 0; stop < STOPS; stop++) begin
+      base[stop] = {8'(stop), 12'(random_word()), 20'h00000};
+      for (int index = 0; index < 7000; index++) begin
+        push(stop, base[stop] + index, random_opcode(70, 20, 8), 8 * stop + index % 8);
+      end
+    end
+
+    // The first 1,500 cycles carry no responses and run ahead, and the rate then swings by
+    // about 3% over a few thousand cycles, so the window starts late and runs long.
+    measure("lines_per_kcycle", 2500, 8000, rate);
+    drain(20000);
+  endtask
+
+  task automatic run_random();
+    bit used[bit [39:0]];
+    longint rate;
+
+    configure(32'h22, 32, 128);
+    response_delay_min = 20;
+    response_delay_max = 160;
+    error_percent = 5;
+    completion_ready_percent = 90;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 4400; index++) begin
+        bit [39:0] line = {random_word(), 8'(random_word())};
+        while (used.exists(line)) begin
+          line = {random_word(), 8'(random_word())};
+        end
+        used[line] = 1'b1;
+        push(stop, line, random_opcode(60, 30, 8), random_range(CORES - 1));
+      end
+    end
+    measure("random_lines_per_kcycle", 2500, 4000, rate);
+    drain(20000);
+  endtask
+
+  // Directed same-line cases, then random traffic over a few lines in two sets
+  task automatic run_collide();
+    bit [39:0] pool[$];
+    bit [39:0] line;
+    request_record prefetch;
+
+    configure(32'h20, 16, 128);
+    response_delay_min = 5;
+    response_delay_max = 60;
+    error_percent = 10;
+    completion_ready_percent = 70;
+
+    // Loads from every stop merge into one read
+    line = pick_line(random_range(3), random_range(63), -1);
+    hold_line[line] = 1'b1;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      push(stop, line, OP_LOAD, 4 * stop);
+      push(stop, line, OP_LOAD, 4 * stop + 1);
+    end
+    wait_accepted(model.accepted + 8, 500);
+    cycles(200);
+    hold_line.delete(line);
+    drain(2000);
+    check(model.transaction_count(line) == 1, $sformatf("merged loads of line %h made %0d transactions", line,
+                                                          model.transaction_count(line)));
+
+    // A store behind a read, and loads behind that store
+    line = pick_line(random_range(3), random_range(63), -1);
+    hold_line[line] = 1'b1;
+    push(0, line, OP_LOAD, 1);
+    push(0, line, OP_STORE, 1);
+    push(0, line, OP_LOAD, 2);
+    push(1, line, OP_LOAD, 3);
+    cycles(300);
+    check(model.transaction_count(line) == 1, "store did not wait behind the outstanding read");
+    hold_line.delete(line);
+    drain(2000);
+    check(model.transaction_count(line) == 3, $sformatf("load, store, load of line %h made %0d transactions",
+                                                          line, model.transaction_count(line)));
+
+    // A load behind a write, and a prefetch on a line in flight
+    line = pick_line(random_range(3), random_range(63), -1);
+    hold_line[line] = 1'b1;
+    push(2, line, OP_STORE, 9);
+    push(2, line, OP_LOAD, 9);
+    push(3, line, OP_PREFETCH, 10);
+    cycles(300);
+    check(model.transaction_count(line) == 1, "load did not wait behind the outstanding write");
+    prefetch = request_of(line, OP_PREFETCH, 0);
+    check(prefetch != null && prefetch.complete_cycle >= 0 && prefetch.nofill,
+          "prefetch of a line in flight did not complete with no-fill while the write was held");
+    hold_line.delete(line);
+    drain(2000);
+
+    // Random mix over eight lines in two sets and four lines elsewhere
+    begin
+      int bank = random_range(3);
+      int set = random_range(63);
+      for (int index = 0; index < 4; index++) begin
+        pool.push_back(pick_line(bank, set, -1));
+        pool.push_back(pick_line(bank ^ 1, set ^ 5, -1));
+        pool.push_back(pick_line(random_range(3), random_range(63), -1));
+      end
+    end
+    request_gap_percent = 30;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 700; index++) begin
+        push(stop, pool[random_range(pool.size() - 1)], random_opcode(45, 30, 20), random_range(CORES - 1));
+      end
+    end
+    drain(30000);
+    request_gap_percent = 0;
+
+    case_record_free();
+    for (int gap = 0; gap <= 8; gap++) begin
+      case_woken_retry(gap);
+      case_back_to_back_allocation(gap);
+      case_prefetch_behind_store(gap);
+      case_prefetch_behind_retry(gap);
+    end
+  endtask
+
+  // Counterexamples of the protocol models. A load that waits for a way is woken by a
+  // response while a second load to its line arrives behind it.
+  task automatic case_woken_retry(int gap);
+    int bank = random_range(3);
+    int set = random_range(63);
+    bit [39:0] ways[WAYS];
+    bit [39:0] line;
+
+    fill_set(bank, set, ways);
+    line = pick_line(bank, set, -1);
+    hold_line[line] = 1'b1;
+    push(0, line, OP_LOAD, 0);
+    cycles(60);
+    check(model.transaction_count(line) == 0, "load to a full set went out");
+    hold_line.delete(ways[gap % WAYS]);
+    cycles(gap);
+    push(1, line, OP_LOAD, 1);
+    wait_transactions(line, 1, 500);
+    cycles(100);
+    check(model.transaction_count(line) == 1, $sformatf("gap %0d: the second load made its own read", gap));
+    hold_line.delete(line);
+    wait_completed(line, 2, 500, "loads behind a woken retry waited for an unrelated response");
+    hold_line.delete();
+    drain(3000);
+  endtask
+
+  // A store and then a load allocate two ways of one set back to back.
+  task automatic case_back_to_back_allocation(int gap);
+    int bank = random_range(3);
+    int set = random_range(63);
+    bit [39:0] first = pick_line(bank, set, -1);
+    bit [39:0] second = pick_line(bank, set, -1);
+
+    hold_line[first] = 1'b1;
+    hold_line[second] = 1'b1;
+    push(0, first, OP_STORE, 0);
+    cycles(gap);
+    push(0, second, OP_LOAD, 1);
+    wait_transactions(first, 1, 500);
+    wait_transactions(second, 1, 500);
+    check(model.lines[first].transactions[0].tag != model.lines[second].transactions[0].tag,
+          $sformatf("gap %0d: two allocations took one way", gap));
+    hold_line.delete((gap % 2) ? first : second);
+    cycles(30);
+    hold_line.delete();
+    drain(2000);
+  endtask
+
+  // A prefetch from another stop behind a store that waits for a read
+  task automatic case_prefetch_behind_store(int gap);
+    bit [39:0] line = pick_line(random_range(3), random_range(63), -1);
+    request_record prefetch;
+    longint read_done;
+
+    hold_line[line] = 1'b1;
+    push(0, line, OP_LOAD, 0);
+    wait_transactions(line, 1, 500);
+    push(1, line, OP_STORE, 1);
+    cycles(gap);
+    push(2, line, OP_PREFETCH, 2);
+    cycles(80);
+    prefetch = request_of(line, OP_PREFETCH, 0);
+    check(model.transaction_count(line) == 1, "store went out while the read was in flight");
+    // Below two cycles the two stops may reach the bank in either order.
+    if (gap >= 2) begin
+      check(prefetch != null && prefetch.complete_cycle < 0, $sformatf("gap %0d: prefetch passed the waiting store", gap));
+    end
+
+    hold_line.delete(line);
+    while (model.lines[line].transactions[0].response_cycle < 0) begin
+      @(posedge clk);
+    end
+    read_done = model.lines[line].transactions[0].response_cycle;
+    hold_line[line] = 1'b1;
+    wait_transactions(line, 2, 500);
+    wait_completed(line, 2, 500, "prefetch did not complete while the write was held");
+    check(prefetch != null && prefetch.complete_cycle >= 0 && prefetch.nofill, "prefetch behind a store was filled");
+    if (gap >= 2 && prefetch != null) begin
+      check(prefetch.complete_cycle > read_done, $sformatf("gap %0d: prefetch completed before the store allocated", gap));
+    end
+    hold_line.delete();
+    drain(2000);
+  endtask
+
+  // A prefetch right behind a load that retries in L2 behind a write
+  task automatic case_prefetch_behind_retry(int gap);
+    bit [39:0] line = pick_line(random_range(3), random_range(63), -1);
+    request_record prefetch;
+    longint write_done;
+
+    hold_line[line] = 1'b1;
+    push(0, line, OP_STORE, 0);
+    push(0, line, OP_LOAD, 1);
+    for (int index = 0; index < gap; index++) begin
+      push(0, pick_line(random_range(3), random_range(63), -1), OP_LOAD, 3);
+    end
+    push(0, line, OP_PREFETCH, 2);
+    wait_transactions(line, 1, 500);
+    cycles(20);
+    prefetch = request_of(line, OP_PREFETCH, 0);
+    check(prefetch != null && prefetch.complete_cycle < 0, $sformatf("gap %0d: prefetch passed the retrying load", gap));
+    hold_line.delete(line);
+    while (model.lines[line].transactions[0].response_cycle < 0) begin
+      @(posedge clk);
+    end
+    write_done = model.lines[line].transactions[0].response_cycle;
+    hold_line[line] = 1'b1;
+    wait_transactions(line, 2, 500);
+    wait_completed(line, 2, 500, "store and prefetch did not complete while the read was held");
+    check(prefetch.complete_cycle > write_done && prefetch.nofill,
+          $sformatf("gap %0d: prefetch completed at %0d (no-fill %0d), the NDR that lets the load allocate at %0d",
+                    gap, prefetch.complete_cycle, prefetch.nofill, write_done));
+    hold_line.delete();
+    drain(2000);
+  endtask
+
+  // Port 1 of one bank at its record limit, loads arriving every cycle, records freed one at a time
+  task automatic case_record_free();
+    int bank = random_range(3);
+    bit [39:0] held[128];
+    bit [39:0] extra[24];
+    int issued;
+
+    for (int index = 0; index < 128; index++) begin
+      held[index] = pick_line(bank, index % 64, 1);
+      hold_line[held[index]] = 1'b1;
+      push(index % STOPS, held[index], (index == 77) ? OP_STORE : OP_LOAD, index % CORES);
+    end
+    for (int index = 0; index < 128; index++) begin
+      wait_transactions(held[index], 1, 4000);
+    end
+    foreach (extra[index]) begin
+      extra[index] = pick_line(bank, (5 * index) % 64, 1);
+      hold_line[extra[index]] = 1'b1;
+      push(index % STOPS, extra[index], OP_LOAD, index % CORES);
+    end
+    cycles(200);
+    issued = 0;
+    foreach (extra[index]) begin
+      issued += model.transaction_count(extra[index]);
+    end
+    check(issued == 0, $sformatf("%0d loads went out with the port's 128 records in use", issued));
+
+    // One record at a time: each free must let exactly one waiting load out soon after.
+    for (int index = 0; index < 12; index++) begin
+      int waited = 0;
+      hold_line.delete(held[index]);
+      wait_completed(held[index], 1, 500, "held line did not complete on release");
+      do begin
+        @(posedge clk);
+        waited++;
+        issued = 0;
+        foreach (extra[position]) begin
+          issued += model.transaction_count(extra[position]);
+        end
+      end while (issued < index + 1 && waited < 30);
+      check(issued == index + 1, $sformatf("%0d waiting loads went out 30 cycles after record %0d was freed", issued,
+                                           index + 1));
+    end
+
+    // The rest are freed in bursts, a few cycles apart.
+    for (int index = 12; index < 128; index++) begin
+      hold_line.delete(held[index]);
+      cycles(index % 9);
+    end
+    hold_line.delete();
+    drain(5000);
+  endtask
+
+  // Fill the eight ways of one set, then ask for a ninth line
+  task automatic run_fullset();
+    configure(32'h20, 16, 128);
+    for (int round = 0; round < 4; round++) begin
+      int bank = round;
+      int set = random_range(63);
+      bit [39:0] ways[WAYS];
+      bit [39:0] ninth;
+      request_record record;
+      bit [31:0] value;
+
+      for (int way = 0; way < WAYS; way++) begin
+        ways[way] = pick_line(bank, set, -1);
+        hold_line[ways[way]] = 1'b1;
+        push(way % STOPS, ways[way], OP_LOAD, way);
+      end
+      ninth = pick_line(bank, set, -1);
+      for (int way = 0; way < WAYS; way++) begin
+        wait_transactions(ways[way], 1, 1000);
+      end
+
+      // Prefetches go first, since a request never passes a waiting one to its line.
+      push(2, ninth, OP_PREFETCH, 14);
+      push(3, ways[3], OP_PREFETCH, 15);
+      cycles(200);
+      record = request_of(ninth, OP_PREFETCH, 0);
+      check(record != null && record.complete_cycle >= 0 && record.nofill,
+            "prefetch to a full set did not complete with no-fill");
+      record = request_of(ways[3], OP_PREFETCH, 0);
+      check(record != null && record.complete_cycle >= 0 && record.nofill,
+            "prefetch to a line in flight did not complete with no-fill");
+      push(0, ninth, OP_LOAD, 12);
+      push(1, ninth, OP_STORE, 13);
+      cycles(300);
+      check(model.transaction_count(ninth) == 0, "ninth line of a full set got an M2S transaction");
+      expect_register(REG_BANK_LINES + bank, WAYS);
+      expect_register(REG_BANK_RETRIES + bank, 2);
+      expect_register(REG_CORE_COUNT + 12, 1);
+      expect_register(REG_CORE_COUNT + 13, 1);
+      expect_register(REG_CORE_COUNT + 14, 0);
+
+      // One response frees a way for the waiting load, and the store follows it.
+      hold_line[ninth] = 1'b1;
+      hold_line.delete(ways[(round * 5) % WAYS]);
+      wait_transactions(ninth, 1, 1000);
+      cycles(100);
+      check(model.transaction_count(ninth) == 1, "store to the ninth line passed the waiting load");
+      hold_line.delete();
+      drain(3000);
+      check(model.transaction_count(ninth) == 2, "ninth line did not get a read and then a write");
+      expect_register(REG_BANK_LINES + bank, 0);
+      expect_register(REG_BANK_RETRIES + bank, 0);
+      ring_read(REG_CORE_COUNT + 12, value);
+      check(value == 0, "core count did not fall after the completions");
+    end
+  endtask
+
+  // Waiter records of one port run out; a load to an empty set waits for a record, not for its set
+  task automatic records_case(int limit, int joins);
+    int bank = random_range(3);
+    int port = random_range(3);
+    int other_port = (port + 1 + random_range(2)) % PORTS;
+    int set = random_range(63);
+    bit [39:0] held = pick_line(bank, set, port);
+    bit [39:0] empty = pick_line(bank, (set + 17) % 64, port);
+    bit [39:0] elsewhere = pick_line(bank, (set + 33) % 64, other_port);
+    int allowed = (limit == 0) ? 1 : (limit > 256) ? 256 : limit;
+    bit exhausted = joins >= allowed;
+    longint start;
+
+    ring_write(REG_RECORDS, limit);
+    hold_line[held] = 1'b1;
+    start = model.accepted;
+    for (int index = 0; index < joins; index++) begin
+      push(index % STOPS, held, OP_LOAD, index % CORES);
+    end
+    wait_accepted(start + joins, 4000);
+    cycles(300);
+    check(model.transaction_count(held) == 1, "merged loads made more than one read");
+
+    push(0, empty, OP_LOAD, 20);
+    push(1, elsewhere, OP_LOAD, 21);
+    cycles(400);
+    check(model.transaction_count(empty) == (exhausted ? 0 : 1),
+          $sformatf("load to an empty set: %0d transactions with %0d loads on %0d records", model.transaction_count(empty),
+                    joins, allowed));
+    check(model.transaction_count(elsewhere) == 1, "a load for another port waited on this port's records");
+    expect_register(REG_BANK_RETRIES + bank, (exhausted ? 1 : 0) + ((joins > allowed) ? joins - allowed : 0));
+
+    hold_line.delete(held);
+    wait_transactions(empty, 1, 3000);
+    drain(5000);
+    check(model.transaction_count(held) == ((joins > allowed) ? 2 : 1), "loads that waited for a record did not read again");
+  endtask
+
+  task automatic run_records();
+    configure(32'h20, 63, 128);
+    response_delay_min = 10;
+    response_delay_max = 40;
+    records_case(2, 2);
+    records_case(0, 2);
+    records_case(300, 4);
+    records_case(128, 128);
+    ring_write(REG_RECORDS, 128);
+  endtask
+
+  // Thirty-two cores on twelve lines of one set
+  task automatic run_hotset();
+    bit [39:0] pool[12];
+    int bank = random_range(3);
+    int set = random_range(63);
+    bit [31:0] retries;
+
+    configure(32'h20, 16, 128);
+    response_delay_min = 10;
+    response_delay_max = 80;
+    error_percent = 5;
+    completion_ready_percent = 80;
+    foreach (pool[index]) begin
+      pool[index] = pick_line(bank, set, -1);
+    end
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 600; index++) begin
+        push(stop, pool[random_range(11)], random_opcode(50, 30, 15), 4 * random_range(7) + stop);
+      end
+    end
+    cycles(3000);
+    ring_read(REG_BANK_RETRIES + bank, retries);
+    check(retries <= 16, $sformatf("bank %0d reports %0d retries", bank, retries));
+    drain(40000);
+  endtask
+
+  // One port without M2S credit while the other three keep streaming
+  task automatic run_port_stall();
+    int stalled = random_range(3);
+    longint start_completions;
+    longint completions;
+
+    configure(32'h20, 16, 128);
+    response_delay_min = 20;
+    response_delay_max = 80;
+    completion_ready_percent = 95;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      bit [39:0] line = {8'(stop + 16), 12'(random_word()), 20'h00000};
+      for (int index = 0; index < 4000; index++) begin
+        line++;
+        while (stop != 0 && port_of(line, interleave) == stalled) begin
+          line++;
+        end
+        push(stop, line, random_opcode(70, 25, 5), 8 * stop + index % 8);
+      end
+    end
+    cycles(1000);
+    stall_port[stalled] = 1'b1;
+    cycles(1000);
+    start_completions = model.stop_completions[1] + model.stop_completions[2] + model.stop_completions[3];
+    cycles(3000);
+    completions = model.stop_completions[1] + model.stop_completions[2] + model.stop_completions[3] -
+                  start_completions;
+    $display("FIGURE stall_other_lines_per_kcycle %0d", completions * 1000 / 3000);
+    check(completions * 1000 / 3000 >= 1000, "the three free ports fell below 1000 lines per kcycle");
+    for (int stop = 1; stop < STOPS; stop++) begin
+      check(stimulus[stop].size() != 0, $sformatf("stop %0d ran out of requests during the stall", stop));
+    end
+    stall_port[stalled] = 1'b0;
+    drain(30000);
+  endtask
+
+  // NDR and DRS together on every port, then a 4 KB stride on every stop
+  task automatic run_s2m_pairs();
+    longint rate;
+
+    configure(32'h20, 32, 128);
+    response_delay_min = 10;
+    response_delay_max = 60;
+    error_percent = 10;
+    completion_ready_percent = 90;
+    pair_mode = 1'b1;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 1500; index++) begin
+        push(stop, {random_word(), 8'(random_word())}, (index % 2) ? OP_STORE : OP_LOAD, random_range(CORES - 1));
+      end
+    end
+    drain(20000);
+    pair_mode = 1'b0;
+    $display("pair cycles %0d", pair_cycles);
+    check(pair_cycles >= 1000, $sformatf("only %0d cycles with an NDR and a DRS on one port", pair_cycles));
+
+    // Granule 6 spreads a 4 KB stride over the four ports, so that no port caps the stream.
+    configure(32'h26, 32, 128);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      bit [39:0] base = {8'(stop + 32), 26'(random_word()), 6'd0};
+      for (int index = 0; index < 2400; index++) begin
+        push(stop, base + 64 * index, random_opcode(70, 25, 5), 8 * stop + index % 8);
+      end
+    end
+    measure("stride_lines_per_kcycle", 500, 2000, rate);
+    drain(20000);
+  endtask
+
+  // Responses whose tags name nothing in flight, then the per-core quota
+  task automatic run_badtag_quota();
+    bit [39:0] held[12];
+    bit [39:0] blocked[3];
+    int stalled_core = 5;
+    longint start;
+    bit [31:0] value;
+
+    configure(32'h20, 16, 128);
+    response_delay_min = 20;
+    response_delay_max = 100;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 800; index++) begin
+        bit [39:0] line = {random_word(), 8'(random_word())};
+        while (bank_set_of(line) == 8'hFF) begin
+          line = {random_word(), 8'(random_word())};
+        end
+        push(stop, line, random_opcode(50, 40, 10), random_range(CORES - 1));
+      end
+    end
+    for (int round = 0; round < 120; round++) begin
+      int port = random_range(3);
+      injection_t injection;
+      cycles(20);
+      injection.error = random_range(1);
+      injection.write = random_range(1);
+      case (round % 3)
+        0: injection.tag = {4'(random_word()), 8'hFF, 1'b0, 3'(random_word())};
+        1: injection.tag = {4'(random_word()), 8'(random_word()), 1'b1, 3'(random_word())};
+        default: begin
+          // The tag of a transaction of the other kind, held so that it stays in flight
+          injection.tag = {4'(random_word()), 8'hFF, 1'b0, 3'd0};
+          foreach (model.in_flight[tag]) begin
+            if (model.in_flight[tag].response_cycle < 0) begin
+              hold_line[model.in_flight[tag].line] = 1'b1;
+              injection.tag = {4'(random_word()), tag};
+              injection.write = !model.in_flight[tag].write;
+              port = model.in_flight[tag].port;
+              break;
+            end
+          end
+          cycles(3);
+          if (!model.in_flight.exists(injection.tag[11:0]) && injection.tag[11:4] != 8'hFF) begin
+            hold_line.delete();
+            continue;
+          end
+        end
+      endcase
+      injections[port].push_back(injection);
+      cycles(10);
+      hold_line.delete();
+    end
+    drain(20000);
+    $display("dropped responses %0d", model.dropped);
+    check(model.dropped >= 80, $sformatf("only %0d responses were dropped", model.dropped));
+
+    // A core at its quota holds its stop
+    ring_write(REG_QUOTA, 4);
+    start = model.accepted;
+    foreach (held[index]) begin
+      held[index] = pick_line(random_range(3), random_range(63), -1);
+      hold_line[held[index]] = 1'b1;
+      push(0, held[index], OP_LOAD, stalled_core);
+    end
+    push(0, {random_word(), 8'(random_word())}, OP_LOAD, 7);
+    for (int index = 0; index < 16; index++) begin
+      push(1, {random_word(), 8'(random_word())}, OP_LOAD, 16 + index % 4);
+    end
+    cycles(600);
+    check(model.stop_pending(0) == 5 || model.stop_pending(0) == 6,
+          $sformatf("stop 0 took %0d requests of a core with quota 4", model.stop_pending(0)));
+    check(model.stop_pending(1) == 0, "another core's requests did not complete");
+    begin
+      int transactions = 0;
+      foreach (held[index]) begin
+        transactions += model.transaction_count(held[index]);
+      end
+      check(transactions == 4, $sformatf("core at quota 4 got %0d lines out", transactions));
+    end
+    expect_register(REG_CORE_COUNT + stalled_core, 4);
+    hold_line.delete();
+    drain(5000);
+
+    // QUOTA 0 admits nothing
+    ring_write(REG_QUOTA, 0);
+    foreach (blocked[index]) begin
+      blocked[index] = {random_word(), 8'(random_word())};
+      push(2, blocked[index], OP_LOAD, 9);
+    end
+    cycles(500);
+    check(model.stop_pending(2) <= 2, "quota 0 admitted more than the input register holds");
+    foreach (blocked[index]) begin
+      check(model.transaction_count(blocked[index]) == 0, "a request went out under quota 0");
+    end
+    expect_register(REG_CORE_COUNT + 9, 0);
+    ring_write(REG_QUOTA, 16);
+    drain(3000);
+  endtask
+
+  // Core reset alone, twice, in mid-traffic
+  task automatic run_core_reset();
+    ctl_ready_delay = 150;
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] stale[4];
+
+      configure(32'h21 + round, 20 + round, 100);
+      response_delay_min = 20;
+      response_delay_max = 150;
+      foreach (stale[index]) begin
+        stale[index] = pick_line(random_range(3), random_range(63), -1);
+        hold_line[stale[index]] = 1'b1;
+        push(index, stale[index], OP_LOAD, index);
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int index = 0; index < 1500; index++) begin
+          push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
+        end
+      end
+      cycles(1500 + random_range(500));
+      core_reset(45 + random_range(30));
+
+      // The held lines are asked for again, from a table that must have been cleared.
+      for (int stop = 0; stop < STOPS; stop++) begin
+        stimulus[stop].delete();
+        push(stop, stale[stop], OP_LOAD, stop);
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int index = 0; index < 300; index++) begin
+          push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
+        end
+      end
+      wait_ready();
+      expect_defaults();
+      configure(32'h20, 16, 128);
+      cycles(20);
+      for (int stop = 0; stop < STOPS; stop++) begin
+        check(ready_seen[stop] && first_ready_taken[stop],
+              $sformatf("stop %0d: no request taken in the first cycle of ready", stop));
+      end
+      drain(20000);
+      for (int stop = 0; stop < STOPS; stop++) begin
+        check(model.transaction_count(stale[stop]) == 1, "a line in flight at reset did not go out again");
+      end
+    end
+  endtask
+
+  // Ring reset alone in mid-traffic, with an access in flight and one in the first cycle after
+  task automatic run_ring_reset();
+    bit [31:0] value;
+
+    configure(32'h20, 24, 128);
+    response_delay_min = 20;
+    response_delay_max = 120;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 2500; index++) begin
+        push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
+      end
+    end
+    cycles(1000);
+    for (int round = 0; round < 3; round++) begin
+      bit [31:0] result;
+      fork
+        ring_access(1'b1, REG_QUOTA, 32'd24, result);
+        begin
+          repeat (2 + round) @(posedge ring_clk);
+          ring_reset_length = 4 + round;
+          ring_read(REG_INTERLEAVE, value);
+        end
+      join
+      check(value == 32'h20, $sformatf("INTERLEAVE %h after a ring reset", value));
+      expect_register(REG_QUOTA, 24);
+      expect_register(REG_RECORDS, 128);
+      expect_register(REG_STATUS, 32'h5);
+      cycles(300);
+    end
+    drain(20000);
+  endtask
+
+  // Every register, pass-through traffic, a busy node, and an access during core reset
+  task automatic run_ring();
+    bit [31:0] value;
+    bit [31:0] results[2];
+    bit [39:0] held[10];
+    bit [7:0] unused[8] = '{8'h05, 8'h06, 8'h07, 8'h10, 8'h1F, 8'h40, 8'h80, 8'hFF};
+    bit [31:0] settings[4] = '{32'h00, 32'h15, 32'h32, 32'h27};
+    longint start;
+
+    ring_noise_percent = 40;
+    expect_defaults();
+    for (int index = 0; index < 8; index++) begin
+      expect_register(REG_BANK_LINES + index, 0);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      expect_register(REG_CORE_COUNT + core, 0);
+    end
+    foreach (unused[position]) begin
+      ring_write(unused[position], 32'hFFFF_FFFF);
+      expect_register(unused[position], 0);
+    end
+
+    // Writable fields
+    ring_write(REG_INTERLEAVE, 32'hFFFF_FFFF);
+    expect_register(REG_INTERLEAVE, 32'h37);
+    ring_write(REG_QUOTA, 32'hFFFF_FFFF);
+    expect_register(REG_QUOTA, 32'h3F);
+    ring_write(REG_RECORDS, 32'hFFFF_FFFF);
+    expect_register(REG_RECORDS, 32'h1FF);
+    ring_write(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 32'h1);
+    expect_register(REG_STATUS, 32'h5);
+    ring_write(REG_CONTROL, 32'h0);
+    expect_register(REG_STATUS, 32'h1);
+
+    // Back-to-back packets to the node: the second comes back with done clear and is sent again
+    for (int round = 0; round < 4; round++) begin
+      int bounces_before = ring_bounce_count;
+      fork
+        ring_access(1'b0, REG_QUOTA, 32'd0, results[0]);
+        ring_access(1'b0, REG_RECORDS, 32'd0, results[1]);
+      join
+      check(results[0] == 32'h3F && results[1] == 32'h1FF, "back-to-back reads returned wrong data");
+      check(ring_bounce_count > bounces_before, "second packet to the busy node was not passed on");
+    end
+
+    // Interleave decodes under one, two and four ports
+    foreach (settings[position]) begin
+      configure(settings[position], 16, 128);
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int index = 0; index < 200; index++) begin
+          push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
+        end
+      end
+      drain(5000);
+    end
+
+    // Status of held lines
+    // Bank k holds k + 1 lines.
+    start = model.accepted;
+    foreach (held[index]) begin
+      int bank = (index < 1) ? 0 : (index < 3) ? 1 : (index < 6) ? 2 : 3;
+      held[index] = pick_line(bank, 5 * index, -1);
+      hold_line[held[index]] = 1'b1;
+      push(index % STOPS, held[index], OP_LOAD, 3 + index % 2);
+    end
+    wait_accepted(start + 10, 1000);
+    cycles(400);
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(REG_BANK_LINES + bank, bank + 1);
+    end
+    expect_register(REG_CORE_COUNT + 3, 5);
+    expect_register(REG_CORE_COUNT + 4, 5);
+    hold_line.delete();
+    drain(3000);
+
+    // Enable cleared: requests wait at the port
+    ring_write(REG_CONTROL, 32'h0);
+    push(0, {random_word(), 8'(random_word())}, OP_LOAD, 1);
+    cycles(200);
+    check(model.stop_pending(0) == 0 && mesh_req_valid[0] === 1'b1, "request taken with CONTROL.enable clear");
+    ring_write(REG_CONTROL, 32'h1);
+    drain(2000);
+
+    // An access while the core domain is in reset comes back with done clear
+    @(posedge clk);
+    rst_n <= #(INPUT_DELAY) 1'b0;
+    cycles(60);
+    begin
+      int bounces_before = ring_bounce_count;
+      fork
+        ring_read(REG_STATUS, value);
+        begin
+          repeat (12) @(posedge ring_clk);
+          @(posedge clk);
+          rst_n <= #(INPUT_DELAY) 1'b1;
+        end
+      join
+      check(ring_bounce_count > bounces_before, "ring access was carried out while the core was in reset");
+    end
+    wait_ready();
+    expect_defaults();
+    configure(32'h20, 16, 128);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 100; index++) begin
+        push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
+      end
+    end
+    drain(3000);
+    ring_noise_percent = 0;
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    model = new;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // M2S credits granted per port, up to the 127 that a controller may grant
+    case (test_name)
+      "random", "ring": m2s_credit_grant = 127;
+      "collide": m2s_credit_grant = 4;
+      "hotset": m2s_credit_grant = 2;
+      "badtag_quota": m2s_credit_grant = 1;
+      "s2m_pairs": m2s_credit_grant = 64;
+      "core_reset": m2s_credit_grant = 100;
+      default: m2s_credit_grant = 32;
+    endcase
+
+    power_up();
+    wait_ready();
+    if (test_name != "ring") begin
+      expect_register(REG_CONTROL, 32'h0);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "collide": run_collide();
+      "fullset": run_fullset();
+      "records": run_records();
+      "hotset": run_hotset();
+      "port_stall": run_port_stall();
+      "s2m_pairs": run_s2m_pairs();
+      "badtag_quota": run_badtag_quota();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain(20000);
+    cycles(200);
+    model.finish();
+    u_cxl.check_idle();
+    $display("accepted %0d completed %0d abandoned %0d reads %0d writes %0d nofill %0d errors %0d dropped %0d cycles %0d",
+             model.accepted, model.completed, model.abandoned, model.m2s_reads, model.m2s_writes, model.nofills,
+             model.errors_returned, model.dropped, cycle);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL %0d errors", model.errors);
+      $error("test %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
