@@ -1,0 +1,118 @@
+# Floorplan helpers shared by the levels
+
+# Rounds up to a whole number of steps
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# place_macro moves a macro up onto the pitch of its pin layer (M4), so a
+# macro that must end at the core top starts on that pitch below it.
+proc macro_pitch {} {
+  return [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+}
+
+# Areas of the netlist as read, in um2: standard cells, macros, and the
+# growth of the flops that the scan swap will replace
+proc netlist_areas {} {
+  set db [ord::get_db]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set scan_growth 0.0
+  foreach candidate [scan_candidates] {
+    lassign $candidate inst flavour
+    set plain [$inst getMaster]
+    set twin [$db findMaster $::scan_master_prefix$flavour]
+    set scan_growth [expr {$scan_growth + [microns [$twin getHeight]] * ([microns [$twin getWidth]] - [microns [$plain getWidth]])}]
+  }
+  return [list $cell_area $macro_area $scan_growth]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# Ports go to one stretch of an edge, named outright or by patterns
+set assigned_ports {}
+proc pin_region_names {edge from to names} {
+  if {$names eq ""} {
+    error "floorplan: no ports for $edge $from-$to"
+  }
+  set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names $names
+  lappend ::assigned_ports {*}$names
+}
+
+proc pin_region {edge from to patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  pin_region_names $edge $from $to $names
+}
+
+proc check_pins_assigned {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[lsearch -exact $::assigned_ports [$bterm getName]] < 0} {
+      error "floorplan: port [$bterm getName] has no edge"
+    }
+  }
+}
+
+proc report_outline {lines} {
+  set file [open $::build_dir/reports/outline.txt w]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# Partition grid: M1 and M2 rails, M5 straps that are also the supply pins and
+# that drop onto the macros' M4 supply pins
+proc partition_grid {macro_cells} {
+  add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power $::power_net -ground $::ground_net
+
+  define_pdn_grid -name core -voltage_domains CORE -pins $::pin_layers
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer $::strap_layer -width 0.12 -spacing 0.072 -pitch $::strap_pitch -offset 1.5
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers [list M2 $::strap_layer]
+
+  define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE
+  add_pdn_connect -grid macros -layers [list M4 $::strap_layer]
+  pdngen
+}

@@ -1,0 +1,113 @@
+# Library views, netlist and constraints
+
+# The cell flavours that synthesis used, so that only their views are read
+proc netlist_flavours {} {
+  set file [open $::env(NETLIST)]
+  set text [read $file]
+  close $file
+  set flavours {}
+  foreach {match flavour} [regexp -all -inline {_ASAP7_75t_(SL|R|L)\M} $text] {
+    if {[lsearch $flavours $flavour] < 0} {
+      lappend flavours $flavour
+    }
+  }
+  if {$flavours eq ""} {
+    error "no ASAP7 cells found in $::env(NETLIST)"
+  }
+  return [lsort $flavours]
+}
+
+proc read_physical_views {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour [netlist_flavours] {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform_dir/lef/$master.lef
+  }
+  foreach partition $::partitions {
+    read_lef $::env(FLOW_BUILD)/$partition/views/$partition.lef
+  }
+}
+
+# The session's corner. The macros have a typical view only, which serves
+# every corner with the derate of the SDC.
+proc read_timing_views {} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set tag [dict get $::corner_tags $::corner]
+  foreach flavour [netlist_flavours] {
+    set vt ${flavour}VT
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $::macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+  foreach partition $::partitions {
+    read_liberty $::env(FLOW_BUILD)/$partition/views/$partition.$::corner.lib
+  }
+}
+
+# Each object query in the SDC must find something, so that a constraint
+# on a renamed port or pin stops the run instead of quietly doing nothing.
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
+  foreach query $::sdc_queries {
+    rename $query plain_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [plain_QUERY {*}$args]
+      if {$found eq "" && "-quiet" ni $args} {
+        error "constraints: QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set status [catch {
+    read_sdc $sdc
+    if {[info exists ::env(RESERVE_SDC)] && $::env(RESERVE_SDC) ne ""} {
+      read_sdc $::env(RESERVE_SDC)
+    }
+  } message]
+  foreach query $::sdc_queries {
+    rename $query ""
+    rename plain_$query $query
+  }
+  if {$status} {
+    error $message
+  }
+  foreach partition $::partitions {
+    hold_partition_constants $partition
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# A partition's outputs that tie cells hold, as its views stage listed them
+proc hold_partition_constants {partition} {
+  set file [open $::env(FLOW_BUILD)/$partition/views/$partition.constants]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    foreach line $lines {
+      lassign $line port value
+      set_case_analysis $value [get_pins [$inst getName]/$port]
+    }
+  }
+}
+
+# A stage that goes on from a saved database
+proc read_stage {stage} {
+  read_timing_views
+  read_db $::build_dir/$stage.odb
+  read_constraints
+}

@@ -1,0 +1,98 @@
+# Layout from floorplan to placement per level, and the partitions' views for the top
+
+FLOW_BUILD ?= build
+PARTITIONS := lst_bank lst_port
+LAYOUT_STAGES := floorplan swap global place
+FLOW_LIBRARY := $(sort $(wildcard flow/common/*.tcl))
+
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
+
+# The top reads each placed partition as an abstract, a model a corner and its tied outputs
+PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(part)/views/$(part).$(view)))
+
+# Stage scripts, and the stage that each one goes on from
+SCRIPT_floorplan := flow/stages/floorplan.tcl
+SCRIPT_swap := flow/stages/scan_swap.tcl
+SCRIPT_global := flow/stages/global_place.tcl
+SCRIPT_place := flow/stages/place.tcl
+SCRIPT_views := flow/stages/views.tcl
+SCRIPT_picture := flow/stages/picture.tcl
+SCRIPT_reserve := flow/stages/reserve.tcl
+FROM_floorplan :=
+FROM_swap := floorplan
+FROM_global := swap
+FROM_place := global
+FROM_views := place
+
+# Flow-only constraints that hold the bank's allocate endpoints to their reserve
+RESERVE_LEVELS := lst_bank
+RESERVE_SDC_lst_bank ?= constraints/lst_bank.reserve.sdc
+
+# $(call stage_env,LEVEL)
+stage_env = LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RESERVE_SDC=$(RESERVE_SDC_$(1)) \
+	FLOW_BUILD=$(FLOW_BUILD) PNR_THREADS=$(PNR_THREADS)
+
+# $(call run_layout,LEVEL,STAGE[,CORNER]): a failing stage shows the end of its log
+define run_layout
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "$(1): $(2) $(3)"
+	@$(call stage_env,$(1)) CORNER=$(or $(3),slow) $(PNR) $(SCRIPT_$(2)) > $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2)$(3).log; exit 1; }
+endef
+
+# $(call stage_inputs,LEVEL,STAGE)
+stage_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(RESERVE_SDC_$(1)) $(FLOW_LIBRARY) $(SCRIPT_$(2)) \
+	flow/$(1)/setup.tcl $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl) \
+	$(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb) \
+	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS))
+
+define layout_stage
+$(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)
+	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),$(2)))
+
+$(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def $(if $(filter place,$(2)),$(FLOW_BUILD)/$(1)/place.v) &: $(FLOW_BUILD)/$(1)/stamps/$(2).sha256
+	$$(call run_layout,$(1),$(2))
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).png.sha256: FORCE $(FLOW_BUILD)/$(1)/$(2).def
+	$$(call fingerprint,$$@,$(FLOW_BUILD)/$(1)/$(2).def $(SCRIPT_picture))
+
+$(FLOW_BUILD)/$(1)/$(2).png: $(FLOW_BUILD)/$(1)/stamps/$(2).png.sha256
+	@echo "$(1): picture of $(2)"
+	@$(call stage_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(SCRIPT_picture) \
+		> $(FLOW_BUILD)/$(1)/logs/$(2).png.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).png.log; exit 1; }
+endef
+
+define layout_level
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
+
+floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.png
+place-$(1): $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/place.png $(if $(filter $(1),$(RESERVE_LEVELS)),$(FLOW_BUILD)/$(1)/reports/place.reserve.rpt)
+
+$(FLOW_BUILD)/$(1)/reports/place.reserve.rpt: $(FLOW_BUILD)/$(1)/place.odb $(SCRIPT_reserve)
+	@echo "$(1): reserve at place"
+	@$(call stage_env,$(1)) STAGE=place $(PNR) $(SCRIPT_reserve) > $(FLOW_BUILD)/$(1)/logs/place.reserve.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/place.reserve.log; exit 1; }
+
+check-$(1): $(FLOW_BUILD)/$(1)/place.def
+	@$(call stage_env,$(1)) DEF=$(FLOW_BUILD)/$(1)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: floorplan-$(1) place-$(1) check-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# Partition views from the placed database, one session a corner, since a
+# session with several corners gives every model the slow clock-to-output
+define partition_views
+$(FLOW_BUILD)/$(1)/stamps/views.sha256: FORCE $(NETLIST_$(1)) $(FLOW_BUILD)/$(1)/place.odb
+	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),views))
+
+$(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) &: $(FLOW_BUILD)/$(1)/stamps/views.sha256
+	$$(call run_layout,$(1),views,slow)
+	$$(call run_layout,$(1),views,typical)
+	$$(call run_layout,$(1),views,fast)
+
+views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+.PHONY: views-$(1)
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))

@@ -1,0 +1,59 @@
+# lst_bank settings, by stage
+
+set macro_masters {fakeregfile_64x64 fakeram_256x64}
+set tag_master fakeregfile_64x64
+set waiter_master fakeram_256x64
+set partitions {}
+
+# Floorplan
+set target_utilization 0.52
+set core_height 163.08
+set core_margin 1.08
+set halo_width 2.0
+set row_halo_y 0.54
+
+# Tap cells and repair buffers come on top of the scan netlist's area
+set cell_growth 1.05
+
+# Pin edges, for the floorplan check
+set pin_edges {
+  top {cfg_* sts_* spare_* scan_* rst_n req_* cpl_*}
+  bottom {m2s_* s2m_* clk}
+}
+set pin_spots {{clk bottom 0.5}}
+
+# Power grid
+set strap_layer M5
+set strap_pitch 2.976
+set pin_layers {M5}
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Scan
+set scan_chain_count 4
+set scan_first_chain 0
+set scan_port_edge top
+
+# Placement
+set place_density 0.60
+
+# The B0 change puts a count of free ways into the allocate term, so every
+# endpoint behind it keeps 120 ps of setup slack in A0. The flow holds them
+# to that by its own reserve constraints, and reports them without.
+set reserve_nets {u_lookup.l1_allocate}
+set reserve_ps 120
+
+# Spares
+# The B0 allocate change gets its own group of the fastest cells next to the
+# pick logic, besides the clusters.
+set dedicated_spare_net u_lookup.l1_allocate
+set dedicated_spare_cells [concat [lrepeat 8 NAND2x1] [lrepeat 6 NOR2x1] [lrepeat 4 AOI22x1] \
+  [lrepeat 4 OAI22x1] [lrepeat 4 INVx1]]
+set dedicated_spare_flavour SL
+
+# Clock tree
+set clock_wire_layer M5
+set max_insertion_delay 0.600
+set max_skew 0.100

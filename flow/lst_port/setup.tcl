@@ -1,0 +1,47 @@
+# lst_port settings, by stage
+
+set macro_masters {fakeregfile_128x64}
+set queue_master fakeregfile_128x64
+set partitions {}
+
+# Floorplan
+# Each CXL port gets a slot: its M2S and S2M queue macros with their pins
+# facing a strip of logic between them, 9 um wide for the 300 wires that
+# leave the two macros.
+set target_utilization 0.54
+set port_count 4
+set pair_gap 9.0
+set core_margin 1.08
+set halo_width 2.0
+set row_halo_y 0.54
+set cell_growth 1.05
+
+# Pin edges, for the floorplan check
+set pin_edges {
+  bottom {cxl_*}
+  right {bank*}
+  top {cfg_* sts_* spare_* scan_* rst_n clk}
+}
+set pin_spots {}
+
+# Power grid
+set strap_layer M5
+set strap_pitch 2.976
+set pin_layers {M5}
+
+# Routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Scan
+set scan_chain_count 4
+set scan_first_chain 0
+set scan_port_edge top
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set clock_wire_layer M5
+set max_insertion_delay 0.600
+set max_skew 0.100

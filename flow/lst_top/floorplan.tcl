@@ -1,0 +1,114 @@
+# Top floorplan: banks in the east, port unit and top logic in the west column
+
+# Partitions
+set banks [instances_of lst_bank]
+set ports [instances_of lst_port]
+if {[llength $banks] != 4 || [llength $ports] != 1} {
+  error "floorplan: expected 4 lst_bank and 1 lst_port, found [llength $banks] and [llength $ports]"
+}
+set port_unit [lindex $ports 0]
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set port_width [microns [[$port_unit getMaster] getWidth]]
+set port_height [microns [[$port_unit getMaster] getHeight]]
+
+# Outline
+# West column as wide as the port unit, then a channel before each bank, and
+# a channel above and below the banks. Sizes snap to the row and site grid.
+set core_width [snap_up [expr {$port_width + 4 * ($channel_width + $bank_width)}] 0.432]
+set core_height [snap_up [expr {$bank_height + 2 * $channel_width}] 0.27]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_width [expr {$core_right + $core_margin}]
+set die_height [expr {$core_top + $core_margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+lassign [netlist_areas] cell_area partition_area scan_growth
+report_outline [list \
+  [format "top cell area           %9.1f um2" $cell_area] \
+  [format "scan swap growth        %9.1f um2" $scan_growth] \
+  [format "bank                    %9.3f x %.3f um" $bank_width $bank_height] \
+  [format "port unit               %9.3f x %.3f um" $port_width $port_height] \
+  [format "channel                 %9.3f um" $channel_width] \
+  [format "die                     %9.3f x %.3f um, %.2f:1" $die_width $die_height [expr {$die_width / $die_height}]]]
+
+# Partitions
+set x [expr {$core_left + $port_width + $channel_width}]
+set y [expr {$core_bottom + $channel_width}]
+foreach bank $banks {
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
+  set x [expr {[microns [[$bank getBBox] xMax]] + $channel_width}]
+}
+place_macro -macro_name [$port_unit getName] -location [list $core_left $core_bottom] -orientation R0
+set port_top [microns [[$port_unit getBBox] yMax]]
+set port_right [microns [[$port_unit getBBox] xMax]]
+
+# Configuration fence
+# The status copies beside the read mux would follow the first status
+# registers out to the banks, and the mux with them, so the configuration
+# registers are fenced near the ring node at the west edge. Cells outside
+# the fence never enter it, so it is sized for its own registers (twice
+# their area as scan flops, which is the fence's density).
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set config_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $config_pattern [$inst getName]]} {
+    lappend config_cells $inst
+  }
+}
+set scan_flop [[ord::get_db] findMaster ${scan_master_prefix}R]
+set config_area [expr {[llength $config_cells] * [microns [$scan_flop getWidth]] * [microns [$scan_flop getHeight]] / $config_density}]
+set fence_side [snap_up [expr {sqrt($config_area)}] 0.54]
+set fence_bottom [expr {($port_top + $core_top - $fence_side) / 2}]
+set region [odb::dbRegion_create $block config]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+  [expr {round(($core_left + $fence_side) * $dbu)}] [expr {round(($fence_bottom + $fence_side) * $dbu)}]
+foreach inst $config_cells {
+  $region addInst $inst
+}
+puts [format "floorplan: %d configuration cells fenced in %.2f x %.2f um" [llength $config_cells] $fence_side $fence_side]
+
+# Rows and taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Power grid
+# M1 and M2 rails and M5 straps serve the top's own cells. M6 and M7 straps
+# cross the partitions and drop onto their M5 supply pins. Vias between M6
+# and M7 get a wider cut pitch, because the default arrays break V6 spacing.
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $grid_cut_pitch
+
+define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+pdngen
+
+# Pins
+# Mesh pins above the top logic, CXL pins below the port unit, and the ring,
+# scan, clocks and resets on the west edge with the clocks and resets lowest.
+pin_region top $core_left $port_right {mesh_*}
+pin_region bottom $core_left $port_right {cxl_*}
+pin_region left $core_bottom [expr {$core_bottom + 6}] {clk ring_clk rst_n ring_rst_n}
+pin_region left [expr {$port_top + 2}] $core_top {ring_in_* ring_out_* scan_*}
+check_pins_assigned
+place_pins -hor_layers M4 -ver_layers M5

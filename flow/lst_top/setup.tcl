@@ -1,0 +1,52 @@
+# lst_top settings, by stage
+
+set macro_masters {}
+set partitions {lst_bank lst_port}
+
+# Floorplan
+# Banks stand side by side in the east, the port unit in the south-west
+# corner, and every gap between partitions or to the core edge is a channel.
+set channel_width 12.0
+set core_margin 2.16
+set partition_halo 1.08
+set target_aspect 2.5
+
+# The configuration registers are fenced in the west column at this density
+set config_pattern {^u_config\.}
+set config_density 0.5
+
+# The port unit's north side faces the top's own logic, not a channel
+set channel_sides {
+  lst_bank {top bottom right}
+  lst_port {right}
+}
+
+# Pin edges, for the floorplan check
+set pin_edges {
+  top {mesh_*}
+  bottom {cxl_*}
+  left {clk ring_clk rst_n ring_rst_n ring_in_* ring_out_* scan_*}
+}
+set pin_spots {{clk left 0.0} {ring_clk left 0.0} {rst_n left 0.0} {ring_rst_n left 0.0}}
+
+# Power grid
+set pin_layers {M7}
+set grid_cut_pitch {0.34 0.08}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+# Chains 0 to 19 belong to the partitions and only pass through the top.
+set scan_chain_count 4
+set scan_first_chain 20
+set scan_port_edge left
+
+# Placement
+set place_density 0.45
+
+# Clock tree
+set clock_trunk_layers {M6 M7}
+set max_insertion_delay 0.600
+set max_skew 0.100

@@ -1,0 +1,20 @@
+# First global placement, spares, then scan chains stitched by location
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
+
+read_stage swap
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Flops still move in the final placement, so the clusters aim at 80% of the distance
+insert_spare_clusters $spare_share [expr {0.8 * $spare_distance}]
+if {[info exists dedicated_spare_net]} {
+  insert_spare_group_near $dedicated_spare_net $dedicated_spare_cells $dedicated_spare_flavour
+}
+global_connect
+
+stitch_scan_chains $scan_chain_count $scan_first_chain $scan_port_edge
+
+save_stage global

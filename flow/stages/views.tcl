@@ -1,0 +1,66 @@
+# Views of a placed partition for the top: abstract LEF and one corner's model
+
+source flow/common/setup.tcl
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# The model's arcs must not carry the input driver, which the top supplies,
+# so its SDC is the func SDC without set_driving_cell.
+set source [open $::env(SDC)]
+set model_sdc [open $views_dir/$level.model.sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $model_sdc $line
+  }
+}
+close $source
+close $model_sdc
+
+read_timing_views
+read_db $build_dir/place.odb
+read_constraints $views_dir/$level.model.sdc
+estimate_parasitics -placement
+
+# Outputs that tie cells hold constant have no arc in the model. The top
+# reads this list to hold the same pins constant, as the flat netlist does.
+proc constant_value {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    switch -glob [$master getName] {
+      TIELO* { return 0 }
+      TIEHI* { return 1 }
+      BUF* - HB* { return [constant_value [[[$iterm getInst] findITerm A] getNet]] }
+      INV* {
+        set value [constant_value [[[$iterm getInst] findITerm A] getNet]]
+        return [expr {$value eq "" ? "" : 1 - $value}]
+      }
+    }
+  }
+  return ""
+}
+
+proc write_constants {path} {
+  set constants [open $path w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      set value [constant_value [$bterm getNet]]
+      if {$value ne ""} {
+        puts $constants "[$bterm getName] $value"
+      }
+    }
+  }
+  close $constants
+}
+
+write_timing_model -library_name $level $views_dir/$level.$corner.lib
+
+# The abstract and the list of constant outputs come with the slow model
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  write_constants $views_dir/$level.constants
+}
+
