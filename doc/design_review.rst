@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone. Every finding was shown with a concrete failing case and was fixed in
+the plan before the RTL was written. The rules that came out of it are part of
+:doc:`specification`, and the runs named below are described in
+:doc:`testbench`. ``make model`` runs the protocol models of
+:doc:`protocol_model`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Port 1 returns a DRS for one bank and an NDR for another in the same
+       cycle, each within its credits. The S2M queue macro has one write port,
+       so one header is lost, its entry never frees and its credit never
+       returns.
+     - high
+     - The two 32-bit headers of a cycle are written as one 64-bit word with a
+       valid bit for each half in flops. The read side passes one header a
+       cycle, and a port's NDR and DRS credits add up to 128.
+     - s2m_pairs
+   * - DR-2
+     - The bank came from the page number and the set from ``L[5:0]``, so a
+       4 KB page went to one bank. A streaming stop got 0.5 lines a cycle and
+       four stops about 1.4, against 1.969.
+     - high
+     - The bank is ``L[1:0]`` and the set ``L[7:2]``, each XORed with a fold
+       of ``L[39:8]``, which is also the tag.
+     - workload, s2m_pairs (its 4 KB stride part)
+   * - DR-3
+     - A stop's head request waits on one full bank and holds everything
+       behind it. A queue model gave 1,750 to 1,900 lines per 1,000 cycles
+       for random distinct lines.
+     - high
+     - Each stop keeps a queue for each bank, sized by the random-line run.
+     - random
+   * - DR-4
+     - Merged loads in sets 0 to 31 hold all 512 records, and a load to empty
+       set 40 retries for a record. It waits for a response to set 40, which
+       never comes, and 16 such retries stop the bank. A full ready queue had
+       no outcome at all.
+     - high
+     - A retry carries its cause and wakes on that cause's event. A retry
+       that enters while a response to its set is one stage behind enters
+       awake. Admission at L0 reserves the ready-queue slot.
+     - records, fullset, ``make model``
+   * - DR-5
+     - The bank dropped its ready only when the retry queue was full, with
+       two lookups and three requests already on the way, so a hot set lost
+       requests.
+     - high
+     - L0 admits a request only with a retry slot and a ready-queue slot
+       counted over L1 and L2. Requests wait in per-port lanes, and every
+       partition crossing runs on credits.
+     - fullset, hotset, port_stall, badtag_quota
+   * - DR-6
+     - A store retries for want of a record, a record frees, and a new load to
+       the same line allocates ahead of the store.
+     - medium
+     - L0 compares each new request with the retry queue, and a match retries
+       behind the older request.
+     - collide, ``make model``
+   * - DR-7
+     - The loop budget left out the macro derate (638 ps of logic and wire,
+       not 675) and the B0 count, which arrives 100 to 250 ps after the hit
+       vector. A 60 ps reserve could not hold B0 at 1.0 GHz without a resize.
+     - high
+     - A0 keeps 120 ps of slack on the allocate endpoints, a dedicated spare
+       group sits within 10 um of the pick logic, and synthesis keeps the
+       valid and allocate nets by name.
+     - routed A0 bank timing of those endpoints, and the B0 trial on the
+       placed bank
+   * - DR-8
+     - The tag macros keep stale or random words through reset, so the first
+       load may retry forever or join a list whose records were freed.
+     - high
+     - Each bank clears its 64 sets in 64 cycles after reset, and the tracker
+       holds mesh ready low and grants no S2M credit until then.
+     - core_reset (stale lines asked for again, and a request in the first
+       cycle of ready), ring, the four-state simulation (macros start
+       unknown)
+   * - DR-9
+     - S2M has no ready, so responses sent during a core reset were lost with
+       their credits, and a stale DRS could complete a new line that reused
+       its tag.
+     - high
+     - The core reset comes with the controllers' CXL.mem transaction reset.
+       S2M credits are granted again after the clear, M2S credit counters
+       restart at zero, and traffic waits for CONTROL.enable.
+     - core_reset, ring_reset, ring
+   * - DR-10
+     - M5 is vertical in ASAP7, so the port unit's bank pins on its east edge
+       could not be on M5.
+     - medium
+     - Pins on north and south edges are on M5, on east and west edges on M4.
+     - pin placement, the floorplan check in CI
+   * - DR-11
+     - The spare cluster named a mux cell, which ASAP7 lacks.
+     - medium
+     - AO22 takes its place.
+     - spare placement in the flow
+
+Second review
+-------------
+
+The fixed plan was reviewed again by reading it, with nothing run. Six more
+cases were worked through. Each failure was confirmed, and all but one are
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - A younger request passes an older one to the same line while the
+       older one is still on its way from L1 or L2 to the retry queue.
+     - Confirmed. Fixed by comparing each new request with the retrying
+       lookups in L1 and L2 as well as with the queue (:doc:`specification`,
+       section Same-line order).
+     - collide, pipeline model
+   * - A CXL port without credit blocks the other ports at the mesh stops.
+       The stop queues are per bank and shared by the four ports, so a full
+       queue stops the stop.
+     - Confirmed and open. A fix needs a per-port stop signal on the mesh
+       port.
+     - port_stall measures how far the stall reaches
+   * - Retries for one stalled CXL port fill the shared retry queue and the
+       waiter records.
+     - Confirmed. Fixed by four retry slots for each port and a per-port
+       record limit (RECORDS register).
+     - port_stall, hotset
+   * - A woken retry allocates while its port's ready queue is full.
+     - Confirmed. Fixed by applying the ready-queue admission to woken
+       retries too.
+     - port_stall, pipeline model
+   * - The initial CXL credits are lost when the tracker and a controller
+       leave reset at different times.
+     - Confirmed. Fixed by ``cxl_lst_ready`` and ``cxl_ctl_ready``
+       (:doc:`interface`, section Credits and the ready signals).
+     - core_reset
+   * - The ring cannot hold off a write while the node is busy or the core
+       domain is in reset.
+     - Confirmed. Fixed by passing such a packet on with done clear, so that
+       software sends it again.
+     - ring
