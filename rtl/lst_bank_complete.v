@@ -60,10 +60,9 @@ module lst_bank_complete (
     end
   end
 
+  // The completion is zero in every cycle without a send
   always @(posedge clk) begin
-    if (send) begin
-      cpl_word <= nofill_valid ? nofill_word : done_data;
-    end
+    cpl_word <= (nofill_word & {51{nofill_pop}}) | (done_data & {51{done_pop}});
   end
 
 endmodule

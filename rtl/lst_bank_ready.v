@@ -17,7 +17,6 @@ module lst_bank_ready (
   reg  [62:0]  header;
   wire [3:0]   can_send;
   wire [3:0]   grant;
-  wire         send;
 
   genvar port;
   generate
@@ -63,8 +62,6 @@ module lst_bank_ready (
     .grant   (grant)
   );
 
-  assign send = (can_send != 4'd0);
-
   // Output register
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -74,11 +71,10 @@ module lst_bank_ready (
     end
   end
 
+  // The header is zero in every cycle without a send
   always @(posedge clk) begin
-    if (send) begin
-      header <= (heads[62:0] & {63{grant[0]}}) | (heads[125:63] & {63{grant[1]}})
-              | (heads[188:126] & {63{grant[2]}}) | (heads[251:189] & {63{grant[3]}});
-    end
+    header <= (heads[62:0] & {63{grant[0]}}) | (heads[125:63] & {63{grant[1]}})
+            | (heads[188:126] & {63{grant[2]}}) | (heads[251:189] & {63{grant[3]}});
   end
 
   assign m2s_data = {1'b0, header};

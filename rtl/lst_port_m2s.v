@@ -317,11 +317,18 @@ module lst_port_m2s (
     end
   end
 
-  // Data is zero in idle cycles, so it needs no enable or reset.
-  reg [62:0] m2s_data;
+  // Data is zero in idle cycles, so it needs no enable. The reset term clears it at the
+  // same edge as the valids, since the sends of the first reset cycle still come from the
+  // state before reset.
+  reg  [62:0] m2s_data;
+  wire        load_req;
+  wire        load_rwd;
+
+  assign load_req = send_req & reset_n;
+  assign load_rwd = send_rwd & reset_n;
 
   always @(posedge clk) begin
-    m2s_data <= ({63{send_req}} & req_head) | ({63{send_rwd}} & rwd_head);
+    m2s_data <= ({63{load_req}} & req_head) | ({63{load_rwd}} & rwd_head);
   end
 
   assign cxl_m2s_data = {1'b0, m2s_data};

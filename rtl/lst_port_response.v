@@ -54,11 +54,16 @@ module lst_port_response (
     end
   end
 
+  // Data is zero while bank_valid is low, reset included.
+  wire [3:0] load;
+
+  assign load = grant & {4{reset_n}};
+
   always @(posedge clk) begin
-    bank_data <= ({12{grant[0]}} & response[11:0])
-               | ({12{grant[1]}} & response[23:12])
-               | ({12{grant[2]}} & response[35:24])
-               | ({12{grant[3]}} & response[47:36]);
+    bank_data <= ({12{load[0]}} & response[11:0])
+               | ({12{load[1]}} & response[23:12])
+               | ({12{load[2]}} & response[35:24])
+               | ({12{load[3]}} & response[47:36]);
   end
 
 endmodule

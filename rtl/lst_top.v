@@ -4,7 +4,7 @@
 // between the partitions passes one channel register here, and credits make those
 // registers invisible to the protocol.
 module lst_top #(
-  parameter STOP_QUEUE_DEPTH = 2,
+  parameter STOP_QUEUE_DEPTH = 3,
   parameter CPL_QUEUE_DEPTH  = 6
 ) (
   input  wire         clk,
@@ -101,6 +101,12 @@ module lst_top #(
   wire [3:0]   port_s2m_valid;
   wire [47:0]  port_s2m_data;
   wire [3:0]   port_s2m_credit;
+
+  // Bit 63 of every M2S header is the upper opcode bit and always 0. The port unit
+  // ties it, so the top drives those four pins itself and leaves the port's open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [255:0] port_cxl_m2s_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Bank status and limits
   wire [3:0]   bank_sts_ready;
@@ -373,7 +379,7 @@ module lst_top #(
     .bank3_s2m_credit (port_s2m_credit[3]),
     .cxl_req_valid    (cxl_req_valid),
     .cxl_rwd_valid    (cxl_rwd_valid),
-    .cxl_m2s_data     (cxl_m2s_data),
+    .cxl_m2s_data     (port_cxl_m2s_data),
     .cxl_req_credit   (cxl_req_credit),
     .cxl_rwd_credit   (cxl_rwd_credit),
     .cxl_ndr_valid    (cxl_ndr_valid),
@@ -391,6 +397,15 @@ module lst_top #(
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign cxl_m2s_data[255]     = 1'b0;
+  assign cxl_m2s_data[254:192] = port_cxl_m2s_data[254:192];
+  assign cxl_m2s_data[191]     = 1'b0;
+  assign cxl_m2s_data[190:128] = port_cxl_m2s_data[190:128];
+  assign cxl_m2s_data[127]     = 1'b0;
+  assign cxl_m2s_data[126:64]  = port_cxl_m2s_data[126:64];
+  assign cxl_m2s_data[63]      = 1'b0;
+  assign cxl_m2s_data[62:0]    = port_cxl_m2s_data[62:0];
 
   // Top chains
   assign scan_out[23:20] = 4'd0;

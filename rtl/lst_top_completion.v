@@ -134,7 +134,8 @@ module lst_top_completion #(
       assign pop = head_valid && mesh_cpl_ready[s] && ready_gate;
 
       lst_top_skid #(
-        .WIDTH (49)
+        .WIDTH       (49),
+        .CLEAR_EMPTY (1)
       ) u_output (
         .clk        (clk),
         .rst_n      (rst_n),

@@ -1,6 +1,8 @@
 // Configuration and status registers in the core domain. The ring node holds the index and
-// write data still while its request is up, so we sample them only while the synchronized
-// request is high and our acknowledge is low, and hold the read data until the request falls.
+// write data still while its request is up. We copy them once the synchronized request is
+// high, carry out the access from that copy in the next cycle and then raise the acknowledge,
+// holding the read data until the request falls. The read select and its data stay local,
+// because the bank status is copied next to the read mux as well.
 module lst_top_config (
   input  wire         clk,
   input  wire         rst_n,
@@ -28,10 +30,15 @@ module lst_top_config (
   localparam [7:0] STATUS     = 8'h04;
 
   reg  [8:0]  records;
+  reg         pending;
+  reg  [7:0]  index;
+  reg         write;
+  reg  [8:0]  write_data;
+  reg  [47:0] lines;
+  reg  [19:0] retries;
   reg  [11:0] selected;
   wire        request;
-  wire        access;
-  wire        write;
+  wire        capture;
 
   // Request synchronizer
   lst_sync #(
@@ -43,17 +50,29 @@ module lst_top_config (
     .out   (request)
   );
 
-  assign access = request && !ack;
-  assign write  = access && ring_write;
+  assign capture = request && !ack && !pending;
 
   // Handshake
   always @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
-    end else if (access) begin
-      ack <= 1'b1;
+      pending <= 1'b0;
+      ack     <= 1'b0;
+    end else if (capture) begin
+      pending <= 1'b1;
+    end else if (pending) begin
+      pending <= 1'b0;
+      ack     <= 1'b1;
     end else if (!request) begin
       ack <= 1'b0;
+    end
+  end
+
+  // Copy of the held request
+  always @(posedge clk) begin
+    if (capture) begin
+      index      <= ring_index;
+      write      <= ring_write;
+      write_data <= ring_write_data;
     end
   end
 
@@ -65,20 +84,20 @@ module lst_top_config (
       ports   <= 2'd2;
       quota   <= 6'd16;
       records <= 9'd128;
-    end else if (write) begin
-      case (ring_index)
+    end else if (pending && write) begin
+      case (index)
         CONTROL: begin
-          enable <= ring_write_data[0];
+          enable <= write_data[0];
         end
         INTERLEAVE: begin
-          granule <= ring_write_data[2:0];
-          ports   <= ring_write_data[5:4];
+          granule <= write_data[2:0];
+          ports   <= write_data[5:4];
         end
         QUOTA: begin
-          quota <= ring_write_data[5:0];
+          quota <= write_data[5:0];
         end
         RECORDS: begin
-          records <= ring_write_data[8:0];
+          records <= write_data[8:0];
         end
         default: begin
         end
@@ -99,10 +118,16 @@ module lst_top_config (
     end
   end
 
+  // Bank status, copied again beside the read mux
+  always @(posedge clk) begin
+    lines   <= bank_lines;
+    retries <= bank_retries;
+  end
+
   // Read select
   always @(*) begin
     selected = 12'd0;
-    casez (ring_index)
+    casez (index)
       CONTROL: begin
         selected[0] = enable;
       end
@@ -121,13 +146,13 @@ module lst_top_config (
         selected[2] = enable;
       end
       8'b0000_10??: begin
-        selected[11:0] = bank_lines[12*ring_index[1:0] +: 12];
+        selected[11:0] = lines[12*index[1:0] +: 12];
       end
       8'b0000_11??: begin
-        selected[4:0] = bank_retries[5*ring_index[1:0] +: 5];
+        selected[4:0] = retries[5*index[1:0] +: 5];
       end
       8'b001?_????: begin
-        selected[5:0] = core_counts[6*ring_index[4:0] +: 6];
+        selected[5:0] = core_counts[6*index[4:0] +: 6];
       end
       default: begin
       end
@@ -135,7 +160,7 @@ module lst_top_config (
   end
 
   always @(posedge clk) begin
-    if (access) begin
+    if (pending) begin
       read_data <= selected;
     end
   end

@@ -1,7 +1,8 @@
-// Outstanding requests per core. A stop's head request passes only if its core's count,
-// plus the heads of lower-numbered stops with the same core, stays below the quota; we
-// count those heads whether or not they move this cycle, so a stop can lose a cycle near
-// the quota but two stops never overrun it together.
+// Outstanding requests per core. A stop's head request passes only if its core's count, plus
+// that core's requests that passed in the last cycle and the heads of lower-numbered stops with
+// the same core, stays below the quota. Passed requests reach the counters a cycle later to
+// keep the adders off the admission path. We count those heads whether or not they move this
+// cycle, so a stop can lose a cycle near the quota but two stops never overrun it together.
 module lst_top_quota (
   input  wire         clk,
   input  wire         rst_n,
@@ -16,6 +17,8 @@ module lst_top_quota (
 );
 
   reg  [5:0] count [0:31];
+  reg  [3:0] passed;
+  reg  [4:0] passed_core [0:3];
   wire [4:0] core [0:3];
   wire [4:0] leaving_core [0:3];
   wire [1:0] ahead [0:3];
@@ -39,13 +42,34 @@ module lst_top_quota (
                   + {1'b0, head_valid[1] && (core[1] == core[3])}
                   + {1'b0, head_valid[2] && (core[2] == core[3])};
 
+  // Requests passed in the last cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= 4'd0;
+    end else begin
+      passed <= accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    passed_core[0] <= core[0];
+    passed_core[1] <= core[1];
+    passed_core[2] <= core[2];
+    passed_core[3] <= core[3];
+  end
+
   // Check per stop
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_check
+      wire [2:0] recent;
       wire [6:0] claimed;
 
-      assign claimed     = {1'b0, count[core[s]]} + {5'd0, ahead[s]};
+      assign recent      = {2'd0, passed[0] && (passed_core[0] == core[s])}
+                         + {2'd0, passed[1] && (passed_core[1] == core[s])}
+                         + {2'd0, passed[2] && (passed_core[2] == core[s])}
+                         + {2'd0, passed[3] && (passed_core[3] == core[s])};
+      assign claimed     = {1'b0, count[core[s]]} + {4'd0, recent} + {5'd0, ahead[s]};
       assign quota_ok[s] = (claimed < {1'b0, quota});
     end
   endgenerate
@@ -57,10 +81,10 @@ module lst_top_quota (
       wire [2:0] arriving;
       wire [2:0] leaving;
 
-      assign arriving = {2'd0, accept[0] && (core[0] == c)}
-                      + {2'd0, accept[1] && (core[1] == c)}
-                      + {2'd0, accept[2] && (core[2] == c)}
-                      + {2'd0, accept[3] && (core[3] == c)};
+      assign arriving = {2'd0, passed[0] && (passed_core[0] == c)}
+                      + {2'd0, passed[1] && (passed_core[1] == c)}
+                      + {2'd0, passed[2] && (passed_core[2] == c)}
+                      + {2'd0, passed[3] && (passed_core[3] == c)};
       assign leaving  = {2'd0, depart[0] && (leaving_core[0] == c)}
                       + {2'd0, depart[1] && (leaving_core[1] == c)}
                       + {2'd0, depart[2] && (leaving_core[2] == c)}

@@ -4,7 +4,7 @@
 // over the stops whose head request has a lane credit for its port, into the channel register
 // in front of the bank's pins. The bank returns a lane credit for every lane entry it frees.
 module lst_top_request #(
-  parameter STOP_QUEUE_DEPTH = 2
+  parameter STOP_QUEUE_DEPTH = 3
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -33,6 +33,7 @@ module lst_top_ring (
   wire        ack;
   wire        core_running;
   wire        take;
+  wire        pass;
   wire        emit;
 
   // Synchronizers from the core domain
@@ -45,9 +46,10 @@ module lst_top_ring (
     .out   ({core_running, ack})
   );
 
-  // Take and emit. A stale acknowledge after a ring reset must fall before we take a packet.
+  // Take, pass and emit. A stale acknowledge after a ring reset must fall before we take a packet.
   assign take = ring_in_valid && (ring_in_data[63:58] == NODE) && !ring_in_data[56]
               && (state == IDLE) && core_running && !ack;
+  assign pass = ring_in_valid && !take;
   assign emit = (state == SEND) && !ring_in_valid;
 
   // Access
@@ -113,15 +115,19 @@ module lst_top_ring (
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= (ring_in_valid && !take) || emit;
+      ring_out_valid <= pass || emit;
     end
   end
 
   always @(posedge ring_clk) begin
-    if (emit) begin
+    if (!ring_rst_n) begin
+      ring_out_data <= 64'd0;
+    end else if (emit) begin
       ring_out_data <= {packet_head, !abandoned, packet_body};
-    end else begin
+    end else if (pass) begin
       ring_out_data <= ring_in_data;
+    end else begin
+      ring_out_data <= 64'd0;
     end
   end
 

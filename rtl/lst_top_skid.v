@@ -1,6 +1,7 @@
 // Two-entry buffer whose oldest entry always sits in the head register
 module lst_top_skid #(
-  parameter WIDTH = 64
+  parameter WIDTH       = 64,
+  parameter CLEAR_EMPTY = 0
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -15,13 +16,24 @@ module lst_top_skid #(
 
   reg  [WIDTH-1:0] head_data;
   reg  [WIDTH-1:0] skid_data;
+  wire [WIDTH-1:0] head_next;
   wire             head_load;
   wire             skid_load;
   wire             head_clk;
   wire             skid_clk;
 
-  // Entry loads
-  assign head_load = (!head_valid || pop) && (push || skid_valid);
+  // Entry loads. With CLEAR_EMPTY the head loads zeros whenever it empties, so that an
+  // output taken straight from it reads 0 while not valid.
+  generate
+    if (CLEAR_EMPTY) begin : g_clear
+      assign head_load = !head_valid || pop;
+      assign head_next = skid_valid ? skid_data : ({WIDTH{push}} & push_data);
+    end else begin : g_hold
+      assign head_load = (!head_valid || pop) && (push || skid_valid);
+      assign head_next = skid_valid ? skid_data : push_data;
+    end
+  endgenerate
+
   assign skid_load = push && head_valid && (!pop || skid_valid);
 
   // Occupancy
@@ -44,7 +56,7 @@ module lst_top_skid #(
   );
 
   always @(posedge head_clk) begin
-    head_data <= skid_valid ? skid_data : push_data;
+    head_data <= head_next;
   end
 
   lst_clock_gate u_skid_gate (
