@@ -2,6 +2,9 @@
 
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 4
+
+# Netlists of the final stage by default; CI has only the placed ones
+CHECK_STAGE ?= final
 .PHONY: four-state four-state-netlist $(foreach level,$(LEVELS),scan-$(level))
 
 # $(call simulate,SOURCES AND OPTIONS,TOP,LOG,PASS LINE,FORBIDDEN TEXT)
@@ -12,16 +15,16 @@ define simulate
 endef
 
 # Scan shift through every chain of a placed level
-SCAN_NETLISTS_lst_bank ?= build/lst_bank/place.v
-SCAN_NETLISTS_lst_port ?= build/lst_port/place.v
-SCAN_NETLISTS_lst_top ?= build/lst_top/place.v build/lst_bank/place.v build/lst_port/place.v
+SCAN_NETLISTS_lst_bank ?= build/lst_bank/$(CHECK_STAGE).v
+SCAN_NETLISTS_lst_port ?= build/lst_port/$(CHECK_STAGE).v
+SCAN_NETLISTS_lst_top ?= $(foreach level,lst_top lst_bank lst_port,build/$(level)/$(CHECK_STAGE).v)
 SCAN_CHAINS_lst_bank := 4
 SCAN_CHAINS_lst_port := 4
 SCAN_CHAINS_lst_top := 24
 SCAN_DEFINES_lst_top := +define+SCAN_RING_CLOCK
 
 define scan_rules
-scan-$(1): $(CHECKS_BUILD)/cells/models.f
+scan-$(1): $(CHECKS_BUILD)/cells/models.f $$(SCAN_NETLISTS_$(1))
 	@mkdir -p $(CHECKS_BUILD)/scan/$(1)
 	@tclsh scripts/scan_chains.tcl $(1) $(CHECKS_BUILD)/scan/$(1)/chains.txt $(CHECKS_BUILD)/scan/$(1)/chains.args \
 		$$(SCAN_NETLISTS_$(1)); \
@@ -34,7 +37,7 @@ scan-$(1): $(CHECKS_BUILD)/cells/models.f
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
-# Workload run in four states; no control output may be unknown once reset has acted
+# Workload run in four states, which fails on any control output unknown after reset
 FOUR_STATE_RUN ?= +test=workload +seed=1
 FOUR_STATE_FORBIDDEN := "unknown control output" "unknown at ring edge"
 
@@ -44,6 +47,23 @@ FOUR_STATE_RTL = $(filter-out $(addprefix rtl/,$(notdir $(FOUR_STATE_SWAP))),$(R
 four-state:
 	$(call simulate,$(FOUR_STATE_RTL) $(wildcard models/*.v) -f tb/files.f $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/rtl/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
 
-FOUR_STATE_NETLISTS ?= build/lst_top/place.v build/lst_bank/place.v build/lst_port/place.v
-four-state-netlist: $(CHECKS_BUILD)/cells/models.f
+FOUR_STATE_NETLISTS ?= $(foreach level,lst_top lst_bank lst_port,build/$(level)/$(CHECK_STAGE).v)
+four-state-netlist: $(CHECKS_BUILD)/cells/models.f $(FOUR_STATE_NETLISTS)
 	$(call simulate,-nospecify $(FOUR_STATE_NETLISTS) $(NETLIST_MODELS) -f $(CHECKS_BUILD)/cells/models.f -f tb/files.f $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/netlist/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
+
+# Flat timing of the top with its partitions, each mode at both corners, one
+# session a corner
+FLAT_BUILD ?= build
+FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(FLAT_BUILD)/$(level)/$(CHECK_STAGE).v $(FLAT_BUILD)/$(level)/route.spef)
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+		mode=$${run%.*}; corner=$${run#*.}; \
+		MODE=$$mode CORNER=$$corner STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLAT_BUILD) REPORT=$(CHECKS_BUILD)/flat/$$run.rpt \
+			$(PNR) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat/$$run.log 2>&1 || status=1; \
+		grep -h "^$$mode $$corner: \|^FAIL" $(CHECKS_BUILD)/flat/$$run.log || { echo "FAIL $$run: no figures"; status=1; }; \
+	done; \
+	exit $$status

@@ -6,11 +6,19 @@ LEC := eqcheck
 PNR_THREADS ?= 4
 export PNR_THREADS
 PNR := laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+export PNR_HOOKS := tools/hooks
 
 SYNTH_THREADS ?= 8
 LEC_THREADS ?= 8
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
+
+# The machine's tools that the flow calls; CI stops at once if one is missing
+MACHINE_TOOLS := $(SYNTH) $(SIM) $(LEC) laypnr signoff openroad verilator tclsh
+tools-check:
+	@missing=""; for tool in $(MACHINE_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+		if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
+.PHONY: tools-check
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(LEC) --version; $(SIM) --version; laypnr --version)
 
