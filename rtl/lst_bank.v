@@ -145,7 +145,7 @@ module lst_bank #(
   wire         record_return;
   wire [8:0]   record_return_index;
   wire [1:0]   record_return_port;
-  wire [2:0]   walk_free;
+  wire [3:0]   walk_free;
   wire         walk_push;
   wire [9:0]   walk_push_data;
   wire [11:0]  ready_free;

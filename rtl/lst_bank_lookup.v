@@ -57,7 +57,7 @@ module lst_bank_lookup #(
   output wire          record_return,
   output wire [8:0]    record_return_index,
   output wire [1:0]    record_return_port,
-  input  wire [2:0]    walk_free,
+  input  wire [3:0]    walk_free,
   output wire          walk_push,
   output wire [9:0]    walk_push_data,
 
@@ -77,10 +77,11 @@ module lst_bank_lookup #(
   // opcode 41:40 (0 load, 1 store, 2 prefetch), line 39:0.
   // Entry word: valid 0, state 1 (1 WRITE), store waiting 2, head 11:3,
   // port 13:12, tag 45:14.
-  localparam [1:0] CAUSE_LINE   = 2'd0;
-  localparam [1:0] CAUSE_SET    = 2'd1;
-  localparam [1:0] CAUSE_RECORD = 2'd2;
-  localparam [1:0] CAUSE_ORDER  = 2'd3;
+  // Retries for a busy line and for a full set both wake on a response
+  // lookup to their set, so they share one cause code.
+  localparam [1:0] CAUSE_TABLE  = 2'd0;
+  localparam [1:0] CAUSE_RECORD = 2'd1;
+  localparam [1:0] CAUSE_ORDER  = 2'd2;
 
   // Table clear
   reg        clearing;
@@ -177,7 +178,7 @@ module lst_bank_lookup #(
   endgenerate
 
   assign nofill_room = nofill_free > ({2'b00, l1_prefetch} + {2'b00, l2_prefetch});
-  assign walk_room   = walk_free > ({2'b00, l1_resp} + {2'b00, l2_resp});
+  assign walk_room   = walk_free > ({3'b000, l1_resp} + {3'b000, l2_resp});
 
   // L0 pick: response, then woken retry, then new request
   wire        resp_go;
@@ -416,9 +417,7 @@ module lst_bank_lookup #(
   assign record_short = !l1_record_ok && ((!any_hit && any_free) || (l1_load && readable));
   assign nofill       = l1_request && !l1_order && l1_fetch && !l1_allocate && !record_short;
   assign retry        = l1_request && !l1_allocate && !joining && !nofill;
-  assign cause        = l1_order ? CAUSE_ORDER :
-                        record_short ? CAUSE_RECORD :
-                        (!any_hit && !any_free) ? CAUSE_SET : CAUSE_LINE;
+  assign cause        = l1_order ? CAUSE_ORDER : (record_short ? CAUSE_RECORD : CAUSE_TABLE);
 
   assign resp_match = l1_resp_way & l1_way_valid & (way_state ^ {WAYS{l1_resp_drs}});
   assign resp_hit   = (resp_match != {WAYS{1'b0}});
@@ -544,7 +543,7 @@ module lst_bank_lookup #(
   // A retry enters the queue awake if its event came while it was in the
   // pipeline, a freed record since its L0 or a response to its set now in L1.
   assign l2_awake = ((l2_cause == CAUSE_RECORD) && (l2_record_event || record_freed))
-                    || ((l2_cause == CAUSE_LINE || l2_cause == CAUSE_SET) && wake_set_valid && set_same_l2);
+                    || ((l2_cause == CAUSE_TABLE) && wake_set_valid && set_same_l2);
 
   assign insert_port      = l2_port;
   assign insert           = l2_retry && l2_new;

@@ -25,7 +25,7 @@ module lst_bank_records (
   // List heads from response lookups
   input  wire         walk_push,
   input  wire [9:0]   walk_push_data,
-  output wire [2:0]   walk_free,
+  output wire [3:0]   walk_free,
 
   output wire         record_freed,
 
@@ -142,11 +142,13 @@ module lst_bank_records (
   wire       head_valid;
   wire [9:0] head_data;
   wire       head_pop;
-  wire [2:0] head_count;
+  wire [3:0] head_count;
 
+  // Eight heads absorb the walk's lost cycles (macro conflicts with L2
+  // writes, completion credits) so that responses rarely wait for room
   lst_fifo #(
     .WIDTH (10),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_heads (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -158,7 +160,7 @@ module lst_bank_records (
     .count     (head_count)
   );
 
-  assign walk_free = 3'd4 - head_count;
+  assign walk_free = 4'd8 - head_count;
 
   // Walk engine. A read that loses its macro to an L2 write waits in the
   // pending register and goes out the next cycle.

@@ -45,10 +45,10 @@ module lst_bank_retry (
   output wire [4:0]    occupancy
 );
 
-  // Causes: 0 line, 1 set, 2 record, 3 order
-  localparam [1:0] CAUSE_LINE   = 2'd0;
-  localparam [1:0] CAUSE_RECORD = 2'd2;
-  localparam [1:0] CAUSE_ORDER  = 2'd3;
+  // Causes: 0 busy line or full set, 1 record, 2 order
+  localparam [1:0] CAUSE_TABLE  = 2'd0;
+  localparam [1:0] CAUSE_RECORD = 2'd1;
+  localparam [1:0] CAUSE_ORDER  = 2'd2;
 
   wire [15:0] valid;
   wire [15:0] asleep;
@@ -88,7 +88,7 @@ module lst_bank_retry (
       wire        set_wake;
       wire        record_wake;
 
-      assign set_wake    = wake_set_valid && (payload[80:75] == wake_set) && (cause != CAUSE_RECORD);
+      assign set_wake    = wake_set_valid && (payload[80:75] == wake_set) && (cause == CAUSE_TABLE);
       assign record_wake = wake_record && (cause == CAUSE_RECORD);
 
       assign valid[entry]     = valid_bit;
@@ -107,7 +107,7 @@ module lst_bank_retry (
           valid_bit    <= 1'b0;
           asleep_bit   <= 1'b0;
           inflight_bit <= 1'b0;
-          cause        <= CAUSE_LINE;
+          cause        <= CAUSE_TABLE;
         end else if (insert_onehot[entry]) begin
           valid_bit    <= 1'b1;
           asleep_bit   <= !insert_awake && (insert_cause != CAUSE_ORDER);

@@ -4,8 +4,8 @@
 // between the partitions passes one channel register here, and credits make those
 // registers invisible to the protocol.
 module lst_top #(
-  parameter STOP_QUEUE_DEPTH = 3,
-  parameter CPL_QUEUE_DEPTH  = 6
+  parameter STOP_QUEUE_DEPTH = 2,
+  parameter CPL_QUEUE_DEPTH  = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -47,7 +47,6 @@ module lst_top #(
 );
 
   // Resets and readiness
-  wire         mesh_rst_n;
   wire         top_rst_n;
   wire [3:0]   bank_rst_n;
   wire         port_rst_n;
@@ -121,7 +120,6 @@ module lst_top #(
     .ring_rst_n      (ring_rst_n),
     .bank_sts_ready  (bank_sts_ready),
     .port_sts_ready  (port_sts_ready),
-    .mesh_rst_n      (mesh_rst_n),
     .top_rst_n       (top_rst_n),
     .bank_rst_n      (bank_rst_n),
     .port_rst_n      (port_rst_n),
@@ -139,7 +137,6 @@ module lst_top #(
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
     .allow           (banks_ready && port_ready && enable),
-    .ready_gate      (mesh_rst_n),
     .mesh_req_valid  (mesh_req_valid),
     .mesh_req_ready  (mesh_req_ready),
     .mesh_req_data   (mesh_req_data),
@@ -160,7 +157,6 @@ module lst_top #(
     .clk             (clk),
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
-    .ready_gate      (mesh_rst_n),
     .bank_ready      (bank_ready),
     .bank_cpl_valid  (cpl_valid),
     .bank_cpl_data   (cpl_data),

@@ -3,12 +3,11 @@
 // queue slot. Each stop takes one completion a cycle, round-robin over the banks whose head
 // completion is for it, into a two-entry output buffer whose head drives the mesh pins.
 module lst_top_completion #(
-  parameter CPL_QUEUE_DEPTH = 6
+  parameter CPL_QUEUE_DEPTH = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire         ready_gate,
   input  wire [3:0]   bank_ready,
   input  wire [3:0]   bank_cpl_valid,
   // Header bits 63:49 are reserved and always 0, so they are neither registered nor queued.
@@ -131,7 +130,7 @@ module lst_top_completion #(
                     | ({49{grant[4*s + 3]}} & queue_head[3][48:0]);
 
       // Output buffer
-      assign pop = head_valid && mesh_cpl_ready[s] && ready_gate;
+      assign pop = head_valid && mesh_cpl_ready[s];
 
       lst_top_skid #(
         .WIDTH       (49),
@@ -148,7 +147,7 @@ module lst_top_completion #(
         .skid_valid (skid_valid)
       );
 
-      assign mesh_cpl_valid[s]        = head_valid && ready_gate;
+      assign mesh_cpl_valid[s]         = head_valid;
       assign mesh_cpl_data[64*s +: 64] = {15'd0, head};
 
       // Departures, which lower the core's count a cycle later

@@ -4,13 +4,12 @@
 // over the stops whose head request has a lane credit for its port, into the channel register
 // in front of the bank's pins. The bank returns a lane credit for every lane entry it frees.
 module lst_top_request #(
-  parameter STOP_QUEUE_DEPTH = 3
+  parameter STOP_QUEUE_DEPTH = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire         allow,
-  input  wire         ready_gate,
   input  wire [3:0]   mesh_req_valid,
   output wire [3:0]   mesh_req_ready,
   // Bits 111:73 of each stop are reserved and ignored.
@@ -57,7 +56,7 @@ module lst_top_request #(
       wire        full_next;
 
       // Input buffer
-      assign push = mesh_req_valid[s] && ready[s] && ready_gate;
+      assign push = mesh_req_valid[s] && ready[s];
 
       lst_top_skid #(
         .WIDTH (73)
@@ -104,7 +103,7 @@ module lst_top_request #(
         end
       end
 
-      assign mesh_req_ready[s] = ready[s] && ready_gate;
+      assign mesh_req_ready[s] = ready[s];
     end
   endgenerate
 

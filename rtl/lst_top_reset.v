@@ -6,8 +6,7 @@ module lst_top_reset (
   input  wire       ring_rst_n,
   input  wire [3:0] bank_sts_ready,
   input  wire       port_sts_ready,
-  output reg        mesh_rst_n,
-  output reg        top_rst_n,
+  output wire       top_rst_n,
   output reg  [3:0] bank_rst_n,
   output reg        port_rst_n,
   output wire       ring_node_rst_n,
@@ -17,13 +16,11 @@ module lst_top_reset (
   output reg        core_up
 );
 
-  wire core_rst_n;
-
   // Synchronizers
   lst_reset_sync u_core_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (top_rst_n)
   );
 
   lst_reset_sync u_ring_sync (
@@ -32,14 +29,13 @@ module lst_top_reset (
     .rst_n_out (ring_node_rst_n)
   );
 
-  // Partition resets. The partitions register theirs again at the pin, so the top's own
-  // logic takes a second flop too and leaves reset in the same cycle as they do. The
-  // first flop also closes the mesh handshakes from the first edge of a reset.
+  // Partition resets. The partitions register theirs again at the pin, so they enter and
+  // leave reset two cycles after the top's own logic. The top closes the mesh ports from
+  // the first edge, and the partitions' outputs of those two cycles fall into top registers
+  // that are already in reset.
   always @(posedge clk) begin
-    bank_rst_n <= {4{core_rst_n}};
-    port_rst_n <= core_rst_n;
-    mesh_rst_n <= core_rst_n;
-    top_rst_n  <= mesh_rst_n;
+    bank_rst_n <= {4{top_rst_n}};
+    port_rst_n <= top_rst_n;
   end
 
   // Readiness

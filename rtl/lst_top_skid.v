@@ -22,12 +22,12 @@ module lst_top_skid #(
   wire             head_clk;
   wire             skid_clk;
 
-  // Entry loads. With CLEAR_EMPTY the head loads zeros whenever it empties, so that an
-  // output taken straight from it reads 0 while not valid.
+  // Entry loads. With CLEAR_EMPTY the head loads zeros in reset and whenever it empties,
+  // so that an output taken straight from it reads 0 while not valid.
   generate
     if (CLEAR_EMPTY) begin : g_clear
-      assign head_load = !head_valid || pop;
-      assign head_next = skid_valid ? skid_data : ({WIDTH{push}} & push_data);
+      assign head_load = !rst_n || !head_valid || pop;
+      assign head_next = {WIDTH{rst_n}} & (skid_valid ? skid_data : ({WIDTH{push}} & push_data));
     end else begin : g_hold
       assign head_load = (!head_valid || pop) && (push || skid_valid);
       assign head_next = skid_valid ? skid_data : push_data;
