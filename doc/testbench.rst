@@ -36,7 +36,9 @@ a change in the same time step as the edge races the gated clock in Verilator
 (we saw the port unit leave reset one edge late that way).
 
 All randomness comes from one generator in the package, seeded by ``+seed``,
-so a run repeats exactly in every process and in both simulators. Every run
+so a run repeats exactly in every process and in both simulators. The random
+bits on idle data buses come from a second generator, so that they leave the
+traffic of a seed unchanged. Every run
 starts the same way: ``rst_n`` and ``ring_rst_n`` low (20 ``clk`` cycles after
 five ``ring_clk`` cycles), a wait for ``STATUS.ready`` through the ring, a
 check that ``CONTROL`` still reads 0, and then the run's own configuration of
@@ -49,17 +51,21 @@ A mesh stop keeps a request on its port, unchanged, until it is taken. It gives
 every request an id that none of its outstanding requests has, and every store a
 write-buffer index that no outstanding store has, so that the reference model
 can name each one. Loads and prefetches carry random ``wbuf`` bits and every
-request carries random reserved bits, which the tracker must ignore. The stop
-lowers ``mesh_cpl_ready`` at random, with the percentage each run sets.
+request carries random reserved bits, which the tracker must ignore, and the
+data bus carries random bits while valid is low. The stop lowers
+``mesh_cpl_ready`` at random, with the percentage each run sets.
 
 A controller raises ``cxl_ctl_ready`` a set number of cycles after ``rst_n``
-rises and grants 32 Req and 32 RwD credits once ``cxl_lst_ready`` is high,
-never before. It returns a credit 2 to 4 cycles after each header that it takes.
+rises and grants its Req and RwD credits once ``cxl_lst_ready`` is high, never
+before. Each run sets the grant, from 1 to the 127 allowed, so that both
+scarce and full counters are seen. The controller returns a credit 2 to 4
+cycles after each header that it takes (40 in ``core_reset``).
 It answers each MemRd with a DRS and each MemWr with an NDR after a random
 delay, picking at random among the answers that are due, so responses leave
 out of order and an NDR and a DRS often leave together on one port. Each
 response carries random tag bits 15:12 and reserved bits, and the error bit at
-the run's rate. A run can hold the responses of chosen lines or of a port, stop
+the run's rate, and the S2M data buses carry random bits while their valid is
+low. A run can hold the responses of chosen lines or of a port, stop
 the credits of a port, force pairs (an NDR only together with a DRS while both
 kinds are outstanding), and send headers whose tags name nothing in flight. The
 controllers take their transaction reset with ``rst_n``.
@@ -126,6 +132,9 @@ need. The same outputs must be low from the third edge after ``rst_n`` falls
 until 64 cycles after it rises, and ``mesh_req_ready`` must stay low while
 ``CONTROL.enable`` is known to be 0. A completion must stay on its port,
 unchanged, until it is taken, and a valid header must not hold unknown bits.
+``mesh_cpl_data`` of a stop, ``cxl_m2s_data`` of a port and ``ring_out_data``
+must be 0 in every cycle in which their valid is low, except in the first three
+edges after a reset falls.
 
 The ring model checks every packet out against the one in. A packet for
 another node, or with done set, must come out unchanged one ring cycle later. A
@@ -134,9 +143,10 @@ the core domain has been out of reset for 300 ``clk`` cycles, and must be
 passed on unchanged while the node is busy or the core domain is in reset. The
 node's answer must carry the node, write bit, index and sequence of the access
 it took (and a write's data unchanged) with done set, and may only appear in a
-cycle in which no packet is passed on. ``ring_out_valid`` must be low from the
-third ring cycle of a ring reset. Within three ring cycles after a ring reset
-ends any outcome is accepted, and software sends a lost access again.
+cycle in which no packet is passed on. ``ring_out_valid`` must be low in every
+ring cycle of a ring reset. Packets that arrive in the first two ring cycles
+after a ring reset ends are lost, so nothing may come out for them, and
+software sends such an access again after its time-out.
 
 Runs
 ----
@@ -192,8 +202,10 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        port is not held back; ``BANK_RETRIES`` counts the waiting loads
      - DR-4
    * - ``hotset``
-     - 2,400 requests from all 32 cores over twelve lines of one set
-     - everything completes in order per stop; ``BANK_RETRIES`` at most 16
+     - 3,600 requests from all 32 cores over twelve lines of one set in each
+       bank, two M2S credits a port
+     - everything completes in order per stop; ``BANK_RETRIES`` of every bank
+       at most 16
      - DR-5
    * - ``port_stall``
      - stop 0 streams lines of every port, stops 1 to 3 only lines of the other
@@ -202,8 +214,9 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        3,000 cycles of the stall, at least 1,000; then everything completes
      - DR-5
    * - ``s2m_pairs``
-     - 6,000 alternating loads and stores to random lines with forced
-       NDR/DRS pairs; then four stops each on a 4 KB stride (granule 6)
+     - 600 stores alone, then 600 loads alone; 6,000 alternating loads and
+       stores to random lines with forced NDR/DRS pairs; then four stops each
+       on a 4 KB stride (granule 6)
      - at least 1,000 cycles with an NDR and a DRS on one port;
        ``FIGURE stride_lines_per_kcycle`` over 2,000 cycles
      - DR-1, DR-2
@@ -220,7 +233,8 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
        cycles in mid-traffic; the controllers wait 150 cycles before
-       ``cxl_ctl_ready``
+       ``cxl_ctl_ready`` and grant only 8 M2S credits, each returned 40 cycles
+       late, so that a counter that kept credits over the reset overdraws
      - outputs low through reset and clear; registers back at their reset
        values; a request presented before ``CONTROL.enable`` is taken in the
        first cycle of ``mesh_req_ready``; the held lines go out again into a
@@ -236,11 +250,13 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
    * - ``ring``
      - every register; unused indexes; all-ones writes; two packets back to
        back; traffic under one, two and four ports (``INTERLEAVE`` 0x00, 0x15,
-       0x32, 0x27); six held lines; ``CONTROL.enable`` cleared; a read while
+       0x32, 0x27); ten held lines and 63 loads joining them; ``CONTROL.enable``
+       cleared; a read while
        ``rst_n`` is low; other nodes' packets throughout
      - reset values; writable fields 0x1, 0x37, 0x3F, 0x1FF; unused indexes read
        0 and ignore writes; the second packet comes back with done clear;
-       ``BANK_LINES`` and ``CORE_COUNT`` of the held lines; no request taken
+       ``BANK_LINES`` of every bank (1 to 4 held lines) and ``CORE_COUNT`` of
+       every core (loads joining them); no request taken
        while disabled; the read comes back with done clear while the core is
        in reset, then is carried out
      - DR-8, DR-9
@@ -320,8 +336,7 @@ The bench fails a run on ``req_to_m2s_cycles`` above 13 and on
 printed, and sign-off judges ``lines_per_kcycle`` against its goal. We measure
 it late and long because the first 1,500 cycles carry no responses and run
 ahead, and the rate then swings by about 3% over a few thousand cycles (from
-1,914 to 2,044 in 4,000-cycle windows over five seeds, about 1,975 on
-average).
+1,914 to 2,044 in 4,000-cycle windows over five seeds).
 
 Running it
 ----------
@@ -341,7 +356,11 @@ Results
 -------
 
 On the current RTL every run ends with ``BENCH PASS`` in Verilator and in the
-four-state simulator. The twelve Verilator runs take 7.1 s together.
+four-state simulator, and also from random register and memory contents
+(Verilator with ``--x-initial unique``). The twelve Verilator runs take about
+8 s together, and four more seeds of each run pass as well. Sign-off's
+gate-level check passes all twelve runs on the synthesized netlist from three
+random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -351,13 +370,20 @@ four-state simulator. The twelve Verilator runs take 7.1 s together.
    * - ``req_to_m2s_cycles``
      - 12
    * - ``lines_per_kcycle``
-     - 1,989
+     - 1,984 (1,955 to 1,999 over eleven seeds)
    * - ``random_lines_per_kcycle``
-     - 1,898
+     - 1,895
    * - ``stride_lines_per_kcycle``
-     - 2,000
+     - 1,985
    * - ``stall_other_lines_per_kcycle``
-     - 1,661
+     - 1,673
+
+Sign-off's mutant check catches 27 of 30 mutants drawn over all modules and 17
+of 20 in control logic. The survivors change only timing or fairness (one
+credit fewer between a bank and the port unit, the Req/RwD preference and a
+completion arbiter's pointer when idle), or nothing that a pin can show (the
+reserved opcode decoded a second time, a write clock edge of an S2M queue that
+no read sees, the reset of a credit pin register that is idle in reset).
 
 Limits of the bench
 -------------------

@@ -241,9 +241,12 @@ module lst_cxl_model
           end
         end
 
-        // S2M responses out: injected headers first, then due responses in random order
+        // S2M responses out: injected headers first, then due responses in random order.
+        // Idle data is random, since the tracker must look at it only with its valid.
         next_cxl_ndr_valid[port] = 1'b0;
         next_cxl_drs_valid[port] = 1'b0;
+        next_cxl_ndr_data[32*port +: 32] = idle_word();
+        next_cxl_drs_data[32*port +: 32] = idle_word();
         next_ndr_injected[port] = 1'b0;
         next_drs_injected[port] = 1'b0;
         if (injections[port].size() != 0) begin
@@ -269,19 +272,17 @@ module lst_cxl_model
             end
           end
         end
-        if (!hold_port[port]) begin
-          if (!send_drs && drs_credits[port] != 0) begin
-            drs_position = pick_due(port, 1'b0);
-          end
-          if (!send_ndr && ndr_credits[port] != 0) begin
-            ndr_position = pick_due(port, 1'b1);
-          end
-          // Pair mode sends a lone header only when the other kind has nothing outstanding.
-          if (pair_mode && (drs_position < 0) != (ndr_position < 0)) begin
-            if ((drs_position >= 0 && count_kind(port, 1'b1) != 0) || (ndr_position >= 0 && count_kind(port, 1'b0) != 0)) begin
-              drs_position = -1;
-              ndr_position = -1;
-            end
+        if (!send_drs && drs_credits[port] != 0) begin
+          drs_position = pick_due(port, 1'b0);
+        end
+        if (!send_ndr && ndr_credits[port] != 0) begin
+          ndr_position = pick_due(port, 1'b1);
+        end
+        // Pair mode sends a lone header only when the other kind has nothing outstanding.
+        if (pair_mode && (drs_position < 0) != (ndr_position < 0)) begin
+          if ((drs_position >= 0 && count_kind(port, 1'b1) != 0) || (ndr_position >= 0 && count_kind(port, 1'b0) != 0)) begin
+            drs_position = -1;
+            ndr_position = -1;
           end
         end
         if (drs_position >= 0) begin

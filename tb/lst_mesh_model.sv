@@ -54,6 +54,9 @@ module lst_mesh_model
         presenting = 1'b1;
       end
       next_valid[stop] = presenting;
+      if (!presenting) begin
+        next_data[112*stop +: 112] = {idle_word(), idle_word(), idle_word(), 16'(idle_word())};
+      end
 
       next_ready[stop] = random_range(99) < completion_ready_percent;
     end

@@ -86,6 +86,7 @@ package lst_ref_pkg;
     if (random_state == 0) begin
       random_state = 64'd1;
     end
+    idle_state = 64'h2545_F491_4F6C_DD1D ^ {seed, 32'd0};
   endfunction
 
   function automatic bit [31:0] random_word();
@@ -93,6 +94,16 @@ package lst_ref_pkg;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[63:32];
+  endfunction
+
+  // Idle data on the design's inputs draws from a stream of its own, so that it leaves the traffic unchanged.
+  bit [63:0] idle_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic bit [31:0] idle_word();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return idle_state[63:32];
   endfunction
 
   function automatic int unsigned random_range(int unsigned high, int unsigned low = 0);
@@ -156,7 +167,6 @@ package lst_ref_pkg;
   int unsigned m2s_credit_grant = 32;
   int unsigned credit_return_delay = 2;
   int unsigned ctl_ready_delay = 4;
-  bit hold_port[PORTS] = '{default: 1'b0};
   bit stall_port[PORTS] = '{default: 1'b0};
   bit hold_line[bit [39:0]];
   bit pair_mode = 1'b0;
@@ -207,13 +217,11 @@ package lst_ref_pkg;
     bit write;
     bit [11:0] tag;
     bit [1:0] port;
-    bit [9:0] wbuf;
     int index;
     longint issue_cycle;
     longint response_cycle = -1;
     bit error;
     longint first_completion = -1;
-    int completions;
     request_record store;
   endclass
 
@@ -400,7 +408,6 @@ package lst_ref_pkg;
       transaction.write = write;
       transaction.tag = header.tag;
       transaction.port = port[1:0];
-      transaction.wbuf = header.wbuf;
       transaction.index = owner.transactions.size();
       transaction.issue_cycle = cycle;
       owner.transactions.push_back(transaction);
@@ -613,7 +620,6 @@ package lst_ref_pkg;
           record.assigned = 1'b1;
           record.exact = candidates == 1;
           record.index = transaction.index;
-          transaction.completions++;
           if (transaction.first_completion < 0) begin
             transaction.first_completion = cycle;
           end

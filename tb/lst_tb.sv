@@ -179,10 +179,13 @@ module lst_tb;
       reset_high_cycles++;
     end
 
-    // No control output is unknown once reset has acted, and data is 0 while its valid is low
+    // No control output is unknown once reset has acted, and data is 0 while its valid is low.
+    // Outputs may keep their values for three edges after rst_n falls.
     if (core_reset_acted) begin
       assert (!$isunknown(control_outputs))
         else $error("cycle %0d: unknown control output %b", cycle, control_outputs);
+    end
+    if (core_reset_acted && !(rst_n !== 1'b1 && reset_low_cycles <= RESET_GRACE)) begin
       for (int stop = 0; stop < STOPS; stop++) begin
         if (mesh_cpl_valid[stop] === 1'b0 && mesh_cpl_data[64*stop +: 64] !== 64'd0) begin
           fail($sformatf("stop %0d: completion data %h while valid is low", stop, mesh_cpl_data[64*stop +: 64]));
@@ -704,7 +707,6 @@ module lst_tb;
     cycles(length);
     hold_line.delete();
     for (int port = 0; port < PORTS; port++) begin
-      hold_port[port] = 1'b0;
       stall_port[port] = 1'b0;
     end
     rst_n <= #(INPUT_DELAY) 1'b1;
@@ -1142,11 +1144,9 @@ module lst_tb;
     ring_write(REG_RECORDS, 128);
   endtask
 
-  // Thirty-two cores on twelve lines of one set
+  // Thirty-two cores on twelve lines of one set in every bank
   task automatic run_hotset();
-    bit [39:0] pool[12];
-    int bank = random_range(3);
-    int set = random_range(63);
+    bit [39:0] pool[48];
     bit [31:0] retries;
 
     configure(32'h20, 16, 128);
@@ -1154,17 +1154,22 @@ module lst_tb;
     response_delay_max = 80;
     error_percent = 5;
     completion_ready_percent = 80;
-    foreach (pool[index]) begin
-      pool[index] = pick_line(bank, set, -1);
-    end
-    for (int stop = 0; stop < STOPS; stop++) begin
-      for (int index = 0; index < 600; index++) begin
-        push(stop, pool[random_range(11)], random_opcode(50, 30, 15), 4 * random_range(7) + stop);
+    for (int bank = 0; bank < 4; bank++) begin
+      int set = random_range(63);
+      for (int index = 0; index < 12; index++) begin
+        pool[12 * bank + index] = pick_line(bank, set, -1);
       end
     end
-    cycles(3000);
-    ring_read(REG_BANK_RETRIES + bank, retries);
-    check(retries <= 16, $sformatf("bank %0d reports %0d retries", bank, retries));
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 900; index++) begin
+        push(stop, pool[random_range(47)], random_opcode(50, 30, 15), 4 * random_range(7) + stop);
+      end
+    end
+    cycles(2000);
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_read(REG_BANK_RETRIES + bank, retries);
+      check(retries <= 16, $sformatf("bank %0d reports %0d retries", bank, retries));
+    end
     drain(40000);
   endtask
 
@@ -1213,6 +1218,16 @@ module lst_tb;
     response_delay_max = 60;
     error_percent = 10;
     completion_ready_percent = 90;
+    // One kind at a time first: only RwD, then only Req, on every port
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int index = 0; index < 150; index++) begin
+          push(stop, {random_word(), 8'(random_word())}, kind ? OP_LOAD : OP_STORE, random_range(CORES - 1));
+        end
+      end
+      drain(5000);
+    end
+
     pair_mode = 1'b1;
     for (int stop = 0; stop < STOPS; stop++) begin
       for (int index = 0; index < 1500; index++) begin
@@ -1337,7 +1352,9 @@ module lst_tb;
 
   // Core reset alone, twice, in mid-traffic
   task automatic run_core_reset();
+    // Few credits, returned late, so that a counter that kept its credits over the reset overdraws.
     ctl_ready_delay = 150;
+    credit_return_delay = 40;
     for (int round = 0; round < 2; round++) begin
       bit [39:0] stale[4];
 
@@ -1481,12 +1498,22 @@ module lst_tb;
       push(index % STOPS, held[index], OP_LOAD, 3 + index % 2);
     end
     wait_accepted(start + 10, 1000);
-    cycles(400);
+    cycles(100);
+
+    // Core c joins them with 1 to 3 loads, so every core count differs from its neighbours.
+    for (int core = 0; core < CORES; core++) begin
+      for (int index = 0; index <= core % 3; index++) begin
+        push(core % STOPS, held[random_range(9)], OP_LOAD, core);
+      end
+    end
+    wait_accepted(start + 73, 1000);
+    cycles(300);
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(REG_BANK_LINES + bank, bank + 1);
     end
-    expect_register(REG_CORE_COUNT + 3, 5);
-    expect_register(REG_CORE_COUNT + 4, 5);
+    for (int core = 0; core < CORES; core++) begin
+      expect_register(REG_CORE_COUNT + core, model.core_outstanding[core]);
+    end
     hold_line.delete();
     drain(3000);
 
@@ -1541,7 +1568,7 @@ module lst_tb;
       "hotset": m2s_credit_grant = 2;
       "badtag_quota": m2s_credit_grant = 1;
       "s2m_pairs": m2s_credit_grant = 64;
-      "core_reset": m2s_credit_grant = 100;
+      "core_reset": m2s_credit_grant = 8;
       default: m2s_credit_grant = 32;
     endcase
 
