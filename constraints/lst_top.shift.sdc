@@ -47,10 +47,26 @@ set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan ports, west edge
-set_input_delay {*}$core -max 2000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The top's last chain holds the ring_clk flops, so its two ports are timed
+# against ring_clk and every other chain against clk.
+set names {scan_en}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend names "scan_in\[$chain\]"
+}
+set core_scan [get_ports $names]
+set_input_delay {*}$core -max 2000 $core_scan
+set_input_delay {*}$core -min 0 $core_scan
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[23]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[23]}]
+set names {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend names "scan_out\[$chain\]"
+}
+set core_scan_out [get_ports $names]
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[23]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[23]}]
 
 # Ring and core crossings
 # Every path between ring_clk and clk goes through the ring node's request and

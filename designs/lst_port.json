@@ -73,7 +73,7 @@
       "+test=ring +seed=12"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/specification.rst",
   "model": "tb/lst_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64"

@@ -1,0 +1,133 @@
+# Tumbes-LST build: synthesis, layout, equivalence and sign-off per level
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE all ci bench signoff help
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS := lst_bank lst_port lst_top
+RTL := $(sort $(wildcard rtl/*.v))
+RTL_lst_bank := $(filter-out rtl/lst_port% rtl/lst_top%,$(RTL))
+RTL_lst_port := $(filter-out rtl/lst_bank% rtl/lst_top%,$(RTL))
+RTL_lst_top := $(RTL)
+SIGNOFF := signoff
+
+# Set to a folder to have each fresh netlist touch NOTIFY_DIR/synth.LEVEL
+NOTIFY_DIR ?=
+
+all: $(foreach level,$(LEVELS),synth-$(level))
+
+help:
+	@echo "per level: synth-L lec-L design-L early-L signoff-L (L in $(LEVELS))"
+	@echo "also: bench model ci signoff, and the layout stages of flow/flow.mk"
+
+FORCE:
+
+# $(call fingerprint,STAMP,FILES): STAMP holds the hashes of FILES and of the
+# tools, and is rewritten only when they change, so that a stage depending on
+# it is redone for a change of content and not of date.
+define fingerprint
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tools/checks.mk
+-include scripts/checks.mk
+
+# Sign-off checks without a layout, run by CI at every landing. Mutants and
+# coverage cost about four minutes a level: make ci MUTANTS=0 COVERAGE=0 leaves them out.
+MUTANTS ?= 1
+COVERAGE ?= 1
+DESIGN_CHECKS := lock,design,bench$(if $(filter 1,$(COVERAGE)),$(comma)coverage)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+# What a whole sign-off run reads; flow/flow.mk has the rules that make them.
+# SIGNOFF_LAYOUT=FOLDER judges a copy of a level's build folder instead.
+SIGNOFF_LAYOUT ?=
+$(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) ?= build/$(level)/synth/$(level).v build/$(level)/final.def build/$(level)/final.gds))
+
+# Early checks read the placed bank and the other levels' netlists
+EARLY_lst_bank ?= build/lst_bank/place.def
+EARLY_lst_port ?= build/lst_port/synth/lst_port.v
+EARLY_lst_top ?= build/lst_top/synth/lst_top.v
+
+# Stages per level
+define level_rules
+build/$(1)/synth/inputs.sha256: FORCE
+	$$(call fingerprint,$$@,$$(RTL_$(1)) tools/synth.tcl constraints/$(1).func.sdc $$(wildcard constraints/$(1).reserve.sdc))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	$$(call synthesize,$(1),$$(RTL_$(1)))
+	@cat build/$(1)/synth/summary.txt
+	$$(if $$(NOTIFY_DIR),mkdir -p $$(NOTIFY_DIR) && touch $$(NOTIFY_DIR)/synth.$(1))
+
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/lec/synth.sha256: FORCE build/$(1)/synth/$(1).v
+	$$(call fingerprint,$$@,build/$(1)/synth/$(1).v $$(RTL_$(1)) $$(LEC_SCRIPTS))
+
+build/$(1)/lec/synth.pass: build/$(1)/lec/synth.sha256
+	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/synth/stages,build/$(1)/lec/synth,,$$(RTL_$(1)))
+	touch $$@
+
+lec-$(1): build/$(1)/lec/synth.pass
+
+design-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(DESIGN_CHECKS)
+
+early-$(1): $$(EARLY_$(1))
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_$(1))
+
+signoff-$(1): $$(if $$(SIGNOFF_LAYOUT),,$$(SIGNOFF_INPUTS_$(1)))
+	$$(SIGNOFF) run signoff/$(1).toml $$(if $$(SIGNOFF_LAYOUT),-D layout=$$(SIGNOFF_LAYOUT))
+
+clean-$(1):
+	rm -rf build/$(1) build/signoff/$(1) build/signoff/$(1).early
+
+.PHONY: synth-$(1) lec-$(1) design-$(1) early-$(1) signoff-$(1) clean-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The placed bank's netlist against the RTL, with the scan chains cut off
+build/lst_bank/lec/place.sha256: FORCE build/lst_bank/place.v build/lst_bank/synth/lst_bank.v
+	$(call fingerprint,$@,build/lst_bank/place.v $(RTL_lst_bank) $(LEC_SCRIPTS))
+
+build/lst_bank/lec/place.pass: build/lst_bank/lec/place.sha256
+	$(call equivalence,lst_bank,build/lst_bank/place.v,build/lst_bank/synth/stages,build/lst_bank/lec/place,scan_out,$(RTL_lst_bank))
+	touch $@
+
+lec-lst_bank-place: build/lst_bank/lec/place.pass
+.PHONY: lec-lst_bank-place
+
+# Bench on the simulator
+BENCH_TOP ?= lst_tb
+BENCH_RUNS ?= tb/runs.txt
+bench:
+	$(call bench,$(RTL) $(wildcard models/*.v) -f tb/files.f,$(BENCH_RUNS),$(BENCH_TOP),build/bench)
+
+# Every level from scratch to a whole sign-off run, partitions first, one at
+# a time, then the project's own checks
+signoff:
+	@failed=""; for step in $(foreach level,$(LEVELS),signoff-$(level)) checks; do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# CI: about 20 minutes. It places only the bank, so the own checks read placed netlists.
+CI_STEPS := bench four-state design-lst_bank design-lst_port design-lst_top \
+	place-lst_bank lec-lst_bank-place check-lst_bank scan-lst_bank \
+	early-lst_bank early-lst_port early-lst_top
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step CHECK_STAGE=place; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
