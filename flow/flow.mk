@@ -2,13 +2,13 @@
 
 FLOW_BUILD ?= build
 PARTITIONS := lst_bank lst_port
-LAYOUT_STAGES := floorplan swap global place
+LAYOUT_STAGES := floorplan swap global place cts route final
 FLOW_LIBRARY := $(sort $(wildcard flow/common/*.tcl))
 
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 
-# The top reads each placed partition as an abstract, a model a corner and its tied outputs
+# The top reads each partition as an abstract, a model a corner and its tied outputs
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(part)/views/$(part).$(view)))
 
 # Stage scripts, and the stage that each one goes on from
@@ -16,6 +16,9 @@ SCRIPT_floorplan := flow/stages/floorplan.tcl
 SCRIPT_swap := flow/stages/scan_swap.tcl
 SCRIPT_global := flow/stages/global_place.tcl
 SCRIPT_place := flow/stages/place.tcl
+SCRIPT_cts := flow/stages/clock.tcl
+SCRIPT_route := flow/stages/route.tcl
+SCRIPT_final := flow/stages/final.tcl
 SCRIPT_views := flow/stages/views.tcl
 SCRIPT_picture := flow/stages/picture.tcl
 SCRIPT_reserve := flow/stages/reserve.tcl
@@ -23,7 +26,14 @@ FROM_floorplan :=
 FROM_swap := floorplan
 FROM_global := swap
 FROM_place := global
-FROM_views := place
+FROM_cts := place
+FROM_route := cts
+FROM_final := route
+FROM_views := final
+
+# Each level's own script for a stage
+LEVEL_SCRIPT_floorplan := floorplan.tcl
+LEVEL_SCRIPT_cts := clock.tcl
 
 # Flow-only constraints that hold the bank's allocate endpoints to their reserve
 RESERVE_LEVELS := lst_bank
@@ -43,7 +53,7 @@ endef
 
 # $(call stage_inputs,LEVEL,STAGE)
 stage_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(RESERVE_SDC_$(1)) $(FLOW_LIBRARY) $(SCRIPT_$(2)) \
-	flow/$(1)/setup.tcl $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl) \
+	$(wildcard $(PNR_HOOKS)/*.tcl) flow/$(1)/setup.tcl $(if $(LEVEL_SCRIPT_$(2)),flow/$(1)/$(LEVEL_SCRIPT_$(2))) \
 	$(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb) \
 	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS))
 
@@ -51,7 +61,7 @@ define layout_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)
 	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),$(2)))
 
-$(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def $(if $(filter place,$(2)),$(FLOW_BUILD)/$(1)/place.v) &: $(FLOW_BUILD)/$(1)/stamps/$(2).sha256
+$(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def $(if $(filter place final,$(2)),$(FLOW_BUILD)/$(1)/$(2).v) &: $(FLOW_BUILD)/$(1)/stamps/$(2).sha256
 	$$(call run_layout,$(1),$(2))
 
 $(FLOW_BUILD)/$(1)/stamps/$(2).png.sha256: FORCE $(FLOW_BUILD)/$(1)/$(2).def
@@ -63,28 +73,36 @@ $(FLOW_BUILD)/$(1)/$(2).png: $(FLOW_BUILD)/$(1)/stamps/$(2).png.sha256
 		> $(FLOW_BUILD)/$(1)/logs/$(2).png.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).png.log; exit 1; }
 endef
 
+# $(call reserve_report,LEVEL,STAGE)
+define reserve_report
+$(FLOW_BUILD)/$(1)/reports/$(2).reserve.rpt: $(FLOW_BUILD)/$(1)/$(2).odb $(SCRIPT_reserve)
+	@echo "$(1): reserve at $(2)"
+	@$(call stage_env,$(1)) STAGE=$(2) $(PNR) $(SCRIPT_reserve) > $(FLOW_BUILD)/$(1)/logs/$(2).reserve.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).reserve.log; exit 1; }
+endef
+
 define layout_level
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
 
 floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.png
+cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/cts.png
+route-$(1): $(FLOW_BUILD)/$(1)/route.odb $(FLOW_BUILD)/$(1)/route.png $(if $(filter $(1),$(RESERVE_LEVELS)),$(FLOW_BUILD)/$(1)/reports/route.reserve.rpt)
+final-$(1): $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.png $(FLOW_BUILD)/$(1)/final.gds
 place-$(1): $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/place.png $(if $(filter $(1),$(RESERVE_LEVELS)),$(FLOW_BUILD)/$(1)/reports/place.reserve.rpt)
 
-$(FLOW_BUILD)/$(1)/reports/place.reserve.rpt: $(FLOW_BUILD)/$(1)/place.odb $(SCRIPT_reserve)
-	@echo "$(1): reserve at place"
-	@$(call stage_env,$(1)) STAGE=place $(PNR) $(SCRIPT_reserve) > $(FLOW_BUILD)/$(1)/logs/place.reserve.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/place.reserve.log; exit 1; }
+$(foreach stage,place route,$(eval $(call reserve_report,$(1),$(stage))))
 
 check-$(1): $(FLOW_BUILD)/$(1)/place.def
 	@$(call stage_env,$(1)) DEF=$(FLOW_BUILD)/$(1)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) place-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
-# Partition views from the placed database, one session a corner, since a
+# Partition views from the final database, one session a corner, since a
 # session with several corners gives every model the slow clock-to-output
 define partition_views
-$(FLOW_BUILD)/$(1)/stamps/views.sha256: FORCE $(NETLIST_$(1)) $(FLOW_BUILD)/$(1)/place.odb
+$(FLOW_BUILD)/$(1)/stamps/views.sha256: FORCE $(NETLIST_$(1)) $(FLOW_BUILD)/$(1)/final.odb
 	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),views))
 
 $(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) &: $(FLOW_BUILD)/$(1)/stamps/views.sha256
@@ -96,3 +114,29 @@ views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 .PHONY: views-$(1)
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call partition_views,$(part))))
+
+# GDS: the final DEF merged with the cells' and partitions' GDS by KLayout.
+# The technology file names the LEFs relative to the DEF's folder, or the
+# merged GDS loses its vias, so each level gets a run-time copy.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACROS_lst_bank := fakeregfile_64x64 fakeram_256x64
+MACROS_lst_port := fakeregfile_128x64
+MACROS_lst_top :=
+BLOCKS_lst_top := $(PARTITIONS)
+
+define level_gds
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(foreach part,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(part)/final.gds)
+	@echo "$(1): GDS"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/$(1)/$(1).lyt --reference-dir $(FLOW_BUILD)/$(1) \
+		--lef-files $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(ASAP7_DIR)/lef/$(macro).lef) \
+		$(foreach part,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(part)/views/$(part).lef)
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+		-rd in_files="$(CELL_GDS) $(foreach part,$(BLOCKS_$(1)),$(FLOW_BUILD)/$(part)/final.gds)" \
+		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(FLOW_BUILD)/$(1)/$(1).lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))

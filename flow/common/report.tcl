@@ -30,6 +30,7 @@ proc report_stage {stage} {
   set figures [area_figures]
   dict set figures wns_ps [sta::worst_slack -max]
   dict set figures tns_ps [sta::total_negative_slack -max]
+  dict set figures hold_wns_ps [sta::worst_slack -min]
 
   set file [open $prefix.summary w]
   dict for {key value} $figures {

@@ -10,6 +10,7 @@ set_thread_count $::env(PNR_THREADS)
 # One corner a session: slow (SS, 0.63 V, 100 C) unless a views run asks for another
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corner_tags {slow SS typical TT fast FF}
+set stage_corners [list $corner]
 
 # Kit cells
 set site_name asap7sc7p5t
@@ -34,4 +35,5 @@ source flow/common/views.tcl
 source flow/common/save.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
+source flow/common/hooks.tcl
 source flow/$level/setup.tcl

@@ -50,10 +50,6 @@ proc add_spare_group {prefix cells flavour x y clock_net} {
   return [llength $placed]
 }
 
-# Clusters sit on a grid over the flops: one at the middle of the flops of
-# every grid square that holds any. The pitch is the widest at which every
-# flop is within reach of its square's cluster, narrowed while the clusters
-# come to less than their share of the cell area.
 # Grid squares that hold flops, each with the middle of its flops, their most
 # common clock and the distance from the middle to the farthest of them
 proc spare_squares {flops pitch} {
@@ -85,6 +81,10 @@ proc spare_squares {flops pitch} {
   return $squares
 }
 
+# Clusters sit on a grid over the flops: one at the middle of the flops of
+# every grid square that holds any. The pitch is the widest at which every
+# flop is within reach of its square's cluster, narrowed while the clusters
+# come to less than their share of the cell area.
 proc insert_spare_clusters {share distance} {
   set block [ord::get_db_block]
   set cell_area 0.0
@@ -148,10 +148,9 @@ proc insert_spare_group_near {net_name cells flavour} {
   puts "spares: $count cells next to [$driver getName], the driver of $net_name"
 }
 
-# The final placement drags spare cells along their clock and scan nets.
-# Before legalization each group is packed again into a few short rows at
-# its own point, the driver of its net for the dedicated group, so that
-# legalization moves it little.
+# A group's cells are created on one point. Before legalization they are
+# packed into a few short rows there, and the dedicated group beside the
+# driver of its net, so that legalization moves them little.
 proc gather_spares {{anchor_net ""}} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]

@@ -30,24 +30,45 @@ proc read_physical_views {} {
   }
 }
 
-# The session's corner. The macros have a typical view only, which serves
-# every corner with the derate of the SDC.
-proc read_timing_views {} {
+# Liberty of one corner, or of several with -corner. The macros have a
+# typical view only, which serves every corner with the derate of the SDC.
+proc read_corner_views {corner {scene ""}} {
   set lib_dir $::platform_dir/lib/NLDM
-  set tag [dict get $::corner_tags $::corner]
+  set tag [dict get $::corner_tags $corner]
+  set files {}
   foreach flavour [netlist_flavours] {
     set vt ${flavour}VT
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   foreach master $::macro_masters {
-    read_liberty $lib_dir/$master.lib
+    lappend files $lib_dir/$master.lib
   }
   foreach partition $::partitions {
-    read_liberty $::env(FLOW_BUILD)/$partition/views/$partition.$::corner.lib
+    lappend files $::env(FLOW_BUILD)/$partition/views/$partition.$corner.lib
+  }
+  foreach file $files {
+    if {$scene eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $scene $file
+    }
+  }
+}
+
+# The session's corner, or the slow and fast corners together where a stage
+# repairs hold
+proc read_timing_views {} {
+  if {[llength $::stage_corners] == 1} {
+    read_corner_views [lindex $::stage_corners 0]
+    return
+  }
+  define_corners {*}$::stage_corners
+  foreach corner $::stage_corners {
+    read_corner_views $corner $corner
   }
 }
 
@@ -87,6 +108,10 @@ proc read_constraints {{sdc ""}} {
   }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+
+  # The hold cells are among the weak xp cells, but hold repair on macro
+  # inputs needs about 50 ps a pin, which takes five plain buffers
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
 # A partition's outputs that tie cells hold, as its views stage listed them
@@ -105,8 +130,13 @@ proc hold_partition_constants {partition} {
   }
 }
 
-# A stage that goes on from a saved database
+# A stage that goes on from a saved database. From the clock tree on, the
+# SDC is read against the built tree: propagated clocks, and port budgets
+# from the tree's mean arrival.
 proc read_stage {stage} {
+  if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+  }
   read_timing_views
   read_db $::build_dir/$stage.odb
   read_constraints

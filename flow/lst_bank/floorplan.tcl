@@ -38,8 +38,10 @@ set waiter_master_ref [[lindex $waiters 0] getMaster]
 set waiter_width [microns [$waiter_master_ref getWidth]]
 set waiter_height [microns [$waiter_master_ref getHeight]]
 
-# Each macro starts at the top of the one below, since place_macro moves
-# a macro onto the track grid.
+# Each macro starts just above the one below, since place_macro moves a
+# macro onto the track grid. The M4 obstructions of the tags reach their top
+# and bottom edges, and wide M4 needs 0.072 um of spacing, so stacked tags
+# keep two M4 pitches apart.
 set west_y $core_bottom
 set east_y $core_bottom
 for {set way 0} {$way < 4} {incr way} {
@@ -47,8 +49,8 @@ for {set way 0} {$way < 4} {incr way} {
   set east [lindex $tags [expr {$way + 4}]]
   place_macro -macro_name [$west getName] -location [list $core_left $west_y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$core_right - $tag_width}] $east_y] -orientation R0
-  set west_y [microns [[$west getBBox] yMax]]
-  set east_y [microns [[$east getBBox] yMax]]
+  set west_y [expr {[microns [[$west getBBox] yMax]] + 2 * [macro_pitch]}]
+  set east_y [expr {[microns [[$east getBBox] yMax]] + 2 * [macro_pitch]}]
 }
 set y [snap_down [expr {$core_top - $waiter_height}] [macro_pitch]]
 place_macro -macro_name [[lindex $waiters 0] getName] -location [list $core_left $y] -orientation MY
@@ -84,4 +86,7 @@ pin_region bottom $south_left [expr {$south_middle - 2}] {m2s_*}
 pin_region bottom [expr {$south_middle - 1}] [expr {$south_middle + 1}] {clk}
 pin_region bottom [expr {$south_middle + 2}] [expr {$south_left + $south_span}] {s2m_*}
 check_pins_assigned
+# The top lands a via on each pin from above, so pins reach 0.5 um into the
+# partition, past the via's enclosure
+set_pin_length -hor_length 0.5 -ver_length 0.5
 place_pins -hor_layers M4 -ver_layers M5

@@ -54,6 +54,9 @@ set dedicated_spare_cells [concat [lrepeat 8 NAND2x1] [lrepeat 6 NOR2x1] [lrepea
 set dedicated_spare_flavour SL
 
 # Clock tree
+# Hold is repaired with 10 ps in hand, since flat timing across the levels
+# reads hold inside a block a few ps worse than the block alone
+set hold_margin 10
 set clock_wire_layer M5
 set max_insertion_delay 0.600
 set max_skew 0.100

@@ -4,10 +4,12 @@
 # which has 19, so estimates use that layer.
 set_wire_rc -clock -layer $clock_wire_layer
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels
-set_propagated_clock [all_clocks]
+# The top's trunk comes on top of this tree's delay, and the two together
+# must stay under 600 ps, so the tree is built of the fastest buffers.
 
-# Insertion delay at most $max_insertion_delay ns, skew at most $max_skew ns
-report_clock_skew > $build_dir/reports/clock_skew.rpt
+set detached [detach_macro_clocks]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -balance_levels {*}[tool_options clock]
+attach_macro_clocks $detached
+set_propagated_clock [all_clocks]

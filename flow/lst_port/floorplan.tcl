@@ -94,4 +94,7 @@ set strip_left [expr {$core_left + 2 * $slot_width + $queue_width + $halo_width}
 pin_region top $strip_left [expr {$strip_left + $pair_gap / 2 - 0.5}] {scan_*}
 pin_region top [expr {$strip_left + $pair_gap / 2 + 0.5}] [expr {$strip_left + $pair_gap}] {clk}
 check_pins_assigned
+# The top lands a via on each pin from above, so pins reach 0.5 um into the
+# partition, past the via's enclosure
+set_pin_length -hor_length 0.5 -ver_length 0.5
 place_pins -hor_layers M4 -ver_layers M5

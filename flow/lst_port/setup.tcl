@@ -42,6 +42,9 @@ set scan_port_edge top
 set place_density 0.60
 
 # Clock tree
+# Hold is repaired with 10 ps in hand, since flat timing across the levels
+# reads hold inside a block a few ps worse than the block alone
+set hold_margin 10
 set clock_wire_layer M5
 set max_insertion_delay 0.600
 set max_skew 0.100

@@ -5,9 +5,12 @@
 # on M7 and routed on M6 and M7 at double width and spacing.
 set_wire_rc -clock -layer M7
 
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-  -sink_clustering_enable -balance_levels
+# The flat insertion delay (at most 600 ps) is this tree's trunk plus a
+# partition's own tree, so both are built of the fastest buffers.
+
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -balance_levels {*}[tool_options clock]
 set_propagated_clock [all_clocks]
 
 # Trunk nets are the clock nets that reach no register or partition pin
@@ -26,7 +29,3 @@ foreach net [[ord::get_db_block] getNets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
-
-# Insertion delay at most $max_insertion_delay ns, skew at most $max_skew ns,
-# flat over the top's and the partitions' registers
-report_clock_skew > $build_dir/reports/clock_skew.rpt

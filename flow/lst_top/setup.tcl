@@ -47,6 +47,7 @@ set scan_port_edge left
 set place_density 0.45
 
 # Clock tree
+set hold_margin 10
 set clock_trunk_layers {M6 M7}
 set max_insertion_delay 0.600
 set max_skew 0.100

@@ -5,7 +5,11 @@ source flow/common/setup.tcl
 set stage $::env(STAGE)
 set ::env(RESERVE_SDC) ""
 read_stage $stage
-estimate_parasitics -placement
+if {$stage in {place cts}} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 
 set prefix $build_dir/reports/$stage
 set paths [find_timing_paths -path_delay max -through [get_nets $reserve_nets] -group_path_count 1]

@@ -1,4 +1,4 @@
-# Views of a placed partition for the top: abstract LEF and one corner's model
+# Views of a routed partition for the top: abstract LEF and one corner's model
 
 source flow/common/setup.tcl
 
@@ -17,10 +17,14 @@ while {[gets $source line] >= 0} {
 close $source
 close $model_sdc
 
+# Timed as sign-off times it: the built tree, extracted wires, and no
+# flow-only constraints
+set ::clock_tree_built 1
+set ::env(RESERVE_SDC) ""
 read_timing_views
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 read_constraints $views_dir/$level.model.sdc
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Outputs that tie cells hold constant have no arc in the model. The top
 # reads this list to hold the same pins constant, as the flat netlist does.
@@ -56,7 +60,9 @@ proc write_constants {path} {
   close $constants
 }
 
-write_timing_model -library_name $level $views_dir/$level.$corner.lib
+# Each corner's library has a name of its own, so that a session with two
+# corners keeps both
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/$level.$corner.lib
 
 # The abstract and the list of constant outputs come with the slow model
 if {$corner eq "slow"} {

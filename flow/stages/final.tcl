@@ -1,0 +1,21 @@
+# Final stage: fill, the hand-off netlist and the database for the GDS merge
+
+source flow/common/setup.tcl
+
+read_stage route
+
+# Decap before plain filler, in each threshold flavour, since a gap between
+# two cells of one flavour takes a filler of that flavour
+set fill {}
+foreach flavour [netlist_flavours] {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage final
+write_verilog -remove_cells [concat [list $tap_master] $fill] $build_dir/final.v

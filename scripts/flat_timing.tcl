@@ -1,0 +1,138 @@
+# Flat timing of the top with its partitions, from each level's routed netlist and parasitics
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+set build $::env(FLOW_BUILD)
+set report_path $::env(REPORT)
+set top lst_top
+set partitions {lst_bank lst_port}
+set failures {}
+
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+
+# Cell and macro views of the corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+foreach flavour {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+}
+set macro_masters {fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# Netlists and parasitics, each partition under its instances
+foreach level [concat $partitions [list $top]] {
+  read_verilog $build/$level/$stage.v
+}
+link_design $top
+read_spef $build/$top/route.spef
+set instances 0
+foreach partition $partitions {
+  foreach cell [get_cells -filter "ref_name == $partition"] {
+    read_spef -path [get_full_name $cell] $build/$partition/route.spef
+    incr instances
+  }
+}
+if {$instances == 0} {
+  fail "no partition instances in $top"
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$top.$mode.sdc
+
+# The partitions' own constraints give their macros, which have a typical
+# view only, twice the cell derate. The top's constraints have no macros.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap master $macro_masters { string cat */ $master }]]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap master $macro_masters { string cat */ $master }]]
+
+set report [open $report_path w]
+proc summary {text} {
+  puts $::report $text
+  puts $text
+}
+
+# Setup and hold
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_total [sta::total_negative_slack -max]
+set hold_total [sta::total_negative_slack -min]
+summary [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
+  $setup $setup_total $hold $hold_total]
+if {$setup < 0} {
+  fail [format "%s %s: setup WNS %.1f ps" $mode $corner $setup]
+}
+if {$hold < 0} {
+  fail [format "%s %s: hold WNS %.1f ps" $mode $corner $hold]
+}
+with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -digits 1}
+puts $report $paths
+with_output_to_variable paths {report_checks -path_delay min -group_path_count 5 -digits 1}
+puts $report $paths
+
+# Insertion delay and skew over the flops of each clock
+# Insertion is the late arrival at a flop's clock pin. Skew is taken between
+# the midpoints of early and late, so that the derates do not count as skew.
+# Macros and clock gates are timed above and are no flops here.
+set insertion_limit 600.0
+set skew_limit 100.0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set head "($name ^) r "
+  set late_max -1e9
+  set middle_min 1e9
+  set middle_max -1e9
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $macro_masters || [string match ICG* $master]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      fail "no arrival of $name at [get_full_name $pin]"
+      continue
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    if {$late > $late_max} {
+      set late_max $late
+      set late_pin [get_full_name $pin]
+    }
+    if {$middle < $middle_min} {
+      set middle_min $middle
+      set early_pin [get_full_name $pin]
+    }
+    if {$middle > $middle_max} {
+      set middle_max $middle
+    }
+    incr count
+  }
+  if {$count == 0} {
+    fail "$mode $corner: no flops on $name"
+    continue
+  }
+  set skew [expr {$middle_max - $middle_min}]
+  summary [format "%s %s: %s on %d flops, insertion %.1f ps (%s), skew %.1f ps (earliest %s)" $mode $corner \
+    $name $count $late_max $late_pin $skew $early_pin]
+  if {$name eq "clk" && $late_max > $insertion_limit} {
+    fail [format "%s %s: clk insertion %.1f ps, above %.0f ps" $mode $corner $late_max $insertion_limit]
+  }
+  if {$name eq "clk" && $skew > $skew_limit} {
+    fail [format "%s %s: clk skew %.1f ps, above %.0f ps" $mode $corner $skew $skew_limit]
+  }
+}
+
+foreach text $failures {
+  puts $report "FAIL $text"
+}
+close $report
+exit [expr {[llength $failures] > 0}]
