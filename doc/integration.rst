@@ -209,8 +209,8 @@ Each level is delivered for both steppings with these views:
    * - SDC
      - the constraints of the func and shift modes
 
-The Makefile builds them from a clean checkout. The partition views are
-needed only to re-time the top. The chip uses those of ``lst_top``.
+The chip uses the views of ``lst_top``. Those of the partitions are needed
+only to time the top again with its partitions.
 
 Steppings
 ---------

@@ -387,7 +387,7 @@ macro that the walk engine is not reading. The record macros are
 single-port, so when the only free record is in the macro being read, the L2
 write takes the macro and the walk engine waits a cycle.
 
-The walk engine takes list heads from a four-entry head queue, reads one
+The walk engine takes list heads from an eight-entry head queue, reads one
 record a cycle, sends one completion header, frees the record and follows the
 next pointer to the end marker. Lists grow at the head, so merged loads
 complete in the reverse of their arrival order, which :doc:`interface` leaves
@@ -483,14 +483,20 @@ core is at its quota waits there. The count, and the requests accepted beyond
 the quota, are given in :doc:`interface`, section Request handling.
 
 Each stop keeps a two-entry queue for each bank, so a request for a busy bank
-does not hold the stop's requests for the others. The random-line throughput
-run shows whether two entries are enough. The request crossbar gives each
-bank one request a cycle, round-robin over the stops, and sends it only while
-the bank's lane for its CXL port has a credit.
+does not hold the stop's requests for the others. The request crossbar gives
+each bank one request a cycle, round-robin over the stops, and sends it only
+while the bank's lane for its CXL port has a credit.
 
 The completion crossbar gives each stop one completion a cycle, round-robin
-over the banks. Pipeline registers for the far banks sit in the channels,
-since the top cannot place cells over a partition.
+over the banks, from a twelve-entry queue for each bank that the bank fills
+on credits. Pipeline registers for the far banks sit in the channels, since
+the top cannot place cells over a partition.
+
+Both depths were set by a queueing run of the workloads. Deeper stop queues
+gained nothing. With six completion entries, a burst of completions to one
+stop stopped the walk engines for want of credit, the response lookups then
+waited for walk-queue room, and the quota soon held the stops back, so the
+completion queue was doubled instead.
 
 The ring node decodes ring packets for the tracker (node 6'h15). It writes a
 configuration register, or reads one, through a request and acknowledge
@@ -705,17 +711,22 @@ grid.
 Spares
 ------
 
-A flow step places spare clusters after global placement, on a grid that puts
-every flop within 25 um of one. A square grid meets this at a pitch of 35 um
-(35 / 1.414 = 24.7 um). A cluster contains NAND2, NOR2, AOI22, OAI22, AO22,
-XOR2, MAJ, inverters and a scan flop, with inputs tied by tie cells. ASAP7 has
-no mux cell, so AO22 takes its place. All spare flops are on scan chains.
+A flow step places spare clusters after global placement. A cluster contains
+one each of NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and MAJ, two inverters and a
+scan flop, with its inputs tied low by a tie cell, about 1.4 um2 in all. ASAP7
+has no mux cell, so AO22 takes its place. Each cluster's flop is clocked like
+the flops around it, so the clusters near the ring node carry ``ring_clk``
+flops. All spare flops are on scan chains.
 
-The clusters add up to 2% of each level's cell area: about 70 um2 in a bank,
-57 um2 in the port unit and 50 um2 at the top. A bank's grid has about 15
-points, so a bank cluster is about 4.5 um2, three to four copies of the cell
-set. At the top, clusters follow the channel registers along the channels,
-and those near the ring node carry ``ring_clk`` flops.
+The clusters add up to 2% of each level's cell area. With the planned areas
+that is about 70 um2, or 50 clusters, in a bank, 57 um2 (40 clusters) in the
+port unit and 50 um2 (36 clusters) at the top. The clusters sit on a square
+grid, one at the middle of the flops of every square that holds any. A point
+at the centre of a 35 um square is within 35 / 1.414 = 24.7 um of all of it,
+so the distance alone would allow about that pitch. The area allows a finer
+grid, and the flow narrows the pitch until every flop is within 25 um of its
+cluster and the clusters fill their share. At the top the flops, and so
+the clusters, follow the channel registers along the channels.
 
 The bank also keeps a dedicated group for the B0 allocate change within 10 um
 of the merge-or-allocate logic: 8 NAND2, 6 NOR2, 4 AOI22, 4 OAI22 and

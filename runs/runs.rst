@@ -1,0 +1,247 @@
+Runs
+====
+
+Layout runs of 21 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
+setup, fast corner for hold, func SDC with 5% derates, placement estimates up to the clock tree stage and
+extracted wires and propagated clocks at route. Ideal clocks at placement mean that a top placed against routed partitions reads
+their outputs late by the partitions' tree. Overflow is the number of overflowing global-route cells;
+"-" marks a figure that the run did not reach or record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Time (UTC)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - lst_port
+     - first placement (netlist 06:48)
+     - 06:52
+     - place
+     - +148
+     - 0
+     - -
+     - -
+     - -
+     - 4,450
+     - 54.9%
+   * - lst_bank
+     - :doc:`first placement <lst_bank-first-placement>` (netlist 07:20)
+     - 07:22
+     - place
+     - +3
+     - 0
+     - -
+     - -
+     - -
+     - 3,306
+     - 52.6%
+   * - lst_top
+     - :doc:`placement <lst_top-placement>`, netlists 07:18
+     - 07:24
+     - place
+     - -196
+     - -1,694
+     - -
+     - -
+     - -
+     - 3,936
+     - 75.3%
+   * - lst_top
+     - first global placement timing-driven
+     - 07:26
+     - place
+     - -185
+     - -752
+     - -
+     - -
+     - -
+     - 3,912
+     - 75.2%
+   * - lst_top
+     - netlists 07:37
+     - 07:39
+     - place
+     - -56
+     - -1,638
+     - -
+     - -
+     - -
+     - 4,004
+     - 75.3%
+   * - lst_top
+     - :doc:`spares <lst_top-spares>`, no second global placement, netlists 07:51
+     - 07:52
+     - place
+     - -57
+     - -565
+     - -
+     - -
+     - -
+     - -
+     - 75.3%
+   * - lst_top
+     - configuration fence
+     - 07:57
+     - place
+     - -37
+     - -274
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - lst_bank
+     - :doc:`first route <lst_bank-route>`
+     - 07:59
+     - final
+     - +68
+     - 0
+     - +16
+     - -
+     - 6
+     - 3,570
+     - 55.0%
+   * - lst_bank
+     - stacked tags 96 nm apart
+     - 08:00
+     - final
+     - +85
+     - 0
+     - +15
+     - -
+     - 0
+     - -
+     - 54.9%
+   * - lst_port
+     - :doc:`hold with plain buffers <lst_port-hold>`
+     - 08:04
+     - final
+     - +84
+     - 0
+     - +16
+     - -
+     - 0
+     - 5,066
+     - 60.0%
+   * - lst_port
+     - hold cells allowed
+     - 08:06
+     - final
+     - +101
+     - 0
+     - +15
+     - -
+     - -
+     - 4,821
+     - 58.0%
+   * - lst_top
+     - :doc:`first route <lst_top-first-route>`
+     - 08:20
+     - route, not closed
+     - +11 (cts)
+     - 0 (cts)
+     - +10 (cts)
+     - -
+     - 3,140
+     - -
+     - -
+   * - lst_top
+     - partition ports unbuffered
+     - 08:27
+     - final
+     - +92
+     - 0
+     - +18
+     - -
+     - 1
+     - 4,910
+     - 76.2%
+   * - lst_top
+     - partition pins 0.5 um long
+     - 08:31
+     - final
+     - +93
+     - 0
+     - +9
+     - -
+     - 0
+     - -
+     - 76.4%
+   * - all
+     - :doc:`SLVT clock trees <lst_top-clock-tree>`
+     - 08:39
+     - final
+     - see below
+     -
+     -
+     -
+     -
+     -
+     -
+   * - all
+     - :doc:`route timed on ideal clocks <all-route-clocks>`, found by sign-off
+     - 08:53
+     - -
+     - -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - lst_bank
+     - current (netlist 08:51)
+     - 08:52
+     - final
+     - +39
+     - 0
+     - +11
+     - 0
+     - 0
+     - 3,534
+     - 54.4%
+   * - lst_port
+     - current (netlist 08:32)
+     - 08:55
+     - final
+     - +68
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,843
+     - 58.1%
+   * - lst_top
+     - current (netlist 08:53)
+     - 08:57
+     - final
+     - +32
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,174
+     - 76.6%
+
+The top's utilization counts the partitions as macros. Route timing before 08:52 was taken on ideal clocks
+(see :doc:`all-route-clocks`). The bank's allocate reserve in the current run is 171 ps at placement and
+277 ps at route, without the reserve constraints (target 120 ps).
+
+Pictures of the current runs:
+
+.. image:: img/lst_top-final.png
+   :alt: lst_top, routed, with the four banks and the port unit as blocks
+
+.. image:: img/lst_bank-final.png
+   :alt: lst_bank, routed
+
+.. image:: img/lst_port-final.png
+   :alt: lst_port, routed
