@@ -3,7 +3,7 @@ Protocol models of the bank
 
 The bank serializes loads, stores and prefetches per line, merges loads into waiter lists and replays requests from its retry queue. Its rules can fail on a single line hit by two requests a few cycles apart, so we check them with two small Murphi models before the bank RTL is written. The message model ``model/lst_protocol.m`` checks the rules as messages between cores, bank and memory. The pipeline model ``model/lst_pipeline.m`` checks the same rules as the bank applies them, cycle by cycle, where L1 decides on words that L0 read a cycle earlier.
 
-Both are run by ``make model``, which is not part of CI. ``make model-selftest`` runs a deliberately broken copy of the pipeline model (``tests/cases/lst_pipeline_no_retry_compare.m``, without the L0 compare of new requests against the retry queue) and passes only if the checker rejects it with an order violation.
+Both are run by ``make model``, which is not part of CI. ``make model-selftest`` runs a deliberately broken copy of the pipeline model (made by ``tests/cases/lst_pipeline_no_retry_compare.sed``, which removes the L0 compare of new requests against the retry queue) and passes only if the checker rejects it with an order violation.
 
 Message model
 -------------

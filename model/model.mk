@@ -10,7 +10,12 @@ MODEL_CFLAGS := -O2 -mcx16
 $(MODEL_BUILD)/%.c: model/%.m | $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(if $(filter lst_protocol,$*),stuck,stuttering) --output $@ $<
 
-$(MODEL_BUILD)/lst_pipeline_no_retry_compare.c: tests/cases/lst_pipeline_no_retry_compare.m | $(MODEL_BUILD)
+# The broken copy is made from the pipeline model by a sed script
+$(MODEL_BUILD)/lst_pipeline_no_retry_compare.m: model/lst_pipeline.m tests/cases/lst_pipeline_no_retry_compare.sed | $(MODEL_BUILD)
+	sed -f tests/cases/lst_pipeline_no_retry_compare.sed model/lst_pipeline.m > $@
+	! cmp -s $@ model/lst_pipeline.m
+
+$(MODEL_BUILD)/lst_pipeline_no_retry_compare.c: $(MODEL_BUILD)/lst_pipeline_no_retry_compare.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
 
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,lst_protocol lst_pipeline lst_pipeline_no_retry_compare)
