@@ -1,9 +1,9 @@
-# Simulator runs of the project's own checks
+# Own checks that run the simulator or the layout tool
 
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 4
 
-# Netlists of the final stage by default; CI has only the placed ones
+# Netlists of the final stage by default, while CI asks for the placed ones
 CHECK_STAGE ?= final
 .PHONY: four-state four-state-netlist $(foreach level,$(LEVELS),scan-$(level))
 
@@ -14,7 +14,7 @@ define simulate
 		tclsh scripts/bench_log.tcl $(3) $$? $(4) $(5)
 endef
 
-# Scan shift through every chain of a placed level
+# Scan shift through every chain of a level
 SCAN_NETLISTS_lst_bank ?= build/lst_bank/$(CHECK_STAGE).v
 SCAN_NETLISTS_lst_port ?= build/lst_port/$(CHECK_STAGE).v
 SCAN_NETLISTS_lst_top ?= $(foreach level,lst_top lst_bank lst_port,build/$(level)/$(CHECK_STAGE).v)

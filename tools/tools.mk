@@ -64,7 +64,8 @@ define equivalence
 	@cd $$(realpath $(4)) && { $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; grep -h Verdict lec.log; exit $$status; }
 endef
 
-# $(call bench,SOURCES,RUN LIST,TOP,FOLDER): each line of the run list is one run's plusargs
+# $(call bench,SOURCES,RUN LIST,TOP,FOLDER): each line of the run list is one run's plusargs.
+# The simulator may print a summary of warnings after the bench's verdict line.
 define bench
 	@mkdir -p $(4)
 	@status=0; count=0; \
@@ -73,7 +74,7 @@ define bench
 		count=$$((count + 1)); \
 		name=$$(echo "$$args" | tr -c 'A-Za-z0-9=_\n' '_'); \
 		if $(SIM) sim $(1) --top $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) $$args > $(4)/$$name.log 2>&1 \
-			&& tail -n 1 $(4)/$$name.log | grep -q "BENCH PASS"; then echo "pass $$args"; \
+			&& grep -E "^BENCH (PASS|FAIL)" $(4)/$$name.log | tail -n 1 | grep -q "BENCH PASS"; then echo "pass $$args"; \
 		else echo "FAIL $$args ($(4)/$$name.log)"; status=1; fi; \
 	done < $(2); \
 	test $$count -gt 0 || { echo "no runs in $(2)"; status=1; }; \
