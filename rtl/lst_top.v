@@ -101,8 +101,9 @@ module lst_top #(
   wire [47:0]  port_s2m_data;
   wire [3:0]   port_s2m_credit;
 
-  // Bit 63 of every M2S header is the upper opcode bit and always 0. The port unit
-  // ties it, so the top drives those four pins itself and leaves the port's open.
+  // Bit 63 of every M2S header is the upper opcode bit and always 0. The top drives
+  // those four pins itself, because the port unit ties them and its timing view has
+  // no arc to them.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [255:0] port_cxl_m2s_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -204,8 +205,8 @@ module lst_top #(
     .core_up        (core_up)
   );
 
-  // The output register clears only at the next ring clock edge, so the reset also
-  // gates it to keep ring_out_valid low for the whole of a ring reset.
+  // The output register clears only at the next ring clock edge. The reset also gates
+  // it to keep ring_out_valid low for the whole of a ring reset.
   assign ring_out_valid = ring_valid && ring_node_rst_n;
 
   // Banks and their channels

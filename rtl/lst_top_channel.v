@@ -3,7 +3,8 @@ module lst_top_channel (
   input  wire        clk,
   input  wire        rst_n,
   input  wire [3:0]  bank_m2s_valid,
-  // Bit 63 (the upper opcode bit) is always 0, so it is not registered.
+  // Bit 63 is the upper opcode bit, which the bank ties to 0. It is not registered,
+  // because the bank's timing view has no arc to it.
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] bank_m2s_data,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -10,7 +10,8 @@ module lst_top_completion #(
   input  wire         scan_en,
   input  wire [3:0]   bank_ready,
   input  wire [3:0]   bank_cpl_valid,
-  // Header bits 63:49 are reserved and always 0, so they are neither registered nor queued.
+  // Header bits 63:49 are reserved and tied to 0 in the bank. They are neither registered
+  // nor queued, because the bank's timing view has no arc to them.
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [263:0] bank_cpl_data,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -48,8 +48,6 @@ module lst_top_request #(
     for (s = 0; s < 4; s = s + 1) begin : g_stop
       wire        push;
       wire [72:0] head;
-      wire [1:0]  opcode;
-      wire [9:0]  wbuf;
       wire [1:0]  port;
       wire [1:0]  bank;
       wire        quota_stall;
@@ -72,10 +70,8 @@ module lst_top_request #(
         .skid_valid (skid_valid[s])
       );
 
-      // Decode
-      assign opcode = (head[41:40] == 2'd3) ? 2'd2 : head[41:40];
-      assign wbuf   = (head[41:40] == 2'd1) ? head[72:63] : 10'd0;
-
+      // Decode. The bank folds opcode 3 into a prefetch and clears the write-buffer
+      // index of anything but a store, so both pass here as they came.
       lst_top_decode u_decode (
         .line    (head[39:0]),
         .granule (granule),
@@ -85,7 +81,7 @@ module lst_top_request #(
       );
 
       assign head_core[5*s +: 5] = head[46:42];
-      assign entry[s] = {port, wbuf, head[62:47], head[46:42], opcode, head[39:0]};
+      assign entry[s] = {port, head[72:0]};
 
       // Admission
       assign accept[s] = head_valid[s] && quota_ok[s] && queue_space[4*s + bank];

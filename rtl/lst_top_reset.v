@@ -29,9 +29,9 @@ module lst_top_reset (
     .rst_n_out (ring_node_rst_n)
   );
 
-  // Partition resets. The partitions register theirs again at the pin, so they enter and
-  // leave reset two cycles after the top's own logic. The top closes the mesh ports from
-  // the first edge, and the partitions' outputs of those two cycles fall into top registers
+  // Partition resets. The partitions register theirs again at the pin and enter and leave
+  // reset two cycles after the top's own logic. The top closes the mesh ports from the
+  // first edge, and the partitions' outputs of those two cycles fall into top registers
   // that are already in reset.
   always @(posedge clk) begin
     bank_rst_n <= {4{top_rst_n}};
