@@ -29,20 +29,21 @@ Clocks and stimulus
 -------------------
 
 ``clk`` runs at ``+period_ns`` (1.0 by default) and ``ring_clk`` at 10 ns with a
-2.37 ns offset, so that ring edges fall between core edges and the crossings see
-a real phase difference. Every input of the design changes 100 ps after the clock edge of its
-domain. We do this because several input registers sit behind clock gates, and
-a change in the same time step as the edge races the gated clock in Verilator
-(we saw the port unit leave reset one edge late that way).
+2.37 ns offset, so that ring edges fall between core edges and the crossings
+see a real phase difference. Every input of the design changes 100 ps after the
+clock edge of its domain. We do this because several input registers sit
+behind clock gates, and a change in the same time step as the edge races the
+gated clock in Verilator (we saw the port unit leave reset one edge late that
+way).
 
 All randomness comes from one generator in the package, seeded by ``+seed``,
 so a run repeats exactly in every process and in both simulators. The random
 bits on idle data buses come from a second generator, so that they leave the
-traffic of a seed unchanged. Every run
-starts the same way: ``rst_n`` and ``ring_rst_n`` low (20 ``clk`` cycles after
-five ``ring_clk`` cycles), a wait for ``STATUS.ready`` through the ring, a
-check that ``CONTROL`` still reads 0, and then the run's own configuration of
-``INTERLEAVE``, ``QUOTA``, ``RECORDS`` and ``CONTROL.enable``.
+traffic of a seed unchanged. Every run starts the same way: ``rst_n`` and
+``ring_rst_n`` low (20 ``clk`` cycles after five ``ring_clk`` cycles), a wait
+for ``STATUS.ready`` through the ring, a check that ``CONTROL`` still reads 0,
+and then the run's own configuration of ``INTERLEAVE``, ``QUOTA``, ``RECORDS``
+and ``CONTROL.enable``.
 
 The models
 ----------
@@ -57,18 +58,18 @@ data bus carries random bits while valid is low. The stop lowers
 
 A controller raises ``cxl_ctl_ready`` a set number of cycles after ``rst_n``
 rises and grants its Req and RwD credits once ``cxl_lst_ready`` is high, never
-before. Each run sets the grant, from 1 to the 127 allowed, so that both
-scarce and full counters are seen. The controller returns a credit 2 to 4
-cycles after each header that it takes (40 in ``core_reset``).
-It answers each MemRd with a DRS and each MemWr with an NDR after a random
-delay, picking at random among the answers that are due, so responses leave
-out of order and an NDR and a DRS often leave together on one port. Each
-response carries random tag bits 15:12 and reserved bits, and the error bit at
-the run's rate, and the S2M data buses carry random bits while their valid is
-low. A run can hold the responses of chosen lines or of a port, stop
-the credits of a port, force pairs (an NDR only together with a DRS while both
-kinds are outstanding), and send headers whose tags name nothing in flight. The
-controllers take their transaction reset with ``rst_n``.
+before. Each run sets the grant, from 1 to the 127 allowed, so that both scarce
+and full counters are seen. The controller returns a credit 2 to 4 cycles after
+each header that it takes (40 in ``core_reset``). It answers each MemRd with a
+DRS and each MemWr with an NDR after a random delay, picking at random among
+the answers that are due, so responses leave out of order and an NDR and a DRS
+often leave together on one port. Each response carries random tag bits 15:12
+and reserved bits, and the error bit at the run's rate. The S2M data buses
+carry random bits while their valid is low. A run can hold the responses of
+chosen lines, stop the credits of a port, force pairs (an NDR only together
+with a DRS while both kinds are outstanding), and send headers whose tags name
+nothing in flight. The controllers take their transaction reset with
+``rst_n``.
 
 The ring model sends software's packets from a queue and, in the ring run, the
 traffic of other nodes in 40% of the free cycles. A packet that comes back with
@@ -163,9 +164,10 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - Checks, besides the reference model
      - Finding
    * - ``workload``
-     - one uncontended load, then four stops streaming 7,000 distinct sequential
-       lines each (70% loads, 20% stores, 8% prefetches), quota 32, responses
-       after 40 to 120 cycles, 5% errors, completions taken 90% of cycles
+     - one uncontended load, then four stops streaming 7,000 distinct
+       sequential lines each (70% loads, 20% stores, 8% prefetches, 2% opcode
+       3), quota 32, responses after 40 to 120 cycles, 5% errors, completions
+       taken 90% of cycles
      - ``FIGURE req_to_m2s_cycles`` from the load's mesh accept to its Req;
        ``FIGURE lines_per_kcycle``, M2S headers over 8,000 cycles after 2,500
        cycles of warm-up, with every stop still busy. The latency is held to
@@ -185,17 +187,26 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        write is held; per-line order
      - DR-6
    * - ``fullset``
-     - twice: eight held lines of one set, a prefetch to a ninth line and one
-       to a held line, then a load and a store to the ninth line; one way is
-       freed, then all
+     - once in each bank: eight held lines of one set, a prefetch to a ninth
+       line and one to a held line, then a load and a store to the ninth line;
+       one way is freed while no stop takes completions, then all; the set
+       filled again and four loads of one port sent to it; a load asleep in
+       the full set while a store to another set waits for its read
      - both prefetches no-fill; no M2S for the ninth line while the set is
        full; ``BANK_LINES`` 8, ``BANK_RETRIES`` 2, ``CORE_COUNT`` of the waiting
-       cores 1; the load gets the freed way and the store waits behind its read
+       cores 1; the load gets the freed way within 500 cycles with completions
+       blocked, and the store waits behind its read; ``BANK_RETRIES`` 4 for the
+       four loads; the other set's store goes out on its DRS, not on the full
+       set's release. Then twelve rounds over the banks: in a held full set,
+       every port has one to three loads asleep and, to fill its four retry
+       entries, stores waiting for reads in other sets; every store goes out
+       on its own DRS
      - DR-4, DR-5
    * - ``records``
-     - ``RECORDS`` 2, 0, 300 and 128: loads merged on a held line of one bank
-       and port, then a load to an empty set of the same port and a load for
-       another port
+     - a store waiting for the only record, with a load to its line behind it
+       (second-review case); ``RECORDS`` 2, 0, 300 and 128: loads merged on a
+       held line of one bank and port, then a load to an empty set of the same
+       port and a load for another port
      - the empty-set load waits only when the port's records are used up
        (``RECORDS`` 0 acts as 1, 300 as 256), and goes out when the held
        response frees records, not on a response to its own set; the other
@@ -209,14 +220,19 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - DR-5
    * - ``port_stall``
      - stop 0 streams lines of every port, stops 1 to 3 only lines of the other
-       three; one port gets no M2S credit for 4,000 cycles
+       three; one port gets no M2S credit for 4,000 cycles; then the other way
+       round, three ports without credit and stop 0 alone on the fourth
      - ``FIGURE stall_other_lines_per_kcycle``, completions of stops 1 to 3 over
-       3,000 cycles of the stall, at least 1,000; then everything completes
+       3,000 cycles of the stall, at least 1,000; the lone free port completes
+       at least 250 lines in 1,000 cycles while the other three lanes of every
+       bank are full; then everything completes; then three second-review
+       cases (below)
      - DR-5
    * - ``s2m_pairs``
-     - 600 stores alone, then 600 loads alone; 6,000 alternating loads and
-       stores to random lines with forced NDR/DRS pairs; then four stops each
-       on a 4 KB stride (granule 6)
+     - 600 stores alone, then 600 loads alone, each with the M2S credits
+       withheld for 400 cycles so that headers queue; 6,000 alternating loads
+       and stores to random lines with forced NDR/DRS pairs; then four stops
+       each on a 4 KB stride (granule 6)
      - at least 1,000 cycles with an NDR and a DRS on one port;
        ``FIGURE stride_lines_per_kcycle`` over 2,000 cycles
      - DR-1, DR-2
@@ -232,9 +248,10 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - DR-5
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
-       cycles in mid-traffic; the controllers wait 150 cycles before
-       ``cxl_ctl_ready`` and grant only 8 M2S credits, each returned 40 cycles
-       late, so that a counter that kept credits over the reset overdraws
+       cycles in mid-traffic; the controllers raise ``cxl_ctl_ready`` 4, 150,
+       400 and 30 cycles after the reset and grant only 8 M2S credits, each
+       returned 40 cycles late, so that a counter that kept credits over the
+       reset overdraws
      - outputs low through reset and clear; registers back at their reset
        values; a request presented before ``CONTROL.enable`` is taken in the
        first cycle of ``mesh_req_ready``; the held lines go out again into a
@@ -248,17 +265,17 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        ``ring_out_valid`` low in reset; the read returns the right value
      - DR-9
    * - ``ring``
-     - every register; unused indexes; all-ones writes; two packets back to
-       back; traffic under one, two and four ports (``INTERLEAVE`` 0x00, 0x15,
-       0x32, 0x27); ten held lines and 63 loads joining them; ``CONTROL.enable``
-       cleared; a read while
+     - every register; unused indexes; all-ones writes; two writes and two
+       reads back to back, four times; traffic under one, two and four ports
+       (``INTERLEAVE`` 0x00, 0x15, 0x32, 0x27); ten held lines and 63 loads
+       joining them; ``CONTROL.enable`` cleared; a read and a write while
        ``rst_n`` is low; other nodes' packets throughout
-     - reset values; writable fields 0x1, 0x37, 0x3F, 0x1FF; unused indexes read
-       0 and ignore writes; the second packet comes back with done clear;
-       ``BANK_LINES`` of every bank (1 to 4 held lines) and ``CORE_COUNT`` of
-       every core (loads joining them); no request taken
-       while disabled; the read comes back with done clear while the core is
-       in reset, then is carried out
+     - reset values; writable fields 0x1, 0x37, 0x3F, 0x1FF; unused indexes
+       read 0 and ignore writes; the second packet comes back with done clear
+       and both writes take effect; ``BANK_LINES`` of every bank (1 to 4 held
+       lines) and ``CORE_COUNT`` of every core (loads joining them); no request
+       taken while disabled; the read and the write come back with done clear
+       while the core is in reset, then are carried out
      - DR-8, DR-9
 
 Findings DR-7, DR-10 and DR-11 concern timing, pin layers and spare cells, and
@@ -300,6 +317,63 @@ in bursts 0 to 8 cycles apart.
        prefetch to one line from stop 0; the NDR is held for 20 cycles. The
        prefetch completes no-fill and only after the NDR.
 
+Second-review cases
+-------------------
+
+Each case of the design review's second round has a directed part in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 45 15
+
+   * - Case
+     - Run
+     - What the bench drives and checks
+     - Result
+   * - A younger request passes an older one to its line while the older one
+       is on its way to the retry queue
+     - ``records``
+     - With ``RECORDS`` 1 and the record held, a store and (0 to 4 requests
+       later, from the same stop) a load to one line; nothing goes out while
+       the record is held, and the line's first transaction is the store's
+       MemWr
+     - pass
+   * - A port without credit blocks the other ports at the mesh stops
+     - ``port_stall``
+     - Port 0 without credit while every stop sends lines of all four ports
+       through bank 0; ``FIGURE stall_other_ports_lines_per_kcycle`` says how
+       many lines of ports 1 to 3 complete, and does not fail the run
+     - 69 per kcycle, the case is open
+   * - Retries of a stalled port fill the retry queue and the records
+     - ``port_stall``
+     - Twenty stores from two stops to a held line of a stalled port; 200
+       loads of the other ports to the same bank from the other two stops
+       must all complete within 3,000 cycles
+     - pass
+   * - A woken retry allocates while its port's ready queue is full
+     - ``port_stall``
+     - A store waits behind a held read, its port loses its credits and 120
+       loads back its queues up to the mesh, then the read's DRS wakes the
+       store; after the credits return the store's MemWr goes out exactly
+       once and everything completes
+     - pass
+   * - Initial credits lost when the tracker and a controller leave reset at
+       different times
+     - ``core_reset``
+     - The four controllers raise ``cxl_ctl_ready`` 4, 150, 400 and 30 cycles
+       after ``rst_n`` rises and grant M2S credits only after
+       ``cxl_lst_ready``; every controller holds its 64 NDR and 64 DRS credits
+       at the end, and the scarce M2S credits carry all traffic
+     - pass
+   * - The ring cannot hold off a write while the node is busy or the core
+       is in reset
+     - ``ring``
+     - Two writes in consecutive ring cycles, four times: the second comes
+       back with done clear, is sent again, and both values read back; a read
+       and a write while ``rst_n`` is low come back with done clear until the
+       reset ends, and the write then takes effect
+     - pass
+
 Figures
 -------
 
@@ -330,9 +404,17 @@ Figures
      - ``port_stall``
      - completions of the three free stops while one port has no credit
      - at least 1,000, checked by the bench
+   * - ``stall_other_ports_lines_per_kcycle``
+     - ``port_stall``
+     - completions of the other ports' lines while port 0 has no credit and
+       every stop also sends to port 0
+     - none, the case is open
 
-The bench fails a run on ``req_to_m2s_cycles`` above 13 and on
-``stall_other_lines_per_kcycle`` below 1,000. The throughput figures are only
+The bench fails a run on ``req_to_m2s_cycles`` above 13, on
+``stall_other_lines_per_kcycle`` below 1,000 and on 250 for the lone free port.
+These two floors are the bench's own, about half of what a port or the
+remaining lanes can carry, and catch a lane or port that is held back by
+another one. The throughput figures are only
 printed, and sign-off judges ``lines_per_kcycle`` against its goal. We measure
 it late and long because the first 1,500 cycles carry no responses and run
 ahead, and the rate then swings by about 3% over a few thousand cycles (from
@@ -358,7 +440,7 @@ Results
 On the current RTL every run ends with ``BENCH PASS`` in Verilator and in the
 four-state simulator, and also from random register and memory contents
 (Verilator with ``--x-initial unique``). The twelve Verilator runs take about
-8 s together, and four more seeds of each run pass as well. Sign-off's
+7.4 s together, and four more seeds of each run pass as well. Sign-off's
 gate-level check passes all twelve runs on the synthesized netlist from three
 random starts and from all ones.
 
@@ -370,18 +452,22 @@ random starts and from all ones.
    * - ``req_to_m2s_cycles``
      - 12
    * - ``lines_per_kcycle``
-     - 1,984 (1,955 to 1,999 over eleven seeds)
+     - 1,995
    * - ``random_lines_per_kcycle``
-     - 1,895
+     - 1,878
    * - ``stride_lines_per_kcycle``
-     - 1,985
+     - 2,000
    * - ``stall_other_lines_per_kcycle``
-     - 1,673
+     - 1,638
+   * - ``stall_other_ports_lines_per_kcycle``
+     - 69
 
-Sign-off's mutant check catches 27 of 30 mutants drawn over all modules and 17
-of 20 in control logic. The survivors change only timing or fairness (one
-credit fewer between a bank and the port unit, the Req/RwD preference and a
-completion arbiter's pointer when idle), or nothing that a pin can show (the
+Sign-off's mutant check, run on the three levels with this bench, catches 27
+of 30 mutants drawn over all modules at the top (17 of 20 in control logic),
+27 of 30 in the bank (control passes) and 29 of 30 in the port unit (19 of
+20). The survivors change only timing or fairness (one credit fewer between a
+bank and the port unit, the Req/RwD preference, arbiter pointers, an admission
+count, a retry compare that adds a retry), or nothing that a pin can show (the
 reserved opcode decoded a second time, a write clock edge of an S2M queue that
 no read sees, the reset of a credit pin register that is idle in reset).
 

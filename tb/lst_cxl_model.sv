@@ -159,7 +159,7 @@ module lst_cxl_model
         automatic int ndr_position = -1;
 
         // Ready to count S2M credits
-        if (cycle - reset_cycle >= ctl_ready_delay) begin
+        if (cycle - reset_cycle >= ctl_ready_delay[port]) begin
           next_cxl_ctl_ready[port] = 1'b1;
           if (cxl_ctl_ready[port] === 1'b1 && ctl_ready_cycle[port] < 0) begin
             ctl_ready_cycle[port] = cycle;

@@ -81,6 +81,9 @@ package lst_ref_pkg;
   // One random stream for the whole bench, so that a seed repeats a run in every process
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
+  // Idle data on the design's inputs draws from a stream of its own, so that it leaves the traffic unchanged.
+  bit [63:0] idle_state = 64'h2545_F491_4F6C_DD1D;
+
   function automatic void random_seed(int unsigned seed);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed} ^ ({32'd0, seed} << 29);
     if (random_state == 0) begin
@@ -95,9 +98,6 @@ package lst_ref_pkg;
     random_state ^= random_state << 17;
     return random_state[63:32];
   endfunction
-
-  // Idle data on the design's inputs draws from a stream of its own, so that it leaves the traffic unchanged.
-  bit [63:0] idle_state = 64'h2545_F491_4F6C_DD1D;
 
   function automatic bit [31:0] idle_word();
     idle_state ^= idle_state << 13;
@@ -152,7 +152,6 @@ package lst_ref_pkg;
   // Configuration as software last wrote it
   bit [31:0] interleave = 32'h20;
   int quota = 16;
-  int records = 128;
 
   // Mesh stop controls
   mesh_request_t stimulus[STOPS][$];
@@ -166,7 +165,7 @@ package lst_ref_pkg;
   int unsigned error_percent = 0;
   int unsigned m2s_credit_grant = 32;
   int unsigned credit_return_delay = 2;
-  int unsigned ctl_ready_delay = 4;
+  int unsigned ctl_ready_delay[PORTS] = '{default: 4};
   bit stall_port[PORTS] = '{default: 1'b0};
   bit hold_line[bit [39:0]];
   bit pair_mode = 1'b0;
@@ -201,36 +200,36 @@ package lst_ref_pkg;
   endfunction
 
   class request_record;
-    int stop;
-    mesh_request_t request;
-    bit [1:0] port;
-    longint accept_cycle;
+    int stop = 0;
+    mesh_request_t request = '0;
+    bit [1:0] port = 2'd0;
+    longint accept_cycle = 0;
     longint complete_cycle = -1;
-    bit nofill;
-    bit assigned;
-    bit exact;
-    int index;
+    bit nofill = 1'b0;
+    bit assigned = 1'b0;
+    bit exact = 1'b0;
+    int index = 0;
   endclass
 
   class transaction_record;
-    bit [39:0] line;
-    bit write;
-    bit [11:0] tag;
-    bit [1:0] port;
-    int index;
-    longint issue_cycle;
+    bit [39:0] line = 40'd0;
+    bit write = 1'b0;
+    bit [11:0] tag = 12'd0;
+    bit [1:0] port = 2'd0;
+    int index = 0;
+    longint issue_cycle = 0;
     longint response_cycle = -1;
-    bit error;
+    bit error = 1'b0;
     longint first_completion = -1;
     request_record store;
   endclass
 
   class line_record;
-    bit [39:0] line;
+    bit [39:0] line = 40'd0;
     transaction_record transactions[$];
     request_record requests[$];
     transaction_record open;
-    int pending;
+    int pending = 0;
     longint busy_start[$];
     longint busy_end[$];
   endclass
@@ -256,6 +255,7 @@ package lst_ref_pkg;
     longint nofills = 0;
     longint errors_returned = 0;
     longint stop_completions[STOPS] = '{default: 0};
+    longint port_completions[PORTS] = '{default: 0};
 
     function void report(string message);
       errors++;
@@ -327,7 +327,7 @@ package lst_ref_pkg;
       end
       allowance = quota;
       for (int other = 0; other < STOPS; other++) begin
-        foreach (last_accepted[other][position]) begin
+        for (int position = 0; position < last_accepted[other].size(); position++) begin
           if (last_accepted[other][position].complete_cycle < 0 &&
               last_accepted[other][position].request.core == request.core) begin
             allowance++;
@@ -643,6 +643,7 @@ package lst_ref_pkg;
       end
       completed++;
       stop_completions[stop]++;
+      port_completions[record.port]++;
     endfunction
 
     // Core reset: everything in flight is abandoned

@@ -509,7 +509,6 @@ module lst_tb;
       REG_CONTROL: enable_known_zero = !data[0];
       REG_INTERLEAVE: interleave = data & 32'h37;
       REG_QUOTA: quota = data[5:0];
-      REG_RECORDS: records = data[8:0];
       default: ;
     endcase
   endtask
@@ -680,7 +679,6 @@ module lst_tb;
     expect_register(REG_STATUS, 32'h1);
     interleave = 32'h20;
     quota = 16;
-    records = 128;
   endtask
 
   task automatic configure(bit [31:0] interleave_value, int quota_value, int records_value);
@@ -1079,10 +1077,13 @@ module lst_tb;
       expect_register(REG_CORE_COUNT + 13, 1);
       expect_register(REG_CORE_COUNT + 14, 0);
 
-      // One response frees a way for the waiting load, and the store follows it.
+      // One response frees a way for the waiting load, and the store follows it. No completion
+      // may move meanwhile, so a retry that wrongly waits for a freed record never wakes.
       hold_line[ninth] = 1'b1;
+      completion_ready_percent = 0;
       hold_line.delete(ways[(round * 5) % WAYS]);
-      wait_transactions(ninth, 1, 1000);
+      wait_transactions(ninth, 1, 500);
+      completion_ready_percent = 100;
       cycles(100);
       check(model.transaction_count(ninth) == 1, "store to the ninth line passed the waiting load");
       hold_line.delete();
@@ -1092,7 +1093,88 @@ module lst_tb;
       expect_register(REG_BANK_RETRIES + bank, 0);
       ring_read(REG_CORE_COUNT + 12, value);
       check(value == 0, "core count did not fall after the completions");
+
+      // Four loads of one port wait in the retry queue of a full set.
+      fill_set(bank, set, ways);
+      for (int index = 0; index < 4; index++) begin
+        push(index, pick_line(bank, set, round), OP_LOAD, 16 + index);
+      end
+      cycles(200);
+      expect_register(REG_BANK_RETRIES + bank, 4);
+      hold_line.delete();
+      drain(3000);
+
+      unrelated_wake(bank, set);
     end
+
+    for (int round = 0; round < 12; round++) begin
+      retry_slots(round % 4);
+    end
+  endtask
+
+  // Every port fills its share of the retry queue with loads asleep in a held full set and with
+  // stores that wait for reads elsewhere; each store must leave on its own DRS, whatever its slot.
+  task automatic retry_slots(int bank);
+    int set = random_range(63);
+    bit [39:0] ways[WAYS];
+    bit [39:0] reads[$];
+    bit [39:0] asleep[$];
+    int core = 0;
+
+    fill_set(bank, set, ways);
+    for (int port = 0; port < PORTS; port++) begin
+      int sleepers = random_range(3, 1);
+      for (int index = 0; index < sleepers; index++) begin
+        asleep.push_back(pick_line(bank, set, port));
+        push(port, asleep[$], OP_LOAD, core++);
+      end
+      for (int index = sleepers; index < 4; index++) begin
+        reads.push_back(pick_line(bank, (set + 9 + 3 * reads.size()) % 64, port));
+        hold_line[reads[$]] = 1'b1;
+        push((port + 1) % STOPS, reads[$], OP_LOAD, core++);
+      end
+    end
+    foreach (reads[index]) begin
+      wait_transactions(reads[index], 1, 500);
+    end
+    cycles(50);
+    foreach (reads[index]) begin
+      push(random_range(3), reads[index], OP_STORE, core++);
+    end
+    cycles(150);
+    foreach (reads[index]) begin
+      check(model.transaction_count(reads[index]) == 1, "store went out while its read was in flight");
+      hold_line.delete(reads[index]);
+    end
+    foreach (reads[index]) begin
+      wait_transactions(reads[index], 2, 500);
+    end
+    foreach (asleep[index]) begin
+      check(model.transaction_count(asleep[index]) == 0, "load to a held full set went out");
+    end
+    hold_line.delete();
+    drain(3000);
+  endtask
+
+  // A store waiting behind a read must not also wait for a sleeping retry of another set.
+  task automatic unrelated_wake(int bank, int set);
+    bit [39:0] ways[WAYS];
+    bit [39:0] asleep = pick_line(bank, set, -1);
+    bit [39:0] line = pick_line(bank, (set + 21) % 64, -1);
+
+    fill_set(bank, set, ways);
+    push(0, asleep, OP_LOAD, 20);
+    hold_line[line] = 1'b1;
+    push(1, line, OP_LOAD, 21);
+    wait_transactions(line, 1, 500);
+    push(2, line, OP_STORE, 22);
+    cycles(100);
+    check(model.transaction_count(line) == 1, "store went out while the read was in flight");
+    hold_line.delete(line);
+    wait_transactions(line, 2, 500);
+    check(model.transaction_count(asleep) == 0, "load to a full set went out while the set was held");
+    hold_line.delete();
+    drain(3000);
   endtask
 
   // Waiter records of one port run out; a load to an empty set waits for a record, not for its set
@@ -1133,10 +1215,37 @@ module lst_tb;
     check(model.transaction_count(held) == ((joins > allowed) ? 2 : 1), "loads that waited for a record did not read again");
   endtask
 
+  // A store waits for a record, and a load to its line arrives right behind it.
+  task automatic record_order(int gap);
+    int bank = random_range(3);
+    int port = random_range(3);
+    bit [39:0] held = pick_line(bank, random_range(63), port);
+    bit [39:0] line = pick_line(bank, random_range(63), port);
+
+    ring_write(REG_RECORDS, 1);
+    hold_line[held] = 1'b1;
+    push(0, held, OP_LOAD, 1);
+    wait_transactions(held, 1, 500);
+    push(1, line, OP_STORE, 2);
+    for (int index = 0; index < gap; index++) begin
+      push(1, pick_line(random_range(3), random_range(63), -1), OP_LOAD, 3);
+    end
+    push(1, line, OP_LOAD, 4);
+    cycles(150);
+    check(model.transaction_count(line) == 0, "a request went out with the port's only record in use");
+    hold_line.delete(held);
+    wait_transactions(line, 1, 500);
+    check(model.lines[line].transactions[0].write, $sformatf("gap %0d: the load allocated ahead of the older store", gap));
+    drain(3000);
+  endtask
+
   task automatic run_records();
     configure(32'h20, 63, 128);
     response_delay_min = 10;
     response_delay_max = 40;
+    for (int gap = 0; gap <= 4; gap++) begin
+      record_order(gap);
+    end
     records_case(2, 2);
     records_case(0, 2);
     records_case(300, 4);
@@ -1207,6 +1316,107 @@ module lst_tb;
     end
     stall_port[stalled] = 1'b0;
     drain(30000);
+
+    // Three ports stalled: their lanes fill in every bank, and the free port's lane must still move.
+    for (int stop = 0; stop < STOPS; stop++) begin
+      bit [39:0] line = {8'(stop + 48), 12'(random_word()), 20'h00000};
+      for (int index = 0; index < 1500; index++) begin
+        line++;
+        while ((stop == 0) != (port_of(line, interleave) == stalled)) begin
+          line++;
+        end
+        push(stop, line, random_opcode(70, 25, 5), 8 * stop + index % 8);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      stall_port[port] = port != stalled;
+    end
+    cycles(1000);
+    start_completions = model.stop_completions[0];
+    cycles(1000);
+    completions = model.stop_completions[0] - start_completions;
+    $display("free lane %0d lines per kcycle", completions);
+    check(completions >= 250, $sformatf("the one free port completed %0d lines in 1000 cycles", completions));
+    for (int port = 0; port < PORTS; port++) begin
+      stall_port[port] = 1'b0;
+    end
+    drain(30000);
+
+    stall_reach();
+    stalled_port_stores();
+    woken_store_full_queue();
+  endtask
+
+  // Port 0 without credit while every stop sends lines of all four ports through bank 0. The stop
+  // queues are shared by the ports, so the stall reaches the other ports; the figure says how far.
+  task automatic stall_reach();
+    longint start_completions;
+    longint completions;
+
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 1000; index++) begin
+        push(stop, pick_line(0, random_range(63), random_range(3)), OP_LOAD, 8 * stop + index % 8);
+      end
+    end
+    stall_port[0] = 1'b1;
+    cycles(500);
+    start_completions = model.port_completions[1] + model.port_completions[2] + model.port_completions[3];
+    cycles(2000);
+    completions = model.port_completions[1] + model.port_completions[2] + model.port_completions[3] - start_completions;
+    $display("FIGURE stall_other_ports_lines_per_kcycle %0d", completions * 1000 / 2000);
+    stall_port[0] = 1'b0;
+    drain(20000);
+  endtask
+
+  // Twenty stores to one line held in flight on a stalled port fill that port's retry slots; the
+  // other ports' requests to the same bank must still complete.
+  task automatic stalled_port_stores();
+    int bank = random_range(3);
+    int port = random_range(3);
+    bit [39:0] line = pick_line(bank, random_range(63), port);
+
+    hold_line[line] = 1'b1;
+    push(0, line, OP_LOAD, 0);
+    wait_transactions(line, 1, 500);
+    stall_port[port] = 1'b1;
+    for (int index = 0; index < 20; index++) begin
+      push(index % 2, line, OP_STORE, 1 + index % 4);
+    end
+    for (int index = 0; index < 200; index++) begin
+      push(2 + index % 2, pick_line(bank, random_range(63), (port + 1 + random_range(2)) % PORTS), OP_LOAD,
+           16 + index % 16);
+    end
+    cycles(3000);
+    check(stimulus[2].size() == 0 && stimulus[3].size() == 0 && model.stop_pending(2) == 0 &&
+          model.stop_pending(3) == 0, "other ports' requests to the bank stopped behind a stalled port's stores");
+    stall_port[port] = 1'b0;
+    hold_line.delete();
+    drain(10000);
+  endtask
+
+  // A store woken while its port's ready queue is full must wait for a slot, and lose no header.
+  task automatic woken_store_full_queue();
+    int bank = random_range(3);
+    int port = random_range(3);
+    bit [39:0] line = pick_line(bank, random_range(63), port);
+
+    hold_line[line] = 1'b1;
+    push(0, line, OP_LOAD, 0);
+    wait_transactions(line, 1, 500);
+    push(1, line, OP_STORE, 1);
+    cycles(50);
+    stall_port[port] = 1'b1;
+    // More loads than the port's queues hold, so that they back up to the mesh
+    for (int index = 0; index < 120; index++) begin
+      push(2 + index % 2, pick_line(bank, random_range(63), port), OP_LOAD, 8 + index % 24);
+    end
+    cycles(1000);
+    hold_line.delete(line);
+    cycles(300);
+    check(model.transaction_count(line) == 1, "the woken store went out while its port had no credit");
+    stall_port[port] = 1'b0;
+    drain(10000);
+    check(model.transaction_count(line) == 2, "the woken store's MemWr was lost");
   endtask
 
   // NDR and DRS together on every port, then a 4 KB stride on every stop
@@ -1218,12 +1428,20 @@ module lst_tb;
     response_delay_max = 60;
     error_percent = 10;
     completion_ready_percent = 90;
-    // One kind at a time first: only RwD, then only Req, on every port
+    // One kind at a time first: only RwD, then only Req, on every port. Credits are withheld
+    // for a while, so that the headers queue in the port unit's RAM instead of passing by it.
     for (int kind = 0; kind < 2; kind++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        stall_port[port] = 1'b1;
+      end
       for (int stop = 0; stop < STOPS; stop++) begin
         for (int index = 0; index < 150; index++) begin
           push(stop, {random_word(), 8'(random_word())}, kind ? OP_LOAD : OP_STORE, random_range(CORES - 1));
         end
+      end
+      cycles(400);
+      for (int port = 0; port < PORTS; port++) begin
+        stall_port[port] = 1'b0;
       end
       drain(5000);
     end
@@ -1353,7 +1571,8 @@ module lst_tb;
   // Core reset alone, twice, in mid-traffic
   task automatic run_core_reset();
     // Few credits, returned late, so that a counter that kept its credits over the reset overdraws.
-    ctl_ready_delay = 150;
+    // The controllers leave reset at different times, one long after the tracker's table clear.
+    ctl_ready_delay = '{4, 150, 400, 30};
     credit_return_delay = 40;
     for (int round = 0; round < 2; round++) begin
       bit [39:0] stale[4];
@@ -1469,12 +1688,20 @@ module lst_tb;
     // Back-to-back packets to the node: the second comes back with done clear and is sent again
     for (int round = 0; round < 4; round++) begin
       int bounces_before = ring_bounce_count;
+      bit [31:0] quota_value = random_range(63);
+      bit [31:0] records_value = random_range(511);
+      fork
+        ring_write(REG_QUOTA, quota_value);
+        ring_write(REG_RECORDS, records_value);
+      join
+      check(ring_bounce_count > bounces_before, "second write to the busy node was not passed on");
+      bounces_before = ring_bounce_count;
       fork
         ring_access(1'b0, REG_QUOTA, 32'd0, results[0]);
         ring_access(1'b0, REG_RECORDS, 32'd0, results[1]);
       join
-      check(results[0] == 32'h3F && results[1] == 32'h1FF, "back-to-back reads returned wrong data");
-      check(ring_bounce_count > bounces_before, "second packet to the busy node was not passed on");
+      check(results[0] == quota_value && results[1] == records_value, "back-to-back writes did not both take effect");
+      check(ring_bounce_count > bounces_before, "second read to the busy node was not passed on");
     end
 
     // Interleave decodes under one, two and four ports
@@ -1525,7 +1752,8 @@ module lst_tb;
     ring_write(REG_CONTROL, 32'h1);
     drain(2000);
 
-    // An access while the core domain is in reset comes back with done clear
+    // A read and a write while the core domain is in reset come back with done clear, and are
+    // carried out once the reset ends.
     @(posedge clk);
     rst_n <= #(INPUT_DELAY) 1'b0;
     cycles(60);
@@ -1533,16 +1761,20 @@ module lst_tb;
       int bounces_before = ring_bounce_count;
       fork
         ring_read(REG_STATUS, value);
+        ring_write(REG_QUOTA, 9);
         begin
           repeat (12) @(posedge ring_clk);
           @(posedge clk);
           rst_n <= #(INPUT_DELAY) 1'b1;
         end
       join
-      check(ring_bounce_count > bounces_before, "ring access was carried out while the core was in reset");
+      check(ring_bounce_count >= bounces_before + 2, "ring accesses were carried out while the core was in reset");
     end
     wait_ready();
-    expect_defaults();
+    expect_register(REG_CONTROL, 32'h0);
+    expect_register(REG_INTERLEAVE, 32'h20);
+    expect_register(REG_QUOTA, 32'd9);
+    expect_register(REG_RECORDS, 32'd128);
     configure(32'h20, 16, 128);
     for (int stop = 0; stop < STOPS; stop++) begin
       for (int index = 0; index < 100; index++) begin
