@@ -47,8 +47,10 @@ COVERAGE ?= 1
 DESIGN_CHECKS := lock,design,bench$(if $(filter 1,$(COVERAGE)),$(comma)coverage)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 # What a whole sign-off run reads; flow/flow.mk has the rules that make them.
-# SIGNOFF_LAYOUT=FOLDER judges a copy of a level's build folder instead.
+# SIGNOFF_LAYOUT=FOLDER judges a copy of a level's build folder instead, and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_LAYOUT ?=
+SIGNOFF_FLAGS ?=
 $(foreach level,$(LEVELS),$(eval SIGNOFF_INPUTS_$(level) ?= build/$(level)/synth/$(level).v build/$(level)/final.def build/$(level)/final.gds))
 
 # Early checks read the placed bank and the other levels' netlists
@@ -84,7 +86,7 @@ early-$(1): $$(EARLY_$(1))
 	$$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_$(1))
 
 signoff-$(1): $$(if $$(SIGNOFF_LAYOUT),,$$(SIGNOFF_INPUTS_$(1)))
-	$$(SIGNOFF) run signoff/$(1).toml $$(if $$(SIGNOFF_LAYOUT),-D layout=$$(SIGNOFF_LAYOUT))
+	$$(SIGNOFF) run signoff/$(1).toml $$(if $$(SIGNOFF_LAYOUT),-D layout=$$(SIGNOFF_LAYOUT)) $$(SIGNOFF_FLAGS)
 
 clean-$(1):
 	rm -rf build/$(1) build/signoff/$(1) build/signoff/$(1).early
@@ -103,6 +105,24 @@ build/lst_bank/lec/place.pass: build/lst_bank/lec/place.sha256
 
 lec-lst_bank-place: build/lst_bank/lec/place.pass
 .PHONY: lec-lst_bank-place
+
+# B0 trial on a copy of the routed A0 bank: the allocate reserve before and
+# after the stepping's edits, with the reserve constraint left out
+B0_TRIAL := build/lst_bank/b0_trial
+b0-trial: build/lst_bank/route.odb
+	@rm -rf $(B0_TRIAL) && mkdir -p $(B0_TRIAL)/lst_bank/logs
+	@cp build/lst_bank/route.odb $(B0_TRIAL)/lst_bank/route.odb
+	@echo "lst_bank: B0 edits on a copy of route.odb"
+	@$(call stage_env,lst_bank) FLOW_BUILD=$(B0_TRIAL) RESERVE_SDC= ECO_EDITS=eco/lst_bank_b0_prefetch.tcl \
+		$(PNR) flow/lst_bank/eco.tcl > $(B0_TRIAL)/lst_bank/logs/eco.log 2>&1 \
+		|| { tail -20 $(B0_TRIAL)/lst_bank/logs/eco.log; exit 1; }
+	@for stage in route eco; do \
+		$(call stage_env,lst_bank) FLOW_BUILD=$(B0_TRIAL) RESERVE_SDC= STAGE=$$stage \
+			$(PNR) flow/stages/reserve.tcl > $(B0_TRIAL)/lst_bank/logs/reserve.$$stage.log 2>&1 \
+			|| { tail -20 $(B0_TRIAL)/lst_bank/logs/reserve.$$stage.log; exit 1; }; \
+		grep -h reserve_ps $(B0_TRIAL)/lst_bank/reports/$$stage.reserve.summary | sed "s/^/$$stage /"; \
+	done
+.PHONY: b0-trial
 
 # Bench on the simulator
 BENCH_TOP ?= lst_tb

@@ -33,11 +33,28 @@ failed checks. The netlists are those of the final stage, and
      - ``m2s-latency``
      - the log of the four-state workload run
      - at most 13 cycles
+   * - flat timing, insertion delay and skew
+     - ``flat-timing``
+     - ``build/LEVEL/final.v`` and ``route.spef`` of all three levels
+     - no negative setup or hold slack, ``clk`` insertion at most 600 ps
+       and skew at most 100 ps
+   * - spares
+     - ``spares``
+     - ``build/LEVEL/final.def``
+     - 2% of the cell area, every flop within 25 um of a cluster, spare flops
+       in every clock domain
+   * - stepping layers
+     - ``stepping-layers``
+     - ``build/LEVEL/final.gds`` of A0 and ``build/b0/LEVEL/final.gds``
+     - device and local-interconnect layers unchanged
 
-The first two are asked for in the requirements (Requirements of the CXL.mem
-far-memory load-store tracker, section Verification and sign-off). The SLVT
-share and the latency are the specification's limits (:doc:`specification`,
-section Targets).
+The scan shift, four-state and flat timing checks are asked for in the
+requirements (Requirements of the CXL.mem far-memory load-store tracker,
+section Verification and sign-off), and so is the comparison of the steppings'
+layers. The other limits are the specification's (:doc:`specification`,
+sections Targets and Spares). Utilization is held to its target by the
+floorplan check of the layout flow (``make check-LEVEL``), on the placed
+design, and is not repeated here.
 
 Scan shift
 ----------
@@ -96,7 +113,7 @@ the testbench asserts on every clock that none of ``mesh_req_ready``,
 ``ring_out_valid`` on every ``ring_clk`` edge. ``scripts/bench_log.tcl``
 fails the run when the log is missing or empty, when any line reports an
 unknown control output, when the simulation exits with an error, or when the
-last line is not ``BENCH PASS``.
+bench gives no ``BENCH PASS`` verdict.
 
 ``four-state`` runs the RTL. ``four-state-netlist`` runs the netlists
 of the top and both partitions (the four banks share one netlist) with the
@@ -120,14 +137,64 @@ meets no contention, counted from the cycle in which the tracker accepts it on
 its mesh port to the cycle in which its M2S Req header leaves.
 ``scripts/bench_figure.tcl`` reads the figure from the log of ``four-state``
 and fails when it is above 13, when no such line is found or a line is not
-understood, and when the log does not end in ``BENCH PASS``. ``LATENCY_LOG``
+understood, and when the log has no ``BENCH PASS`` verdict. ``LATENCY_LOG``
 points the check at another log, such as that of the netlist run.
+
+Flat timing
+-----------
+
+Each partition is signed off alone against budgets at its pins, and the top
+sees the partitions only through their timing views. ``scripts/flat_timing.tcl``
+times the whole block at once instead. It links the routed netlists of the
+top and both partitions, reads each level's parasitics, the partitions'
+under every one of their instances, and applies the top's constraints with
+the propagated clock tree. The partitions' own constraints add one thing,
+twice the cell derate on the SRAM macros, which have a typical view only, so
+the script sets it too. There is one session for each mode (``func``,
+``shift``) and corner (SS and FF), since one corner a session keeps the
+clock latencies of the corners apart.
+
+The check fails on any negative setup or hold slack. For insertion delay and
+skew it takes every flop of each clock, SRAM macros and clock gates left out,
+and reads the clock arrival at its clock pin. Insertion is the latest late
+arrival, and skew is the spread of the midpoints between early and late
+arrival, so that the 5% derate does not count as skew. Only ``clk`` is held
+to 600 ps and 100 ps. ``ring_clk`` is reported. Reports are written to
+``build/checks/flat/``.
+
+Spares
+------
+
+``scripts/spare_check.tcl`` reads a level's final DEF. Spare cells are the
+instances named ``spare_*``, grouped into clusters by their name, and their
+area is compared with that of every standard cell but taps, fill and decap.
+The distance of a flop is taken from its centre to the bounding box of the
+nearest cluster. Each flop's clock is traced back through buffers and clock
+gates to a port, and every clock that drives flops must also drive a spare
+flop, which at the top means both ``clk`` and ``ring_clk``. That spare flops
+are on the chains is left to the scan check, which fails on any scan flop off
+a chain.
+
+Stepping layers
+---------------
+
+B0 is made from A0 by a metal-only change, so the two GDS files of a level
+must agree on every layer below M1. ``scripts/gds_layers.py`` compares them
+with KLayout's Python module, layer by layer over the whole hierarchy, and
+fails when any of these differ: well, fin, gate, dummy gate, gate cut,
+active, both implants, SDT, the SLVT, LVT and SRAM threshold layers, LIG,
+LISD and V0. Differences on M1 and above are listed but allowed.
+``tests/cases/gds_variants.py`` makes two copies of a GDS, one with new M2
+and M3 wires and a V2, which must pass, and one with a single cell moved by
+four sites, which must fail.
 
 Bad inputs
 ----------
 
-Every check was seen to fail once on a bad input. The edits are ``sed``
-scripts in ``tests/cases/``, applied to a copy under ``build/checks/bad/``.
+Every check was seen to fail once on a bad input. The small inputs (a
+netlist and two logs) are kept in ``tests/cases/``, and so are the ``sed``
+scripts and the GDS script that make the larger ones from a copy under
+``build/checks/bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +206,8 @@ scripts in ``tests/cases/``, applied to a copy under ``build/checks/bad/``.
      - ``sed -f tests/cases/scan_link_cut.sed build/lst_bank/final.v >
        build/checks/bad/lst_bank_cut.v``, then ``make scan-lst_bank
        SCAN_NETLISTS_lst_bank=build/checks/bad/lst_bank_cut.v``
-     - the trace stops after 3 flops of chain 1 and finds 1,413 scan flops on
-       no chain, and in simulation chain 1 never delivers the single one
+     - the trace stops after 1,365 flops of chain 3 and finds 63 scan flops on
+       no chain, and in simulation chain 3 never delivers the single one
    * - four-state run, RTL
      - ``sed -f tests/cases/m2s_credit_reset_removed.sed rtl/lst_port_m2s.v >
        build/checks/bad/lst_port_m2s.v``, then ``make four-state
@@ -159,13 +226,31 @@ scripts in ``tests/cases/``, applied to a copy under ``build/checks/bad/``.
      - ``make m2s-latency LATENCY_LOG=tests/cases/latency_over.log``, and the
        same with ``latency_missing.log`` and with a log that does not exist
      - 14 above the limit of 13, no figure, no log
+   * - flat timing
+     - ``sed -f tests/cases/clock_buffer_weakened.sed`` on a copy of
+       ``build/lst_bank/final.v`` in a folder that holds the other inputs,
+       then ``make flat-timing FLAT_BUILD=FOLDER``
+     - ``func`` at SS: setup WNS -28.2 ps and ``clk`` skew 163.6 ps, against
+       +3.1 ps and 60.2 ps before
+   * - spares
+     - ``sed -f tests/cases/spare_clusters_renamed.sed build/lst_port/final.def
+       > build/checks/bad/lst_port_spares.def``, then ``make spares
+       SPARE_DEFS="lst_port build/checks/bad/lst_port_spares.def"``
+     - 1.85% of the cell area, against 2.14% before
+   * - stepping layers
+     - ``python3 tests/cases/gds_variants.py`` on a copy of
+       ``build/lst_bank/final.gds``, then ``make stepping-layers
+       STEPPING_PAIRS="COPY VARIANT"`` for each variant
+     - the metal-only copy passes, and the moved ``INVx2`` fails on 11 layers
 
 Results
 -------
 
-These figures come from the routed netlists of the first complete layout
-pass (``build/LEVEL/final.v``), and from the RTL that they were built from.
-CI runs the scan check of the placed bank and the four-state run of the RTL.
+These figures come from one consistent set of routed levels
+(``build/LEVEL/final.v``, ``final.def`` and ``route.spef`` of the same runs)
+and from the RTL that they were built from. Every check passed but the
+stepping comparison, which cannot run until B0 exists. CI runs the scan check
+of the placed bank and the four-state run of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -173,24 +258,69 @@ CI runs the scan check of the placed bank and the four-state run of the RTL.
    * - Level
      - Cells
      - SLVT
-     - Chains
+     - Spares
+     - Farthest flop
      - Chain lengths
    * - ``lst_bank``
-     - 22,154
-     - 1,102 (5.0%)
-     - 4
-     - 1,415, 1,416, 1,415, 1,416
+     - 22,249
+     - 1,181 (5.3%)
+     - 2.22%, 55 clusters
+     - 7.7 um
+     - 1,427, then 1,428 three times
    * - ``lst_port``
-     - 31,404
-     - 118 (0.4%)
-     - 4
-     - 2,059 each
+     - 30,480
+     - 707 (2.3%)
+     - 2.14%, 73 clusters
+     - 7.5 um
+     - 2,060 each
    * - ``lst_top``
-     - 31,360
-     - 1,261 (4.0%)
-     - 24
-     - the partitions' 20, then 2,478, 2,478, 2,478 and 135 (``ring_clk``)
+     - 34,623
+     - 1,860 (5.4%)
+     - 2.30%, 84 clusters
+     - 13.2 um
+     - the partitions' 20, then 2,488 three times and 134 on ``ring_clk``
 
+At the top, 82 spare flops are clocked by ``clk`` and 2 by ``ring_clk``.
 Every chain shifted at its traced length with no mismatch. The workload run
 passed in four states on the RTL and on the routed netlists, with no unknown
 control output, and both gave a request latency of 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - ``clk`` insertion
+     - ``clk`` skew
+   * - ``func``, SS
+     - +3.1 ps
+     - +28.4 ps
+     - 448.4 ps
+     - 60.2 ps
+   * - ``func``, FF
+     - +223.5 ps
+     - +7.9 ps
+     - 303.3 ps
+     - 46.5 ps
+   * - ``shift``, SS
+     - +741.8 ps
+     - +28.4 ps
+     - 448.4 ps
+     - 60.2 ps
+   * - ``shift``, FF
+     - +880.6 ps
+     - +7.9 ps
+     - 303.3 ps
+     - 46.5 ps
+
+The flat timing covers 38,552 flops on ``clk`` and 140 on ``ring_clk``, whose
+insertion is 131.3 ps and skew 2.7 ps at SS.
+
+Earlier sets of the same layout pass failed some of these checks, and the
+flow or the constraints were changed for each. The flat timing found setup misses of up to
+26.6 ps on the CXL inputs into the port unit and hold misses of up to 27.2 ps
+into the SRAM pins at FF, and in ``shift`` mode a miss of 1,581 ps on the
+``ring_clk`` chain, whose ports were timed against ``clk``. The spare check
+found 1.92% in the bank and 1.80% at the top, where the clusters had been
+sized before the clock tree and hold repair grew the cell area.

@@ -77,7 +77,7 @@ the plan before the RTL was written. The rules that came out of it are part of
        group sits within 10 um of the pick logic, and synthesis keeps the
        valid and allocate nets by name.
      - routed A0 bank timing of those endpoints, and the B0 trial on the
-       placed bank
+       routed bank
    * - DR-8
      - The tag macros keep stale or random words through reset, so the first
        load may retry forever or join a list whose records were freed.
@@ -112,8 +112,9 @@ Second review
 -------------
 
 The fixed plan was reviewed again by reading it, with nothing run. Six more
-cases were worked through. Each failure was confirmed, and all but one are
-fixed.
+cases were worked through, and each one holds for the plan as written. The
+fixes are tested, but the plan's own failures were not simulated. All but one
+case are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -124,32 +125,33 @@ fixed.
      - Covered by
    * - A younger request passes an older one to the same line while the
        older one is still on its way from L1 or L2 to the retry queue.
-     - Confirmed. Fixed by comparing each new request with the retrying
+     - Holds for the plan as written. Fixed by comparing each new request with the retrying
        lookups in L1 and L2 as well as with the queue (:doc:`specification`,
        section Same-line order).
-     - collide, pipeline model
+     - records, collide, pipeline model
    * - A CXL port without credit blocks the other ports at the mesh stops.
        The stop queues are per bank and shared by the four ports, so a full
        queue stops the stop.
-     - Confirmed and open. A fix needs a per-port stop signal on the mesh
+     - Holds for the plan as written, and open. A fix needs a per-port stop signal on the mesh
        port.
-     - port_stall measures how far the stall reaches
+     - port_stall prints how far the stall reaches and does not fail on
+       it
    * - Retries for one stalled CXL port fill the shared retry queue and the
        waiter records.
-     - Confirmed. Fixed by four retry slots for each port and a per-port
+     - Holds for the plan as written. Fixed by four retry slots for each port and a per-port
        record limit (RECORDS register).
      - port_stall, hotset
    * - A woken retry allocates while its port's ready queue is full.
-     - Confirmed. Fixed by applying the ready-queue admission to woken
+     - Holds for the plan as written. Fixed by applying the ready-queue admission to woken
        retries too.
      - port_stall, pipeline model
    * - The initial CXL credits are lost when the tracker and a controller
        leave reset at different times.
-     - Confirmed. Fixed by ``cxl_lst_ready`` and ``cxl_ctl_ready``
+     - Holds for the plan as written. Fixed by ``cxl_lst_ready`` and ``cxl_ctl_ready``
        (:doc:`interface`, section Credits and the ready signals).
      - core_reset
    * - The ring cannot hold off a write while the node is busy or the core
        domain is in reset.
-     - Confirmed. Fixed by passing such a packet on with done clear, so that
+     - Holds for the plan as written. Fixed by passing such a packet on with done clear, so that
        software sends it again.
      - ring

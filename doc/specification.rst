@@ -449,8 +449,9 @@ post-bypass valid nets (``l1_way_valid``) and the allocate net
 Synthesis and layout hold the reserve with a maximum delay on those
 endpoints, at least 120 ps short of the period, in a constraint file of their
 own. Sign-off does not read it, so it times the full period and reports the
-slack that is kept. A trial of the count on the placed A0 bank confirms the
-reserve before RTL freeze.
+slack that is kept. A trial of the count on the routed A0 bank checks the
+reserve before RTL freeze, and its run record gives the slack before and
+after.
 
 The port unit
 -------------
@@ -795,5 +796,6 @@ crossbar passes over a head without lane credit. Responses still flow, so the
 stall ends when the controller returns credits.
 
 A fix needs a per-port stop signal on the mesh port, which the mesh does not
-have. The port_stall run in :doc:`testbench` stalls one port and measures the
-throughput of the stops that avoid it.
+have. The port_stall run in :doc:`testbench` stalls one port and measures
+both sides of this: the throughput of the stops that avoid it, and the lines
+of the other ports that still complete when every stop sends to all four.

@@ -1,4 +1,4 @@
-# Layout from floorplan to placement per level, and the partitions' views for the top
+# Layout of each level from floorplan to GDS, and the partitions' views for the top
 
 FLOW_BUILD ?= build
 PARTITIONS := lst_bank lst_port

@@ -48,6 +48,6 @@ constraints (a 850 ps bound through that net) in every bank stage and reports th
      - 171 ps
    * - at route, extracted, propagated clocks
      - not run
-     - 277 ps
+     - 293 ps
 
 Not checked in this run: hold, routing and the clock tree, which came later (see the table of runs).

@@ -29,10 +29,15 @@ leads straight to a pin of the port unit. The port unit covers the die above tho
 were legalized into the nearest rows, in that corner, and every CXL wire ran from its pin to the corner and
 back over the port unit on M6.
 
-A port whose net reaches only partition pins now gets no buffer of its own, since the partition buffers its
-pin. The next route took about a minute and left one short, on M5 at the south edge of bank 1, where a via
-from M6 landed on a bank pin 84 nm long and its enclosure reached into the bank's obstruction. The
-partitions' pins now reach 0.5 um into the partition.
+A port whose net reached only partition pins then got no buffer of its own. The next route took about a
+minute and left one short, on M5 at the south edge of bank 1, where a via from M6 landed on a bank pin 84 nm
+long and its enclosure reached into the bank's obstruction. The partitions' pins now reach 0.5 um into the
+partition.
+
+Sign-off, however, wants a buffer at every top port that switches, and it found 250 ports without one. The
+port unit now stands 5.4 um above the core's south edge, which leaves 20 rows under it for the CXL ports'
+buffers and their hold buffers, and every top port is buffered again. The top then routed clean in about a
+minute with 1,206 port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -53,5 +58,9 @@ partitions' pins now reach 0.5 um into the partition.
      - 645
      - 0
      - +93 ps
+   * - port unit 5.4 um up, every port buffered (propagated clocks)
+     - 1,206
+     - 0
+     - +13 ps
 
 The setup figures were taken on ideal clocks (:doc:`all-route-clocks`). Not checked here: antennas (the kit has no antenna rules) and sign-off's own DRC.

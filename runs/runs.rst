@@ -198,7 +198,7 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      -
      -
    * - lst_bank
-     - current (netlist 08:51)
+     - propagated clocks at route (netlist 08:51)
      - 08:52
      - final
      - +39
@@ -209,7 +209,7 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 3,534
      - 54.4%
    * - lst_port
-     - current (netlist 08:32)
+     - propagated clocks at route (netlist 08:32)
      - 08:55
      - final
      - +68
@@ -220,7 +220,7 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 4,843
      - 58.1%
    * - lst_top
-     - current (netlist 08:53)
+     - propagated clocks at route (netlist 08:53)
      - 08:57
      - final
      - +32
@@ -230,10 +230,102 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 0
      - 5,174
      - 76.6%
+   * - lst_bank
+     - :doc:`macro clock buffers <lst_bank-macro-clocks>`
+     - 09:04
+     - final
+     - +24
+     - 0
+     - +10
+     - 0
+     - 0
+     - 3,506
+     - 54.2%
+   * - lst_port
+     - macro clock buffers
+     - 09:09
+     - final
+     - +64
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,772
+     - 57.6%
+   * - lst_top
+     - against the new partitions, port unit on the core edge
+     - 09:09
+     - final
+     - +59
+     - 0
+     - -25
+     - 0
+     - 0
+     - 5,055
+     - 76.4%
+   * - lst_top
+     - port unit 5.4 um up, rows under it
+     - 09:12
+     - final
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,353
+     - 76.8%
+   * - lst_bank
+     - spares sized for the final area
+     - 09:21
+     - final
+     - +37
+     - 0
+     - +11
+     - 0
+     - 0
+     - 3,524
+     - 54.3%
+   * - lst_port
+     - spares sized for the final area
+     - 09:21
+     - final
+     - +54
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+     - 57.6%
+   * - lst_top
+     - every port buffered, spares for 30% growth
+     - 09:25
+     - final
+     - +13
+     - 0
+     - +11
+     - 0
+     - 0
+     - 5,115
+     - 76.5%
+   * - all
+     - macro clock buffers renamed apart from their nets, current
+     - 09:37
+     - final
+     - as above
+     -
+     -
+     -
+     -
+     -
+     -
 
-The top's utilization counts the partitions as macros. Route timing before 08:52 was taken on ideal clocks
-(see :doc:`all-route-clocks`). The bank's allocate reserve in the current run is 171 ps at placement and
-277 ps at route, without the reserve constraints (target 120 ps).
+The macro clock buffers first carried the names of their own nets, which the sign-off netlist reader
+refuses; the rename changed no figure. The top's utilization counts the partitions as macros. Route timing
+before 08:52 was taken on ideal clocks (see :doc:`all-route-clocks`). The bank's allocate reserve in the
+current run is 171 ps at placement and 293 ps at route, without the reserve constraints (target 120 ps).
+In the top's run of 09:09 the hold misses were on the CXL inputs into the port unit (-47 ps at the slow
+corner): those nets run straight from the die's pins to the port unit's, and with the unit on the core edge
+there were no rows for hold buffers.
 
 Pictures of the current runs:
 

@@ -18,8 +18,15 @@ set file [open $log_path]
 set lines [split [string trimright [read $file]] "\n"]
 close $file
 
-if {![string match "BENCH PASS*" [string trim [lindex $lines end]]]} {
-  fail "$log_path does not end in BENCH PASS"
+# The bench's last verdict; the simulator may print its own lines after it
+set verdict ""
+foreach line $lines {
+  if {[regexp {^BENCH (PASS|FAIL)} [string trim $line]]} {
+    set verdict [string trim $line]
+  }
+}
+if {![string match "BENCH PASS*" $verdict]} {
+  fail "$log_path has no BENCH PASS verdict"
 }
 
 # Every line that names the figure must carry one whole number

@@ -38,7 +38,18 @@ if {$hits > 0} {
 if {![string is integer -strict $status] || $status != 0} {
   fail "the run ended with status $status"
 }
-if {![string match "$pass_line*" [string trim [lindex $lines end]]]} {
-  fail "the last line is not $pass_line: [lindex $lines end]"
+# The bench's last verdict line; the simulator may print its own lines after it
+set subject [lindex $pass_line 0]
+set verdict ""
+foreach line $lines {
+  if {[regexp "^$subject (PASS|FAIL)" [string trim $line]]} {
+    set verdict [string trim $line]
+  }
 }
-puts "pass $log_path: [string trim [lindex $lines end]]"
+if {$verdict eq ""} {
+  fail "no $subject PASS or FAIL line"
+}
+if {![string match "$pass_line*" $verdict]} {
+  fail "the verdict is not $pass_line: $verdict"
+}
+puts "pass $log_path: $verdict"

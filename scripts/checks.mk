@@ -1,4 +1,4 @@
-# Own checks without the simulator, and the cell models for those with it
+# Own checks on open tools, and the cell models for the simulator runs
 
 CHECKS_BUILD ?= build/checks
 CHECK_STAGE ?= final

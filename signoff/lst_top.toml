@@ -103,7 +103,7 @@ reason = "the core domain's acknowledge and its out-of-reset level, read by the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.packet"]
+from = ["u_ring.packet_head", "u_ring.packet_body"]
 reason = "index and write data, held by the ring node while its request is up and sampled only under the synchronized request"
 
 [[crossing]]

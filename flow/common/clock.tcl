@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # The tree builder puts macros on a branch of their own, clocked far from
 # the registers, which costs hold buffers on every macro path. Their clock
@@ -42,16 +42,24 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Each macro clock pin joins the leaf net of the nearest register that the
-# same clock reaches through buffers alone, never behind a clock gate
-proc attach_macro_clocks {detached} {
+# A macro's clock pins load 25 fF each, more than a register leaf can take,
+# so every macro gets a buffer of its own. It hangs on the parent net of the
+# nearest register leaf that the same clock reaches through buffers alone,
+# never behind a clock gate, so that the macro is clocked with that leaf.
+proc attach_macro_clocks {detached {buffer_master BUFx8_ASAP7_75t_SL}} {
+  set block [ord::get_db_block]
+  set macros [dict create]
   foreach entry $detached {
     lassign $entry iterm root
-    set leaves [tree_nets $root]
-    set box [[$iterm getInst] getBBox]
+    dict lappend macros [[$iterm getInst] getName] $entry
+  }
+  dict for {name entries} $macros {
+    lassign [lindex $entries 0] first root
+    set inst [$first getInst]
+    set box [$first getBBox]
     set best ""
     set best_distance 1e12
-    foreach net $leaves {
+    foreach net [tree_nets $root] {
       foreach sink [$net getITerms] {
         set master [[$sink getInst] getMaster]
         if {[[$sink getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [$master getName]]} {
@@ -66,9 +74,24 @@ proc attach_macro_clocks {detached} {
       }
     }
     if {$best eq ""} {
-      error "clock: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      error "clock: no register leaf for $name"
     }
-    $iterm connect $best
+    set parent $best
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
-  puts "clock: [llength $detached] macro clock pins hung on register leaves"
+  puts "clock: [dict size $macros] macros clocked by buffers of their own"
 }

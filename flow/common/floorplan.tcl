@@ -1,4 +1,4 @@
-# Floorplan helpers shared by the levels
+# Floorplan procedures shared by the levels
 
 # Rounds up to a whole number of steps
 proc snap_up {value step} {
@@ -115,25 +115,4 @@ proc partition_grid {macro_cells} {
   define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE
   add_pdn_connect -grid macros -layers [list M4 $::strap_layer]
   pdngen
-}
-
-# Nets that join a port only to partition pins
-proc partition_port_nets {} {
-  set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
-      continue
-    }
-    set direct 1
-    foreach iterm [$net getITerms] {
-      if {[lsearch $::partitions [[[$iterm getInst] getMaster] getName]] < 0} {
-        set direct 0
-      }
-    }
-    if {$direct} {
-      lappend nets $net
-    }
-  }
-  return $nets
 }

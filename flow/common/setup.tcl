@@ -19,8 +19,11 @@ set scan_master_prefix SDFHx1_ASAP7_75t_
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Spares for metal-only changes: their share of the cell area, and the
-# farthest that a flop may be from a cluster
+# farthest that a flop may be from a cluster. The share counts the final
+# cell area, which the tree and hold repair make up to 15% larger than the
+# placement's, where the clusters are made.
 set spare_share 0.02
+set spare_growth 1.15
 set spare_distance 25.0
 
 # Supply nets

@@ -4,14 +4,17 @@
 
 source flow/common/setup.tcl
 
+set stage_corners {slow typical fast}
 read_stage route
 
-set edits $::env(ECO_EDITS)
 global_route -start_incremental
-source $edits
+source $::env(ECO_EDITS)
 global_route -end_incremental
-detailed_route
-
+detailed_route -output_drc $build_dir/reports/eco.drc.rpt
 check_supplies
-report_stage eco
+
+# The database is saved before extraction, which drops the router's patches
 save_stage eco
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco

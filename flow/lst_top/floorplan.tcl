@@ -44,7 +44,7 @@ foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
   set x [expr {[microns [[$bank getBBox] xMax]] + $channel_width}]
 }
-place_macro -macro_name [$port_unit getName] -location [list $core_left $core_bottom] -orientation R0
+place_macro -macro_name [$port_unit getName] -location [list $core_left [expr {$core_bottom + $port_lift}]] -orientation R0
 set port_top [microns [[$port_unit getBBox] yMax]]
 set port_right [microns [[$port_unit getBBox] xMax]]
 

@@ -11,6 +11,10 @@ set core_margin 2.16
 set partition_halo 1.08
 set target_aspect 2.5
 
+# Rows under the port unit, between its CXL pins and the die's, for the
+# buffers of the top's CXL ports and their hold buffers
+set port_lift 5.4
+
 # The configuration registers are fenced in the west column at this density
 set config_pattern {^u_config\.}
 set config_density 0.5
@@ -45,6 +49,11 @@ set scan_port_edge left
 
 # Placement
 set place_density 0.45
+
+# Spares
+# Some 1,200 port buffers and the hold buffers of the CXL inputs come after
+# the spare clusters, so the top grows more than the partitions
+set spare_growth 1.3
 
 # Clock tree
 set hold_margin 10

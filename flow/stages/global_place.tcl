@@ -9,7 +9,7 @@ read_stage swap
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair and legalization still move flops, so the clusters aim at 80% of the distance
-insert_spare_clusters $spare_share [expr {0.8 * $spare_distance}]
+insert_spare_clusters [expr {$spare_share * $spare_growth}] [expr {0.8 * $spare_distance}]
 if {[info exists dedicated_spare_net]} {
   insert_spare_group_near $dedicated_spare_net $dedicated_spare_cells $dedicated_spare_flavour
 }
