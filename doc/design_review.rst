@@ -125,33 +125,34 @@ case are fixed.
      - Covered by
    * - A younger request passes an older one to the same line while the
        older one is still on its way from L1 or L2 to the retry queue.
-     - Holds for the plan as written. Fixed by comparing each new request with the retrying
-       lookups in L1 and L2 as well as with the queue (:doc:`specification`,
-       section Same-line order).
+     - Holds for the plan as written. Fixed by comparing each new request with
+       the retrying lookups in L1 and L2 as well as with the queue
+       (:doc:`specification`, section Same-line order).
      - records, collide, pipeline model
    * - A CXL port without credit blocks the other ports at the mesh stops.
        The stop queues are per bank and shared by the four ports, so a full
        queue stops the stop.
-     - Holds for the plan as written, and open. A fix needs a per-port stop signal on the mesh
-       port.
+     - Holds for the plan as written, and open. A fix needs a per-port stop
+       signal on the mesh port.
      - port_stall prints how far the stall reaches and does not fail on
        it
    * - Retries for one stalled CXL port fill the shared retry queue and the
        waiter records.
-     - Holds for the plan as written. Fixed by four retry slots for each port and a per-port
-       record limit (RECORDS register).
+     - Holds for the plan as written. Fixed by four retry slots for each port
+       and a per-port record limit (RECORDS register).
      - port_stall, hotset
    * - A woken retry allocates while its port's ready queue is full.
-     - Holds for the plan as written. Fixed by applying the ready-queue admission to woken
-       retries too.
+     - Holds for the plan as written. Fixed by applying the ready-queue
+       admission to woken retries too.
      - port_stall, pipeline model
    * - The initial CXL credits are lost when the tracker and a controller
        leave reset at different times.
-     - Holds for the plan as written. Fixed by ``cxl_lst_ready`` and ``cxl_ctl_ready``
-       (:doc:`interface`, section Credits and the ready signals).
+     - Holds for the plan as written. Fixed by ``cxl_lst_ready`` and
+       ``cxl_ctl_ready`` (:doc:`interface`, section Credits and the ready
+       signals).
      - core_reset
    * - The ring cannot hold off a write while the node is busy or the core
        domain is in reset.
-     - Holds for the plan as written. Fixed by passing such a packet on with done clear, so that
-       software sends it again.
+     - Holds for the plan as written. Fixed by passing such a packet on with
+       done clear, so that software sends it again.
      - ring

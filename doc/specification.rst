@@ -579,7 +579,7 @@ Floorplan
 Areas
 ~~~~~
 
-The sizes below are the plan's estimates from the planned cell counts. The
+The sizes below are estimates from the planned cell counts. The
 first synthesis replaces them, the run records give the figures of each
 netlist, and the outline joins the limits at RTL freeze.
 
@@ -624,12 +624,12 @@ is divided by the target utilization. One side of each partition is fixed by
 its macros and the other follows from that area:
 
 * The bank's height is 163.08 um, set by its macro column (see below), and
-  its width follows. With the plan's estimate this is
+  its width follows. With the estimated areas this is
   (3,500 x 1.05 + 3,277) / (0.52 x 163.08) = 82 um.
 * The port unit's width is four slots of 29.8 um, one a CXL port, each
   holding two 8.36 um macros with their 2 um halos and a 9 um wiring strip
-  between them, 119.2 um in all. Its height follows, 81 um with the plan's
-  estimate.
+  between them, 119.2 um in all. Its height follows, 81 um with the estimated
+  areas.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -642,8 +642,8 @@ another along the south edge. Each partition has a 1.08 um margin around its
 core, and the top 2.16 um.
 
 The die width is therefore the port unit's width plus four times a channel
-and a bank, and its height is a bank plus two channels. With the plan's
-estimates that gives about 510 x 194 um, or 2.6:1. Each micron of bank width
+and a bank, and its height is a bank plus two channels. With the estimated
+areas that gives about 510 x 194 um, or 2.6:1. Each micron of bank width
 adds four microns to the die, so the bank decides the aspect ratio. The die
 stays at 2.5:1 while a bank's core is at most about 75 um wide, which is a
 placed cell area (with scan growth) of at most about 2,970 um2 at 52%.
@@ -685,7 +685,7 @@ Clock tree
 The clock enters at the south-west corner with the ring clock, while the banks
 fill the east, so most of the insertion cap is wire. The top's tree runs a
 trunk east along the south channel to each bank's clock pin in the middle of
-its south edge, and north through the west column. With the plan's estimates
+its south edge, and north through the west column. With the estimated areas
 bank ``b``'s clock pin is about 178 + 96b um from the west edge, so the trunk
 to bank 3 is about 470 um long. The trunk runs on M6 and M7 with a
 double-width, double-space rule.
