@@ -91,8 +91,8 @@ Each chain is shifted, in this order:
 The single one must first change ``scan_out[k]`` after exactly the chain's
 length in shifts, and every bit that comes out must equal the bit shifted in
 one chain length earlier. ``SDFHx1`` has only a ``QN`` output, so every flop
-inverts. A chain of 1,415 flops with no inverter between them returns the
-complement of what went in, and one of 1,416 returns it unchanged. The
+inverts. A chain of 1,427 flops with no inverter between them returns the
+complement of what went in, and one of 1,428 returns it unchanged. The
 expected polarity comes from the trace.
 
 The kit ships Verilog models for its RVT cells only. The LVT and SLVT cells
@@ -230,8 +230,8 @@ scripts and the GDS script that make the larger ones from a copy under
      - ``sed -f tests/cases/clock_buffer_weakened.sed`` on a copy of
        ``build/lst_bank/final.v`` in a folder that holds the other inputs,
        then ``make flat-timing FLAT_BUILD=FOLDER``
-     - ``func`` at SS: setup WNS -28.2 ps and ``clk`` skew 163.6 ps, against
-       +3.1 ps and 60.2 ps before
+     - ``func`` at SS: setup WNS -86.4 ps, hold WNS -40.5 ps and ``clk`` skew
+       163.6 ps, against +26.4 ps, +29.4 ps and 56.9 ps before
    * - spares
      - ``sed -f tests/cases/spare_clusters_renamed.sed build/lst_port/final.def
        > build/checks/bad/lst_port_spares.def``, then ``make spares
@@ -274,13 +274,13 @@ of the placed bank and the four-state run of the RTL.
      - 7.5 um
      - 2,060 each
    * - ``lst_top``
-     - 34,623
-     - 1,860 (5.4%)
-     - 2.30%, 84 clusters
-     - 13.2 um
-     - the partitions' 20, then 2,488 three times and 134 on ``ring_clk``
+     - 34,906
+     - 1,841 (5.3%)
+     - 2.19%, 81 clusters
+     - 13.4 um
+     - the partitions' 20, then 2,486, 2,487, 2,487 and 135 on ``ring_clk``
 
-At the top, 82 spare flops are clocked by ``clk`` and 2 by ``ring_clk``.
+At the top, 78 spare flops are clocked by ``clk`` and 3 by ``ring_clk``.
 Every chain shifted at its traced length with no mismatch. The workload run
 passed in four states on the RTL and on the routed netlists, with no unknown
 control output, and both gave a request latency of 12 cycles.
@@ -294,28 +294,28 @@ control output, and both gave a request latency of 12 cycles.
      - ``clk`` insertion
      - ``clk`` skew
    * - ``func``, SS
-     - +3.1 ps
-     - +28.4 ps
-     - 448.4 ps
-     - 60.2 ps
+     - +26.4 ps
+     - +29.4 ps
+     - 467.9 ps
+     - 56.9 ps
    * - ``func``, FF
-     - +223.5 ps
+     - +231.6 ps
      - +7.9 ps
-     - 303.3 ps
-     - 46.5 ps
+     - 317.5 ps
+     - 45.8 ps
    * - ``shift``, SS
-     - +741.8 ps
-     - +28.4 ps
-     - 448.4 ps
-     - 60.2 ps
+     - +690.5 ps
+     - +29.4 ps
+     - 467.9 ps
+     - 56.9 ps
    * - ``shift``, FF
-     - +880.6 ps
+     - +849.1 ps
      - +7.9 ps
-     - 303.3 ps
-     - 46.5 ps
+     - 317.5 ps
+     - 45.8 ps
 
-The flat timing covers 38,552 flops on ``clk`` and 140 on ``ring_clk``, whose
-insertion is 131.3 ps and skew 2.7 ps at SS.
+The flat timing covers 38,548 flops on ``clk`` and 141 on ``ring_clk``, whose
+insertion is 127.2 ps and skew 5.8 ps at SS.
 
 Earlier sets of the same layout pass failed some of these checks, and the
 flow or the constraints were changed for each. The flat timing found setup misses of up to

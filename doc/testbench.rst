@@ -437,12 +437,12 @@ that no control output is unknown after reset.
 Results
 -------
 
-On the current RTL every run ends with ``BENCH PASS`` in Verilator and in the
+On the frozen RTL every run ends with ``BENCH PASS`` in Verilator and in the
 four-state simulator, and also from random register and memory contents
-(Verilator with ``--x-initial unique``). The twelve Verilator runs take about
-7.4 s together, and four more seeds of each run pass as well. Sign-off's
-gate-level check passes all twelve runs on the synthesized netlist from three
-random starts and from all ones.
+(Verilator with ``--x-initial unique``). The twelve Verilator runs take 12.0 s
+together on the shared machine under load, and three to six more seeds of each
+run pass as well. Sign-off's gate-level check passes all twelve runs on the
+synthesized netlist from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -456,20 +456,36 @@ random starts and from all ones.
    * - ``random_lines_per_kcycle``
      - 1,878
    * - ``stride_lines_per_kcycle``
-     - 2,000
+     - 1,997
    * - ``stall_other_lines_per_kcycle``
      - 1,638
    * - ``stall_other_ports_lines_per_kcycle``
      - 69
 
-Sign-off's mutant check, run on the three levels with this bench, catches 27
-of 30 mutants drawn over all modules at the top (17 of 20 in control logic),
-27 of 30 in the bank (control passes) and 29 of 30 in the port unit (19 of
-20). The survivors change only timing or fairness (one credit fewer between a
-bank and the port unit, the Req/RwD preference, arbiter pointers, an admission
-count, a retry compare that adds a retry), or nothing that a pin can show (the
-reserved opcode decoded a second time, a write clock edge of an S2M queue that
-no read sees, the reset of a credit pin register that is idle in reset).
+Sign-off's mutant check, run on the three levels with this bench and the
+frozen RTL, gives these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``lst_top``
+     - 28
+     - 17
+   * - ``lst_bank``
+     - 27
+     - 18
+   * - ``lst_port``
+     - 29
+     - 18
+
+The survivors change only timing or fairness (one credit fewer between a bank
+and the port unit, the Req/RwD preference, arbiter pointers, an admission
+count, a retry compare that adds a retry, a path into the RwD fetch slots), or
+nothing that a pin can show (a write clock edge of an S2M queue that no read
+sees, the reset of a credit pin register that is idle in reset).
 
 Limits of the bench
 -------------------

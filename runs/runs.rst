@@ -308,7 +308,7 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 5,115
      - 76.5%
    * - all
-     - macro clock buffers renamed apart from their nets, current
+     - macro clock buffers renamed apart from their nets
      - 09:37
      - final
      - as above
@@ -318,6 +318,50 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      -
      -
      -
+   * - lst_top
+     - :doc:`stop and completion queue depths <lst_top-queueing>`, workload seeds 1 to 18
+     - 10:25
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - lst_bank
+     - frozen RTL (netlist 08:51), current
+     - 10:40
+     - final
+     - +37
+     - 0
+     - +11
+     - 0
+     - 0
+     - 3,524
+     - 54.3%
+   * - lst_port
+     - frozen RTL (netlist 08:32), current
+     - 10:42
+     - final
+     - +54
+     - 0
+     - +10
+     - 0
+     - 0
+     - 4,778
+     - 57.6%
+   * - lst_top
+     - frozen RTL (netlist 10:35), current
+     - 10:45
+     - final
+     - +53
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,183
+     - 76.6%
 
 The macro clock buffers first carried the names of their own nets, which the sign-off netlist reader
 refuses; the rename changed no figure. The top's utilization counts the partitions as macros. Route timing

@@ -8,9 +8,7 @@ module lst_mesh_model
   output logic [3:0]   mesh_req_valid,
   input  logic [3:0]   mesh_req_ready,
   output logic [447:0] mesh_req_data,
-  input  logic [3:0]   mesh_cpl_valid,
-  output logic [3:0]   mesh_cpl_ready,
-  input  logic [255:0] mesh_cpl_data
+  output logic [3:0]   mesh_cpl_ready
 );
 
   bit [15:0] next_id[STOPS] = '{default: 16'd0};

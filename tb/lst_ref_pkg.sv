@@ -687,15 +687,16 @@ package lst_ref_pkg;
         report($sformatf("line %h tag %h still in flight", in_flight[tag].line, tag));
       end
       foreach (lines[line]) begin
+        line_record owner = lines[line];
         reads = 0;
         readers = 0;
-        foreach (lines[line].transactions[position]) begin
-          if (!lines[line].transactions[position].write) begin
+        foreach (owner.transactions[position]) begin
+          if (!owner.transactions[position].write) begin
             reads++;
           end
         end
-        foreach (lines[line].requests[position]) begin
-          if (lines[line].requests[position].request.opcode != OP_STORE && !lines[line].requests[position].nofill) begin
+        foreach (owner.requests[position]) begin
+          if (owner.requests[position].request.opcode != OP_STORE && !owner.requests[position].nofill) begin
             readers++;
           end
         end

@@ -86,9 +86,7 @@ module lst_tb;
     .mesh_req_valid (mesh_req_valid),
     .mesh_req_ready (mesh_req_ready),
     .mesh_req_data  (mesh_req_data),
-    .mesh_cpl_valid (mesh_cpl_valid),
-    .mesh_cpl_ready (mesh_cpl_ready),
-    .mesh_cpl_data  (mesh_cpl_data)
+    .mesh_cpl_ready (mesh_cpl_ready)
   );
 
   lst_cxl_model u_cxl (
@@ -603,8 +601,9 @@ module lst_tb;
   function automatic int completed_of(bit [39:0] line);
     int count = 0;
     if (model.lines.exists(line)) begin
-      foreach (model.lines[line].requests[position]) begin
-        count += (model.lines[line].requests[position].complete_cycle >= 0) ? 1 : 0;
+      line_record owner = model.lines[line];
+      foreach (owner.requests[position]) begin
+        count += (owner.requests[position].complete_cycle >= 0) ? 1 : 0;
       end
     end
     return count;
@@ -636,13 +635,15 @@ module lst_tb;
   endtask
 
   function automatic request_record request_of(bit [39:0] line, bit [1:0] opcode, int which);
+    line_record owner;
     if (!model.lines.exists(line)) begin
       return null;
     end
-    foreach (model.lines[line].requests[position]) begin
-      if (model.lines[line].requests[position].request.opcode == opcode) begin
+    owner = model.lines[line];
+    foreach (owner.requests[position]) begin
+      if (owner.requests[position].request.opcode == opcode) begin
         if (which == 0) begin
-          return model.lines[line].requests[position];
+          return owner.requests[position];
         end
         which--;
       end
@@ -693,21 +694,21 @@ module lst_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (5) @(posedge ring_clk);
-    ring_rst_n <= #(INPUT_DELAY) 1'b1;
+    #(INPUT_DELAY) ring_rst_n = 1'b1;
     repeat (20) @(posedge clk);
-    rst_n <= #(INPUT_DELAY) 1'b1;
+    #(INPUT_DELAY) rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
   endtask
 
   task automatic core_reset(int length);
     @(posedge clk);
-    rst_n <= #(INPUT_DELAY) 1'b0;
+    #(INPUT_DELAY) rst_n = 1'b0;
     cycles(length);
     hold_line.delete();
     for (int port = 0; port < PORTS; port++) begin
       stall_port[port] = 1'b0;
     end
-    rst_n <= #(INPUT_DELAY) 1'b1;
+    #(INPUT_DELAY) rst_n = 1'b1;
   endtask
 
   // Throughput over a steady window of streaming traffic
@@ -1755,7 +1756,7 @@ module lst_tb;
     // A read and a write while the core domain is in reset come back with done clear, and are
     // carried out once the reset ends.
     @(posedge clk);
-    rst_n <= #(INPUT_DELAY) 1'b0;
+    #(INPUT_DELAY) rst_n = 1'b0;
     cycles(60);
     begin
       int bounces_before = ring_bounce_count;
@@ -1765,7 +1766,7 @@ module lst_tb;
         begin
           repeat (12) @(posedge ring_clk);
           @(posedge clk);
-          rst_n <= #(INPUT_DELAY) 1'b1;
+          #(INPUT_DELAY) rst_n = 1'b1;
         end
       join
       check(ring_bounce_count >= bounces_before + 2, "ring accesses were carried out while the core was in reset");

@@ -1,0 +1,37 @@
+name,figure,value
+lst_bank,bench_lines_per_kcycle,1995
+lst_bank,bench_random_lines_per_kcycle,1878
+lst_bank,bench_req_to_m2s_cycles,12
+lst_bank,bench_stall_other_lines_per_kcycle,1638
+lst_bank,bench_stall_other_ports_lines_per_kcycle,69
+lst_bank,bench_stride_lines_per_kcycle,1997
+lst_bank,cell_area_um2,3524.12
+lst_bank,core_area_um2,12610.7
+lst_bank,die_area_um2,13134.6
+lst_bank,excepted_endpoints,0
+lst_bank,exceptions,2
+lst_bank,hold_slack_ns,0.003279
+lst_bank,period_ns,1
+lst_bank,power_mw,97.3098
+lst_bank,setup_slack_ns,0.058965
+lst_bank,synth_cells,17524
+lst_bank,timed_endpoints,24324
+lst_bank,wire_length_um,160236
+lst_port,bench_lines_per_kcycle,1995
+lst_port,bench_random_lines_per_kcycle,1878
+lst_port,bench_req_to_m2s_cycles,12
+lst_port,bench_stall_other_lines_per_kcycle,1638
+lst_port,bench_stall_other_ports_lines_per_kcycle,69
+lst_port,bench_stride_lines_per_kcycle,1997
+lst_port,cell_area_um2,4778.3
+lst_port,core_area_um2,12297.6
+lst_port,die_area_um2,12782.6
+lst_port,excepted_endpoints,0
+lst_port,exceptions,2
+lst_port,hold_slack_ns,0.009214
+lst_port,period_ns,1
+lst_port,power_mw,86.8584
+lst_port,setup_slack_ns,0.087129
+lst_port,synth_cells,23896
+lst_port,timed_endpoints,34600
+lst_port,wire_length_um,227030
