@@ -266,7 +266,8 @@ receiver grants its initial credits by pulses, one a cycle.
 
 The same scheme runs on every crossing between the partitions and the
 channel registers inside the tracker. Each bank grants 8 response slots to
-the port unit, and each lane of a bank holds 4 requests.
+the port unit, each lane of a bank holds 4 requests, and the top grants each
+bank 12 completion slots.
 
 Partition ports
 ---------------
