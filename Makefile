@@ -12,6 +12,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 RTL_lst_bank := $(filter-out rtl/lst_port% rtl/lst_top%,$(RTL))
 RTL_lst_port := $(filter-out rtl/lst_bank% rtl/lst_top%,$(RTL))
 RTL_lst_top := $(RTL)
+SIGNOFF_JOBS ?= 8
 SIGNOFF := signoff
 
 # Set to a folder to have each fresh netlist touch NOTIFY_DIR/synth.LEVEL
@@ -80,13 +81,13 @@ build/$(1)/lec/synth.pass: build/$(1)/lec/synth.sha256
 lec-$(1): build/$(1)/lec/synth.pass
 
 design-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only $$(DESIGN_CHECKS)
+	$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) signoff/$(1).toml --only $$(DESIGN_CHECKS)
 
 early-$(1): $$(EARLY_$(1))
-	$$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_$(1))
+	$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) signoff/$(1).toml --early $$(EARLY_$(1))
 
 signoff-$(1): $$(if $$(SIGNOFF_LAYOUT),,$$(SIGNOFF_INPUTS_$(1)))
-	$$(SIGNOFF) run signoff/$(1).toml $$(if $$(SIGNOFF_LAYOUT),-D layout=$$(SIGNOFF_LAYOUT)) $$(SIGNOFF_FLAGS)
+	$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) signoff/$(1).toml $$(if $$(SIGNOFF_LAYOUT),-D layout=$$(SIGNOFF_LAYOUT)) $$(SIGNOFF_FLAGS)
 
 clean-$(1):
 	rm -rf build/$(1) build/signoff/$(1) build/signoff/$(1).early

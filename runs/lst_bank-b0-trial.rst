@@ -8,8 +8,8 @@ loop). This trial makes the change on a copy of the routed A0 bank and times it 
 constraints, to see that the reserve and the spare group are enough before the RTL freezes. The figures
 below are those of the route database of 09:18. Those of 09:32 and of 10:40 (the frozen RTL) gave the same
 reserve before and after, and on 10:40 the worst hold over the slow, typical and fast corners was the same
-before and after the edit. ``make b0-trial``
-repeats the edit and the two reserve reports on the current route database.
+before and after the edit. ``make b0-trial`` repeats the edit and the two reserve reports on the current
+route database.
 
 The edit is ``eco/lst_bank_b0_prefetch.tcl``, sourced between the incremental global routes of the
 flow's ECO step. It rewires spare cells only: a new net ``u_lookup.b0_allocate`` takes all seven loads

@@ -53,3 +53,43 @@ nine rules that stock blocks also break were not judged. LVS traced the metal
 to the cells' pins, since the kit has no device deck. Both took the SRAMs as
 their LEF pins, because the kit has no layout for them. The SRAMs are judged by
 their typical-only views, so the slack on their pins is an estimate.
+
+Final run
+---------
+
+The final database of 10:40 (GDS 10:40) was built from the frozen RTL, in the
+working tree of commit fe1e763, from the netlist of 08:51. The run started at
+11:00 with ``--record`` and took 8.5 minutes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 1 of 18488 compare points rest on 20000
+            random cycles (sts_retries[1])
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 136 windows
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS lst_bank: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func SS
+     - +59.0 ps
+   * - Hold slack, worst corner
+     - +3.3 ps
+   * - Power, workload at TT
+     - 97.3 mW
+   * - Static drop
+     - 0.55% (limit 1%)
+   * - Clock latency and skew
+     - 207 ps, 18 ps
+   * - Placed cells, utilization
+     - 22,249, 54.3%
+
+One compare point of the register check (``sts_retries[1]``) rests on random
+cycles rather than a proof.

@@ -352,7 +352,7 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 4,778
      - 57.6%
    * - lst_top
-     - frozen RTL (netlist 10:35), current
+     - frozen RTL (netlist 10:35)
      - 10:45
      - final
      - +53
@@ -362,6 +362,32 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 0
      - 5,183
      - 76.6%
+   * - lst_top
+     - :doc:`M6/M7 straps 0.544 um at 5.4 um <lst_top-grid>`
+     - 11:05
+     - final
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,238
+     - 76.6%
+   * - lst_top
+     - M6/M7 straps 0.544 um at 2.7 um, current
+     - 11:07
+     - final
+     - +30
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,534
+     - 77.0%
+
+Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
+09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
+final of 09:34 passed as well; runs/signoff.csv holds the recorded figures.
 
 The macro clock buffers first carried the names of their own nets, which the sign-off netlist reader
 refuses; the rename changed no figure. The top's utilization counts the partitions as macros. Route timing

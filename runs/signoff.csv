@@ -35,3 +35,22 @@ lst_port,setup_slack_ns,0.087129
 lst_port,synth_cells,23896
 lst_port,timed_endpoints,34600
 lst_port,wire_length_um,227030
+lst_top,bench_lines_per_kcycle,1995
+lst_top,bench_random_lines_per_kcycle,1878
+lst_top,bench_req_to_m2s_cycles,12
+lst_top,bench_stall_other_lines_per_kcycle,1638
+lst_top,bench_stall_other_ports_lines_per_kcycle,69
+lst_top,bench_stride_lines_per_kcycle,1997
+lst_top,cell_area_um2,5114.68
+lst_top,core_area_um2,92312.3
+lst_top,die_area_um2,95255.6
+lst_top,excepted_endpoints,148
+lst_top,exceptions,14
+lst_top,hold_slack_ns,0.008918
+lst_top,max_delays_ns,1
+lst_top,period_ns,1
+lst_top,power_mw,485.42
+lst_top,setup_slack_ns,0.033741
+lst_top,synth_cells,18354
+lst_top,timed_endpoints,33262
+lst_top,wire_length_um,468348
