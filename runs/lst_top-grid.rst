@@ -37,7 +37,9 @@ each layer a net. The top still routes clean over the partitions on what is left
      - 20% / 20%
      - +30 / +10 ps
      - 0
-     - to come
+     - 11.0%
 
-By sheet resistance the last grid should cut the drop about five times, which still leaves it above 2%. Not
-checked here: the drop itself, which only sign-off measures.
+With the wider grid the worst nodes are the banks' centre terminals (0.623 V of 0.70 V), and the top's own
+cells reach 0.648 V in the channel beside bank 3, so the mesh itself still sags. Denser straps would take the
+routing that the top needs over the partitions. The 2% share looks out of reach on M7 with 40 feed points a
+net on a 50 um grid at this power (0.49 W); the item stays open with its figure.
