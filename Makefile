@@ -152,3 +152,20 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of the A0 stepping, one folder a level: GDS, netlist, SPEF
+# from the router's extraction, the SDC of each mode, and for the partitions
+# the abstract LEF and the Liberty of each corner.
+HANDOFF := build/handoff/A0
+define handoff_level
+handoff-$(1): $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.odb $(if $(filter $(1),$(PARTITIONS)),$(FLOW_BUILD)/$(1)/views/$(1).lef)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/route.spef $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	$(if $(filter $(1),$(PARTITIONS)),cp $(foreach view,lef slow.lib typical.lib fast.lib,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) $(HANDOFF)/$(1)/)
+.PHONY: handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+.PHONY: handoff
