@@ -51,3 +51,37 @@ current enters the top's grid at its centre. An earlier run on the final of
      - +8.9
      - 34.3%
      - rtl, ir
+
+Final run
+---------
+
+The layout widened the top's M6 and M7 straps to 0.544 um at a 2.7 um pitch
+and rebuilt the top from the frozen RTL (final database 11:06, GDS 11:07,
+working tree of commit 756de21, netlist of 10:35). The run started at 11:17
+with ``--record``, after the bank and port runs of 11:00 and 11:09, which
+both gave SIGNOFF PASS::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 29 pins over; worst u_completion.g_bank[1].u_queue
+            .g_entry[7].u_gate.u_icg/ENA 0.4483 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          6 of 6 items passed
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.056908 ns (at most 0.05),
+            u_completion.g_stop[2].u_output.skid_valid$_SDFF_PP0_/CLK at 0.4796,
+            mean 0.4227; 8 of 809 port registers over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 11.03 % (at most 2), 77.2 mV at u_bank3 (449.988, 96.78)
+            fail drop/VSS: 10.345 % (at most 2), 72.4 mV at u_bank3 (449.796, 96.778)
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    SIGNOFF FAIL lst_top (not signed off): 26 passed; failed: ir, clocks,
+    electrical
+
+The run took 44 minutes, most of them in DRC (2,654 s). The wider straps took the drop from 34.3% to 11.0%, still five times the
+top's share of 2%. The slew and port-skew misses are new with this database:
+the enables of the completion queues' clock gates and the stops' skid flops.
+All three stand in signoff/pending with their figures, and the top is not
+signed off.

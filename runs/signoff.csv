@@ -41,16 +41,16 @@ lst_top,bench_req_to_m2s_cycles,12
 lst_top,bench_stall_other_lines_per_kcycle,1638
 lst_top,bench_stall_other_ports_lines_per_kcycle,69
 lst_top,bench_stride_lines_per_kcycle,1997
-lst_top,cell_area_um2,5114.68
+lst_top,cell_area_um2,5533.74
 lst_top,core_area_um2,92312.3
 lst_top,die_area_um2,95255.6
 lst_top,excepted_endpoints,148
 lst_top,exceptions,14
-lst_top,hold_slack_ns,0.008918
+lst_top,hold_slack_ns,0.00734
 lst_top,max_delays_ns,1
 lst_top,period_ns,1
-lst_top,power_mw,485.42
-lst_top,setup_slack_ns,0.033741
-lst_top,synth_cells,18354
-lst_top,timed_endpoints,33262
-lst_top,wire_length_um,468348
+lst_top,power_mw,486.781
+lst_top,setup_slack_ns,0.038604
+lst_top,synth_cells,18229
+lst_top,timed_endpoints,33264
+lst_top,wire_length_um,487161
