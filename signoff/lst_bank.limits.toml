@@ -1,6 +1,8 @@
 # Bank partition, placed four times in the top.
 kind = "block"
 kit = "asap7"
+# cells is twice the specification's estimate of 20,000 cells,
+# since synthesis settings alone move the count by half.
 cells = 40000
 
 [limits]
@@ -25,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze (13,134.6 um2 at the specification's utilization), with 2% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 13400

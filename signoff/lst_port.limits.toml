@@ -1,6 +1,8 @@
 # Port issue unit partition.
 kind = "block"
 kit = "asap7"
+# cells is twice the specification's estimate of 18,000 cells,
+# since synthesis settings alone move the count by half.
 cells = 36000
 
 [limits]
@@ -24,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze (12,782.6 um2 at the specification's utilization), with 2% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 13040

@@ -1,6 +1,8 @@
 # Top level, with four banks and the port unit as hardened partitions.
 kind = "block"
 kit = "asap7"
+# cells is twice the specification's estimate of 13,000 cells,
+# since synthesis settings alone move the count by half.
 cells = 26000
 
 [limits]
@@ -54,3 +56,12 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min = 1969
+
+# Outline at RTL freeze (95,255.6 um2: about 2.5:1 with 12 um channels), with 2% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 97200
+
+[[goal]]
+figure = "bench_req_to_m2s_cycles"
+max = 13
