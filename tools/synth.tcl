@@ -3,7 +3,7 @@ set words $argv
 set level [lindex $words 0]
 set threads [lindex $words 1]
 set sources [lrange $words 2 end]
-set out build/$level/synth
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/$level/synth"}]
 file mkdir $out
 set_thread_count $threads
 
