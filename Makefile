@@ -40,6 +40,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/checks.mk
 -include scripts/checks.mk
+-include eco/b0.mk
+-include tools/b0.mk
 
 # Sign-off checks without a layout, run by CI at every landing. Mutants and
 # coverage cost about four minutes a level: make ci MUTANTS=0 COVERAGE=0 leaves them out.

@@ -107,12 +107,23 @@ spare AOI22x1 [list A1 $four(0) A2 $two(1) B1 $three(0) B2 $three(1) Y $some]
 spare NAND2x1 [list A $two(0) B $four(1) Y $rest]
 spare NAND2x1 [list A $some B $rest Y $full]
 
-# Prefetch is opcode 2
+# Prefetch is opcode 2. Each opcode bit passes two more inverting stages
+# (an OAI22 or a NAND2 with its inputs joined) before the decode, because the
+# direct decode left the tag macros' write enables 2.4 ps short of hold at
+# the fast corner.
+set opcode0 [new_net opcode0]
+set late_not_opcode0 [new_net late_not_opcode0]
 set opcode1 [new_net opcode1]
+set early_not_opcode1 [new_net early_not_opcode1]
+set late_opcode1 [new_net late_opcode1]
 set not_prefetch [new_net not_prefetch]
 set prefetch [new_net prefetch]
+spare OAI22x1 [list A1 $not_opcode(0) A2 $not_opcode(0) B1 $not_opcode(0) B2 $not_opcode(0) Y $opcode0]
+spare OAI22x1 [list A1 $opcode0 A2 $opcode0 B1 $opcode0 B2 $opcode0 Y $late_not_opcode0]
 spare INVx1 [list A $not_opcode(1) Y $opcode1]
-spare NAND2x1 [list A $opcode1 B $not_opcode(0) Y $not_prefetch]
+spare NAND2x1 [list A $opcode1 B $opcode1 Y $early_not_opcode1]
+spare INVx1 [list A $early_not_opcode1 Y $late_opcode1]
+spare NAND2x1 [list A $late_opcode1 B $late_not_opcode0 Y $not_prefetch]
 spare INVx1 [list A $not_prefetch Y $prefetch]
 
 # New allocate term takes every load of the old one

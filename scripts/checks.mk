@@ -2,7 +2,7 @@
 
 CHECKS_BUILD ?= build/checks
 CHECK_STAGE ?= final
-.PHONY: slvt spares stepping-layers m2s-latency checks
+.PHONY: slvt spares cell-classes stepping-layers m2s-latency checks
 
 # Kit cell models, with LVT and SLVT copies
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells behave
@@ -42,19 +42,52 @@ spares: $(filter %.def,$(SPARE_DEFS)) $(foreach part,lst_bank lst_port,build/$(p
 	done; \
 	exit $$status
 
-# Device and local-interconnect layers of each level, A0 against B0
+# Placed cells of each level by class, against the synthesized netlist
+CELL_CLASS_INPUTS ?= $(foreach level,$(LEVELS),$(level) build/$(level)/$(CHECK_STAGE).odb build/$(level)/synth/$(level).v)
+cell-classes:
+	@mkdir -p $(CHECKS_BUILD)/classes
+	@status=0; \
+	set -- $(CELL_CLASS_INPUTS); \
+	while [ $$# -ge 3 ]; do \
+		LEVEL=$$1 DB=$$2 NETLIST=$$3 REPORT=$(CHECKS_BUILD)/classes/$$1.txt \
+			$(PNR) scripts/cell_classes.tcl > $(CHECKS_BUILD)/classes/$$1.log 2>&1 || status=1; \
+		grep -h -A 16 "^$$1 class\|^FAIL\|^Error" $(CHECKS_BUILD)/classes/$$1.log || { echo "FAIL $$1: no table"; status=1; }; \
+		shift 3; \
+	done; \
+	exit $$status
+
+# Device and local-interconnect layers and cell placement of each level, A0
+# against B0. The layer list comes from the kit's layer properties.
 STEPPING_B0_BUILD ?= build/b0
+STEPPING_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 STEPPING_PAIRS ?= $(foreach level,$(LEVELS),build/$(level)/final.gds $(STEPPING_B0_BUILD)/$(level)/final.gds)
 stepping-layers: $(STEPPING_PAIRS)
+	@mkdir -p $(CHECKS_BUILD)/stepping
 	@status=0; \
 	set -- $(STEPPING_PAIRS); \
 	while [ $$# -ge 2 ]; do \
-		echo "$$1 against $$2"; \
-		python3 scripts/gds_layers.py $$1 $$2 | grep -v "^same" || status=1; \
-		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		report=$(CHECKS_BUILD)/stepping/$$(basename $$(dirname $$1)).txt; \
+		echo "$$1 against $$2" | tee $$report; \
+		python3 scripts/gds_layers.py $(STEPPING_LAYERS) $$1 $$2 >> $$report 2>&1 || status=1; \
+		grep -v "^same" $$report | tail -n +2; \
 		shift 2; \
 	done; \
 	exit $$status
+
+# The comparison on two copies of the A0 bank made by a committed recipe: one
+# with new metal wires, which must pass, and one with a cell moved by four
+# sites, which must fail
+stepping-layers-cases: build/lst_bank/final.gds
+	@mkdir -p $(CHECKS_BUILD)/stepping
+	@python3 tests/cases/gds_variants.py $< $(CHECKS_BUILD)/stepping/cases > /dev/null
+	@python3 scripts/gds_layers.py $(STEPPING_LAYERS) $< $(CHECKS_BUILD)/stepping/cases/metal_only.gds \
+		> $(CHECKS_BUILD)/stepping/metal_only.txt 2>&1 \
+		|| { echo "FAIL the metal-only copy does not compare equal"; grep -v "^same" $(CHECKS_BUILD)/stepping/metal_only.txt; exit 1; }
+	@if python3 scripts/gds_layers.py $(STEPPING_LAYERS) $< $(CHECKS_BUILD)/stepping/cases/moved_cell.gds \
+		> $(CHECKS_BUILD)/stepping/moved_cell.txt 2>&1; then echo "FAIL the copy with a moved cell compares equal"; exit 1; fi
+	@grep -v "^same" $(CHECKS_BUILD)/stepping/moved_cell.txt
+	@echo "pass metal-only copy equal, moved cell found"
+.PHONY: stepping-layers-cases
 
 # Request in to M2S Req out, from the workload run of the four-state check
 LATENCY_LIMIT := 13
@@ -64,7 +97,7 @@ m2s-latency: $(if $(filter $(DEFAULT_LATENCY_LOG),$(LATENCY_LOG)),four-state)
 	@tclsh scripts/bench_figure.tcl $(LATENCY_LOG) req_to_m2s_cycles $(LATENCY_LIMIT)
 
 # Every own check, one after the other
-CHECK_STEPS := four-state m2s-latency slvt spares $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist flat-timing stepping-layers
+CHECK_STEPS := four-state m2s-latency slvt spares cell-classes $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist flat-timing stepping-layers
 checks:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \

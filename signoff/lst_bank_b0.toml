@@ -1,0 +1,88 @@
+# lst_bank, stepping B0: the A0 bank with the prefetch rule and the no-entry flag
+include = "signoff/lst_bank.limits.toml"
+
+# The design files name the patched copies of the RTL and testbench that
+# make b0-sources writes
+design = "build/b0/designs/lst_bank.json"
+
+# The layout that a run judges; -D layout=FOLDER points it at a copy
+[vars]
+layout = "build/b0/lst_bank"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lst_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lst_bank.shift.sdc"]
+
+# Partition pins: inputs arrive 600 ps after the clock, outputs leave by 400 ps
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+# Memories of the other partition, which the top's bench simulates around this one
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains after global placement"
+
+# Pins that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "reserved for ECOs and tied low at the top"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "reserved for ECOs and driven low; spare_out[0] carries the no-entry flag in B0"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]",
+    "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]",
+    "cpl_data[61]", "cpl_data[62]", "cpl_data[63]",
+]
+reason = "reserved bits of the completion header, 0 by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["m2s_data[63]"]
+reason = "the upper opcode bit of the M2S header, 0 for both MemRd and MemWr"
+
+# Everything but metal and via wiring stays as in the final A0 bank
+[frozen]
+start = "build/lst_bank/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[power]
+mode = "func"
+
+# files.synth is the B0 RTL synthesized again, for the equivalence check
+[files]
+synth = "build/b0/lst_bank/synth/lst_bank.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
