@@ -1,9 +1,9 @@
-Protocol models of the bank
-===========================
+Protocol models
+===============
 
-The bank serializes loads, stores and prefetches per line, merges loads into waiter lists and replays requests from its retry queue. Its rules can fail on a single line hit by two requests a few cycles apart, so we check them with two small Murphi models before the bank RTL is written. The message model ``model/lst_protocol.m`` checks the rules as messages between cores, bank and memory. The pipeline model ``model/lst_pipeline.m`` checks the same rules as the bank applies them, cycle by cycle, where L1 decides on words that L0 read a cycle earlier.
+The bank serializes loads, stores and prefetches per line, merges loads into waiter lists and replays requests from its retry queue. Its rules can fail on a single line hit by two requests a few cycles apart, so we check them with small Murphi models before the RTL is written. The message model ``model/lst_protocol.m`` checks the rules as messages between cores, bank and memory. The pipeline model ``model/lst_pipeline.m`` checks the same rules as the bank applies them, cycle by cycle, where L1 decides on words that L0 read a cycle earlier. The top's stops retry requests that they cannot take, and the retry model ``model/lst_retry.m`` checks that rule and its resends.
 
-Both are run by ``make model``, which is not part of CI. ``make model-selftest`` runs a deliberately broken copy of the pipeline model (made by ``tests/cases/lst_pipeline_no_retry_compare.sed``, which removes the L0 compare of new requests against the retry queue) and passes only if the checker rejects it with an order violation.
+All three are run by ``make model``, which is not part of CI. ``make model-selftest`` runs two deliberately broken copies and passes only if the checker rejects each for its own rule. The copy of the pipeline model made by ``tests/cases/lst_pipeline_no_retry_compare.sed`` drops the L0 compare of new requests against the retry queue and must fail with an order violation. The copy of the retry model made by ``tests/cases/lst_retry_no_kept_slot.sed`` lets other cores take the entry that a port keeps for a held request and must fail with a held request retried for space.
 
 Message model
 -------------
@@ -19,10 +19,42 @@ This model has one set with two ways, lines X and Y on CXL ports 0 and 1, four r
 
 L0 reads the set from the tag macros before L1 writes it, so a lookup that follows a write by one cycle holds the old word. L1 replaces that way with the one-entry bypass register, compares, decides, writes the macro and loads the bypass register. L2 writes the waiter record, pushes the M2S header, the no-fill completion or the walk item, or puts the request into the retry queue. L0 admits lookups with the counts given in the specification's section on the bank, and it compares a new request's line with the retry queue and with the retrying lookups in L1 and L2.
 
+Retry model
+-----------
+
+A stop decides every request that arrives. It either accepts the request into its entry pool or retries it, and the requester must send a retried request again. The rules are in the interface's section Acceptance and retry. We check them in a model of their own rather than in the message model, because they act before a request reaches its bank and meet the bank only through the order of the stop's lists and the completion that lowers a core's count. The bank is therefore an in-order sink here, and adding the stop to the message model would multiply that model's 1.5 million states by the stop's.
+
+The model has two cores at one stop, each with two request ids, and two CXL ports with one line and one bank each. The pool keeps one entry for each port and has no shared entry, so a port holds one accepted request at most, and QUOTA is 1. This is the smallest size at which a retried request, its resend and a younger request of the same core meet while the other core keeps the port's entry taken. QUOTA 2 would need three ids, since with two a core at its quota has no request left to retry. Tickets count modulo 3, one more than a core's ids, just as 6-bit tickets allow 63 requests of a core to a port.
+
+A core sends a new request to either line while it has a free id, resends a retried request at any time after its retry completion arrives, and takes its completions. The stop decides an arriving request in one step, checking hold, quota and space in that order. The bank takes the head of a port's list at any time, which frees the entry, and completes the request later, which lowers the count. The kept slot of a port goes to a waiting core at the end of the first decision that starts without an owner, or at any time between decisions, so at most one decision runs in the gap, as in the interface. With two cores, the round-robin reduces to "the other core first".
+
+A message that its receiver does not expect stops the check with an error: a request whose id the stop still holds, a resend with a ticket that no hold has issued, and a retry completion or a completion for a request that awaits no answer.
+
+Rumur checks invariants and "can always reach" liveness, but not fairness, so we cannot ask it directly whether a request that is resent for ever is accepted. We check the steps that starvation needs instead. A held request is never retried for space after an entry has been kept free for it, and a waiting hold is never passed over twice for the kept slot, so a held request gets the next entry its port frees within one turn of the other core. The request that made its core keep a unit of quota is never retried for quota after a completion of that core, so it gets the next unit. Since the bank always drains and completes, every held request is accepted once its requester resends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Property
+     - How the retry model checks it
+   * - Ownership
+     - The stop holds a request at most once, and each sending gets exactly one answer (a retry completion or a completion).
+   * - Order
+     - No request is accepted while an older request of its core to its line waits to be resent.
+   * - Kept slot
+     - A held request is never retried for space after an entry was kept free for it, and no waiting hold is passed over twice.
+   * - Quota
+     - In every state a core's count equals its accepted requests that have not completed, so a retry never changes it and it is zero when the stop is idle. The request that set the core's quota keep is never retried for quota after the count has fallen.
+   * - Tickets
+     - A set hold has one ticket for each waiting request, every waiting request carries one, and the counter never wraps onto a waiting ticket.
+   * - Deadlock
+     - A state with no enabled rule is an error, and from every state the stop can return to idle, with no request out, every count zero and every hold clear.
+
 Properties
 ----------
 
-Both models check the following.
+The two bank models check the following.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +76,7 @@ Both models check the following.
 Results
 -------
 
-These are the figures of one ``make model`` run with four verifier threads. The other rows are runs of a changed copy, made once and not part of ``make model``.
+The first rows are the figures of one ``make model`` and one ``make model-selftest`` run with two verifier threads. The other rows are runs of a changed copy, made once and not part of ``make model``. The bank models' changed copies ran with four threads, and those of the retry model with two.
 
 .. list-table::
    :header-rows: 1
@@ -56,16 +88,24 @@ These are the figures of one ``make model`` run with four verifier threads. The 
      - Result
    * - Message model, 1 way, 2 lines
      - 1,455,829
-     - 26 s
+     - 34 s
      - no error
    * - Pipeline model, 2 ways, 2 lines
      - 24,789,268
-     - 82 s
+     - 163 s
      - no error
-   * - Broken copy without the retry-queue compare
-     - 5,061
+   * - Retry model, 2 cores, 2 ports, 1 kept entry a port
+     - 1,738,841
+     - 100 s
+     - no error
+   * - Broken pipeline copy without the retry-queue compare
+     - 9,220
      - 0 s
      - order violation, as intended
+   * - Broken retry copy, kept entry open to other cores
+     - 5,142
+     - 0 s
+     - held request retried for space, as intended
    * - Message model, 2 ways, 2 lines
      - 2,297,617
      - 46 s
@@ -90,6 +130,46 @@ These are the figures of one ``make model`` run with four verifier threads. The 
      - 34,475
      - 0 s
      - order violation
+   * - Retry model with the plan's hold (one id, cleared on its acceptance), first version of the model
+     - 7,131
+     - 0 s
+     - younger request accepted ahead of an older retried one
+   * - Retry model, hold cleared on the first acceptance of its ticket next
+     - 113
+     - 0 s
+     - waiting request left without a hold
+   * - Retry model without the quota keep
+     - 2,150
+     - 0 s
+     - held request retried for quota after its core's count fell
+   * - Retry model, quota keep given up on a retry for space
+     - 15,427
+     - 0 s
+     - held request retried for quota after its core's count fell
+   * - Retry model, a retry lowers the count
+     - 7
+     - 0 s
+     - count differs from the accepted requests
+   * - Retry model, a retry for space keeps its counted unit (quota counted a stage before space)
+     - 3
+     - 0 s
+     - count differs from the accepted requests
+   * - Retry model, 2 tickets for 2 ids
+     - 18
+     - 0 s
+     - ticket counter wraps onto a waiting request
+   * - Retry model, kept slot given up on a retry for space
+     - 1,738,863
+     - 105 s
+     - no error
+   * - Retry model, kept slot to the lowest waiting core
+     - 1,738,841
+     - 100 s
+     - no error
+   * - Retry model with one shared pool entry
+     - 85,074
+     - 5 s
+     - no error
 
 What the models found
 ---------------------
@@ -106,6 +186,16 @@ Each finding below is a test case in ``tests/cases/protocol_cases.rst``.
 
 **The retry-queue compare is needed.** A load to X allocates, and a store to X sets store waiting and retries. Without the compare, a prefetch to X that arrives next finds the READ entry and completes as no-fill ahead of the older store. This is the broken copy that ``make model-selftest`` runs.
 
+The retry model's findings are directed cases of the testbench (:doc:`testbench`, section Retry cases).
+
+**A younger request could pass a retried one of its own core** (retry model). The first version of the model followed the plan, with one hold per core and port that named the oldest retried request by its id and cleared when that request was resent and accepted. Core 1 fills port 0's entry. Core 0 sends A to line X on port 0, which is retried for space and sets the hold, and then B to X, which is retried because of the hold. A is resent and accepted, which clears the hold, and completes. Core 0 now sends C to X, which finds no hold and a free entry and is accepted, ahead of B. The requester cannot prevent this, since it may not have B's retry completion yet and never learns when a resend is accepted. The stop cannot either, because once A is in it knows neither that B exists nor its id. Tickets fix it. A hold counts the retries of its core and port (issued) and the acceptances (next), every retry completion carries the request's ticket, and the resend must return it, so only the oldest waiting request of that core and port can be accepted.
+
+**A core could starve its own held request** (retry model, with tickets). Core 1 has one request accepted on port 0 at QUOTA 1, and its next request to port 0 is retried for quota and held. A completion lowers the count to 0, and core 1's next new request, to port 1 where it has no hold, takes the free unit before the held request is resent. The resend is retried for quota again, and this can repeat for ever although the requester always resends. The fix is the quota keep. The first quota retry of a core's request makes the core keep one unit for that request's port, and the core's requests to other ports then need a count below QUOTA - 1.
+
+**The quota keep must survive a retry for space.** If the keep were given up when its request is retried for space, the same starvation comes back. The held request, now without the keep, is retried for quota and gives up the kept slot, the core's other port takes the unit, the next freed entry is kept for it again, and its resend is again retried for quota. The changed copy fails with the same message as the case above.
+
+**The kept slot is needed** (retry model, DR-14). If the other cores could take an entry with one free instead of two while a core has the port's kept slot, core 0's held request finds the entry taken each time it is resent after core 1's request leaves, and is retried for space without end. This is the broken copy that ``make model-selftest`` runs.
+
 What had to be decided
 ----------------------
 
@@ -118,7 +208,17 @@ The rules left these points open. The models use the choices below, and the bank
 - Prefetch no-fill completions wait in a one-entry queue. A prefetch (new or woken) is admitted only when that queue has more free slots than there are prefetch lookups in L1 and L2. The no-fill queue has priority over the walk engine at the completion output.
 - In the model a freed record wakes only the record retries of its own port. That is safe only while the per-port limits add up to no more than the pool (4 ports of 128 records make 512), so that when no record is free every port holds its limit and will free one. RECORDS may be set up to 256, so the bank wakes the record retries of every port instead. A wake-up that finds no record only sends the entry to sleep again, so the wider rule keeps every property that the model checks.
 
+The retry model needed these decisions, which the interface's section Acceptance and retry now states.
+
+- A hold is two ticket counters rather than the id of one request, and a request keeps its ticket through every later retry. With 6-bit counters a core may have at most 63 requests to one port sent and not completed. The changed copy with two tickets for two ids shows the counter wrapping onto a waiting request.
+- A hold's own retry comes first. A request that is not the resend with ticket next is retried for hold even when its core is below its quota and its port has room.
+- The kept slot belongs to a port, not to a bank list, because the pool counts free entries per port. The stop therefore needs no record of which bank a held request's line hashes to.
+- A core keeps at most one unit of quota, for the port of its first quota retry, and releases it only when a request to that port is accepted. While a core waits with a kept unit, its other ports run with one unit less, and at QUOTA 1 they stop until the held request is in.
+- Every decision is one step in arrival order and sees the outcome of the one before it. The model has no cycles, so the RTL must keep the decisions of one stop strictly in order, which the single decision stage does.
+
 What the models leave out
 -------------------------
 
-Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 382 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
+Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 382 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The bank models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
+
+The retry model has one stop, two cores, one bank for each port and no shared pool entry. A copy with one shared entry ran once without error (see the results above). With two cores it cannot show the round-robin over a stop's eight cores, and the copy that hands the kept slot to the lowest waiting core passes as well, so that fairness is argued rather than checked. The copy that gives up the kept slot on a retry for space also passes, because the round-robin then hands it straight back within one turn. The model leaves out cycle timing (the count's fall one edge after the completion, an entry freed in the decision's own cycle, the retry register and mesh ready), cores that use another stop, resets and a change of INTERLEAVE. These are covered by the testbench's directed runs. The model treats a resend that carries a ticket while no hold is set as an error, where the stop treats it as new, because without a reset it cannot happen.
