@@ -151,18 +151,34 @@ high at a rising edge of ``clk``.
    * - 72:63
      - wbuf
      - write-buffer index of a store's data in the CXL controller (ignored for other opcodes)
-   * - 111:73
+   * - 73
+     - resend
+     - the request is a resend and carries the ticket of its last retry
+   * - 79:74
+     - ticket
+     - ticket of the last retry completion (ignored without resend)
+   * - 111:80
      - reserved
      - ignored
+
+Core ``c`` sends its requests on stop ``c[4:3]``, so stop 0 serves cores 0 to
+7, stop 1 cores 8 to 15, and so on. Section Acceptance and retry says what
+happens when a core uses another stop.
 
 Mesh completion
 ---------------
 
-Every accepted request gets exactly one completion, on the stop that sent it.
-A completion moves when ``mesh_cpl_valid[s]`` and ``mesh_cpl_ready[s]`` are
+Every request that moves on the mesh gets exactly one completion, on the stop
+that sent it. A request that the stop retries gets a retry completion (bit 49
+set) soon after its decision. A request that the stop accepts gets its
+completion once its line's S2M response is back, or a nofill completion. A
+completion moves when ``mesh_cpl_valid[s]`` and ``mesh_cpl_ready[s]`` are
 both high. Once valid, a completion and its data stay unchanged until they
 move. A nofill completion has error 0, tag 0 and the port that the line
-decodes to.
+decodes to. A retry completion has nofill 0, error 0, tag 0 and the port that
+the line decodes to, and carries the id, core, opcode and write-buffer index
+of the request as a bank completion would. Bits 63:49 of a bank completion are
+0.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +210,16 @@ decodes to.
    * - 48:39
      - wbuf
      - write-buffer index of a store, else 0
-   * - 63:49
+   * - 49
+     - retry
+     - the request was not accepted and must be resent
+   * - 51:50
+     - cause
+     - with retry: 0 space, 1 quota, 2 hold (3 is not used)
+   * - 57:52
+     - ticket
+     - with retry: the ticket that the resend must carry
+   * - 63:58
      - reserved
      - 0
 
@@ -477,9 +502,9 @@ Registers
      - waiter records one CXL port may hold in a bank (0 acts as 1, above 256 as 256)
    * - 0x04
      - STATUS
-     - 0: ready, 1: reserved, 2: enable
+     - 0: ready, 1: reserved in A0, no-entry flag in B0, 2: enable
      - 
-     - read only; ready is set when every bank has cleared its table; bit 1 reads 0
+     - read only; ready is set when every bank has cleared its table; bit 1 reads 0 in A0, and in B0 is set once a bank has dropped a response since the last core-domain reset
    * - 0x08 + k
      - BANK_LINES
      - 11:0
@@ -494,7 +519,7 @@ Registers
      - CORE_COUNT
      - 5:0
      - 
-     - read only, outstanding requests of core c
+     - read only, outstanding requests in slot ``c[2:0]`` of stop ``c[4:3]``
 
 Other indexes read 0 and ignore writes. Configuration registers sit in the
 core domain and reset with it. BANK_RETRIES counts the requests in the bank's
@@ -520,7 +545,8 @@ A ring-domain reset alone resets the ring
 node, loses a ring access in flight, and leaves the core domain and its
 traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low. Ring packets that
 arrive while ``ring_rst_n`` is low, or in the first two ``ring_clk`` cycles
-after it rises, are lost.
+after it rises, are lost. What both resets do to the entry pools, holds and
+kept slots is given at the end of section Acceptance and retry.
 
 Request handling
 ----------------
@@ -534,12 +560,9 @@ registers, checks the core's quota and computes its bank and set:
   ``x[5:0] ^ x[11:6] ^ x[17:12] ^ x[23:18] ^ x[29:24] ^ {4'b0, x[31:30]}``;
 * the stored tag is ``L[39:8]``.
 
-A core's count rises when its request leaves the stop's input register,
-which holds up to two requests, and falls one cycle after its completion
-leaves on the mesh. A request whose core is at its quota stays in the input
-register, and ``mesh_req_ready`` is low while it waits there or while the
-register is full. A core can therefore have up to two requests a stop
-accepted on the mesh beyond its quota.
+The stop then accepts the request into its entry pool or retries it, as
+section Acceptance and retry describes. An accepted request is handled by its
+bank as below. A retried request is not handled at all.
 
 Each bank keeps a table of lines in flight, 64 sets of 8 ways. At most one
 M2S transaction is outstanding for a line. The outcome depends on what the
@@ -579,15 +602,241 @@ request finds there:
      - its port's waiter records used up
      - waits for a record to free, then is handled again
 
+In B0, a prefetch that finds no entry allocates only while three or more ways
+of its set are free, and completes with nofill otherwise. With one or two free
+ways it therefore completes with nofill in B0 and issues a MemRd in A0.
+
 Order:
 
 * Requests to one line are handled in the order in which they reach the
   line's bank; a waiting request is never overtaken by a younger one to the
-  same line. Requests of one stop for one bank reach it in order; the order
-  between stops, and between banks, is free.
+  same line. Requests that one stop accepts for one bank and CXL port reach
+  the bank in the order of acceptance. The order between ports, between
+  stops and between banks is free, so two requests to one line from two
+  stops may reach the bank in either order, however far apart they were
+  accepted.
 * Loads that join one read complete in any order (in practice the reverse of
   their arrival).
 * Completions to one stop may come in any order, and M2S headers on one port
   may leave in any order but that of one line's transactions.
 * An S2M response whose tag names no transaction in flight of its kind (NDR
-  for a MemWr, DRS for a MemRd) is dropped without effect.
+  for a MemWr, DRS for a MemRd) is dropped. In A0 this has no other effect.
+  In B0 it sets the no-entry flag, which STATUS bit 1 shows less than three ``ring_clk``
+  cycles after the response reaches its bank's L2 stage, and which only a
+  core-domain reset clears.
+
+Acceptance and retry
+--------------------
+
+A stop never lowers its ready because one CXL port or one core cannot take
+more. It decides every request instead, one a cycle and in arrival order, and
+either accepts it into the stop's entry pool or retries it. A retried request
+gets a retry completion, holds no place in the order of its line and must be
+sent again. For example, with CXL port 0 out of credit, a load to a port-0
+line gets a retry completion with cause space, while the next request of the
+same core, to a port-1 line, is accepted.
+
+A request that moves on the mesh at a clock edge is decided in the cycle
+after it, unless older requests of the stop are still waiting in the input
+register, which holds two. All outcomes below are taken at the end of the
+decision's cycle, from the state at its start.
+
+Decision
+~~~~~~~~
+
+A decision checks three causes in this order and retries the request for the
+first that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Code
+     - The request is retried when
+   * - hold
+     - 2
+     - its core has a hold for its CXL port, and it is not the resend that
+       carries the hold's next ticket
+   * - quota
+     - 1
+     - its core's count is at least QUOTA, or QUOTA - 1 while the core keeps
+       a unit for another port (section Quota)
+   * - space
+     - 0
+     - its port has no free entry it may take (section Entry pool)
+
+Otherwise it is accepted: it takes a pool entry, its core's count rises by
+one, and it joins the stop's list for its bank and port.
+
+Cores and stops
+~~~~~~~~~~~~~~~
+
+A stop keeps the counts and the holds of its own eight cores, by
+``core[2:0]``. A request of core ``c`` that arrives on another stop ``s`` is
+counted and held there as if it came from core ``8s + c[2:0]``, while its
+completions still carry ``c``. The two cores then share one count and one
+hold per port at that stop, and every rule here still holds for the pair.
+Nothing orders a core's requests on two stops, and a core that uses two stops
+can have QUOTA requests outstanding at each.
+
+Quota
+~~~~~
+
+A core's count rises at the end of the decision that accepts its request,
+and falls at the next clock edge after its completion moves on the mesh. A
+retry completion does not change it. Because a decision uses the count at the
+start of its cycle, a completion that moves at edge ``t`` lowers the count at
+edge ``t+1`` and helps decisions from the cycle that follows that edge. QUOTA
+0 retries every request for quota. CORE_COUNT ``0x20 + c`` reads the count of
+slot ``c[2:0]`` at stop ``c[4:3]``.
+
+A core keeps one unit of its quota for a held request, so that its younger
+requests to other ports cannot take every unit that a completion frees. The
+first quota retry of a core's request, while the core keeps no unit, makes
+the core keep one for that request's port. While it is kept, the core's
+requests to other ports are retried for quota when the count is at least
+QUOTA - 1, and its requests to the kept port when the count is at least QUOTA.
+The unit is released when a request of the core to the kept port is
+accepted. A retry for space does not release it.
+
+Entry pool
+~~~~~~~~~~
+
+Each stop has 12 entries. Each CXL port keeps 2 of them, and the other 4
+are shared. With ``u(p)`` the entries that hold accepted requests of port
+``p``, the entries free for port ``p`` are
+
+``a(p) = max(2 - u(p), 0) + 4 - sum over q of max(u(q) - 2, 0)``.
+
+A request may take an entry when ``a(p)`` is at least 1, or at least 2 while
+another core of the stop has the kept slot of port ``p``. An entry is held
+from the end of the decision that accepts its request to the end of the cycle
+in which the request crossbar sends the request to its bank. An entry freed
+in the decision's own cycle is not yet free for it.
+
+Holds and tickets
+~~~~~~~~~~~~~~~~~
+
+Each stop has one hold for each of its cores and each CXL port. A hold is
+either clear or set, and a set hold has two 6-bit tickets, next and issued.
+
+* A request that is retried while its hold is clear sets the hold. It gets
+  ticket 0, and next becomes 0 and issued 1. Any ticket that it carried is
+  ignored.
+* While the hold is set, the resend that carries ticket next is decided for
+  quota and space. If it is accepted, next rises by one, and the hold clears
+  when next reaches issued. If it is retried, it keeps its ticket.
+* While the hold is set, any other request of that core and port is retried
+  with cause hold. A request without the resend bit gets ticket issued, and
+  issued rises by one. A resend keeps its own ticket.
+
+Every retry completion carries the request's ticket. Once one of a core's
+requests to a port has been retried, that core's later requests to the port
+are therefore accepted in the order in which they first reached the stop,
+however the requester orders its resends. The core's other ports run on.
+
+Kept slot
+~~~~~~~~~
+
+Each stop has one kept slot for each CXL port, which goes to one core at a
+time. A hold waits for space from the second decision that retries its next
+ticket for space until that ticket's resend is accepted or retried for quota.
+A quota retry of the ticket starts the count of space retries again. The first
+space retry leaves the entry to whoever comes first, since most resends find
+one, and a slot kept at every first retry stood idle for a whole round trip
+at each port of a busy stop.
+
+* At the end of a cycle in which no core has the kept slot of port ``p``, it
+  goes to a core whose port-``p`` hold waits for space at the start of that
+  cycle, round-robin over ``core[2:0]`` from the core after the last one that
+  had it.
+* While a core has it, requests of port ``p`` from the stop's other cores
+  need ``a(p)`` of 2 or more, so the next entry that frees stays free for the
+  core's resend with ticket next.
+* The core keeps it while its hold waits for space. It gives it up at the
+  end of the cycle in which its resend is accepted or retried for quota, or
+  else at the end of the first cycle that starts with its hold not waiting.
+  A retry for space leaves it in place.
+
+The kept slot therefore stays however long the resend takes, and gives the
+entry up early only for a quota retry, since a full quota frees only when a
+completion returns.
+
+Retry completions and ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stop holds one retry completion at a time, in its retry register. The stop's
+completion output takes one completion a cycle, round-robin over the banks
+that have a completion for the stop at the head of their queue. The retry
+completion goes only in a cycle in which no bank has one. A stop's retry
+completions leave in the order of their decisions. The order between them
+and the banks' completions is free.
+
+A decision that accepts never waits. A decision that retries waits while the
+retry register holds a completion that does not leave in that cycle, and the
+requests behind it wait too. The input register then fills, and
+``mesh_req_ready[s]`` is low in the cycle after a cycle that leaves two
+requests in it. Apart from that, ``mesh_req_ready[s]`` is low only in reset,
+until the table clear ends and while CONTROL.enable is clear (section
+Resets).
+
+What a requester must do
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Send the requests of core ``c`` on stop ``c[4:3]``, and resend a retried
+  request on the stop that retried it.
+* Resend every retried request, with its line, opcode, core, id and
+  write-buffer index unchanged, bit 73 set and the ticket of its last retry
+  completion. A resend may go at any time and in any order.
+* Keep at most 63 requests of a core to one CXL port sent and not completed,
+  retried ones included, so that the tickets of a hold never wrap.
+* Keep each id unique among the core's requests that have not completed,
+  retried ones included.
+* Send no new request of a core to a CXL port while any of that core's
+  requests to the port waits for its resend, and keep each core's new
+  requests independent of the other cores' waits. The tracker stays correct
+  without this, but every such new request is retried for its hold and takes
+  one of the stop's decisions, and the throughput figure of the specification
+  holds only for requesters that follow it.
+
+Software must change INTERLEAVE only while no request is outstanding or
+waiting for a resend, because a resend that decodes to another port would
+leave its hold set for good.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - requests of one core on two stops in one cycle
+     - each stop decides its own against its own count (section Cores and
+       stops)
+   * - a resend and a younger request of the same core and port
+     - decided one a cycle in arrival order; while the hold is set only the
+       resend with ticket next can be accepted, and the other is retried with
+       cause hold
+   * - a completion that lowers a core's count and a decision of that core
+     - the decision sees the count before the fall unless the completion moved
+       at least two edges before the end of the decision's cycle
+   * - the crossbar frees an entry in the cycle of a decision
+     - the decision does not see the free entry
+   * - the kept slot is given up in a cycle
+     - it goes to the next core at the earliest at the end of the following
+       cycle, and in that cycle any request of the port needs ``a(p)`` of 1
+   * - a retry completion and a bank completion for one stop
+     - the bank completion goes first
+   * - completions of two banks for one stop
+     - round-robin over the banks
+   * - requests of several stops for one bank
+     - a stop sends at most one request a cycle, and each bank takes one a
+       cycle, round-robin over the stops that offer it one; the order between
+       stops is free
+
+A core-domain reset empties the pools and clears every count, kept unit of
+quota, hold, kept slot and retry register. Requests in flight, retried ones
+included, are abandoned, and a retry completion not yet sent is lost. A
+requester sends any request that it still needs again after the reset, as a
+new request without a ticket. A ring-domain reset changes none of them.

@@ -92,9 +92,11 @@ Operation
 A request from a mesh stop is registered at the top, which decodes its CXL
 port from the INTERLEAVE register, checks its core against the QUOTA register
 and computes its bank from the line address ``L``. The top then places it in
-the stop's queue for that bank. The request crossbar gives each bank one
-request a cycle, round-robin over the stops, and the request crosses to the
-bank through a channel register.
+the stop's entry pool, in the list for its bank and CXL port, or answers it
+with a retry completion when its port has no free entry or its core is at
+the quota. The request crossbar gives each bank one request a cycle,
+round-robin over the stops, and the request crosses to the bank through a
+channel register.
 
 The bank keeps a table of the lines it has in flight. A load to a line that
 is not in the table allocates an entry, writes a waiter record for the
@@ -173,11 +175,12 @@ against the limit of 13.
      - Level
      - Cycles
      - Total
-   * - mesh input register, interleave decode, quota check, bank hash
+   * - mesh input register, then decision: interleave decode, bank hash,
+       hold, quota and pool checks
      - top
      - 2
      - 2
-   * - stop queue for the bank, request crossbar, channel register
+   * - entry pool, request crossbar, channel register
      - top
      - 1
      - 3
@@ -477,27 +480,192 @@ response.
 The top
 -------
 
-The top registers each mesh request, decodes its CXL port, checks the core's
-quota and hashes its bank. The mesh ready is a register, so a stop's input
-register holds two requests (a head and a skid entry), and a request whose
-core is at its quota waits there. The count, and the requests accepted beyond
-the quota, are given in :doc:`interface`, section Request handling.
+The top registers each mesh request, decides in the next cycle whether to
+accept or retry it, and keeps the accepted ones in the stop's entry pool until
+the request crossbar sends them to their banks. A stop never lowers its ready
+because one CXL port or one core cannot take more, since the mesh has one
+ready a stop and a stalled port would otherwise stop every port's requests.
+A request that cannot be taken is answered with a retry completion instead,
+and its core sends it again. The rules that a requester and the testbench see
+are in :doc:`interface`, section Acceptance and retry, and are not repeated
+here.
 
-Each stop keeps a two-entry queue for each bank, so a request for a busy bank
-does not hold the stop's requests for the others. The request crossbar gives
-each bank one request a cycle, round-robin over the stops, and sends it only
-while the bank's lane for its CXL port has a credit.
+Decision stage
+~~~~~~~~~~~~~~
+
+The stop's input register holds two requests (a head and a skid entry),
+because the mesh ready is a register. In the cycle after a request reaches the
+head we decode its CXL port from INTERLEAVE, hash its bank, and check, in one
+stage, its hold, its core's count against QUOTA and the free entries of its
+port. The same stage writes the outcome: the pool entry and list link of an
+accepted request with the count update, or the retry completion with the
+ticket and hold update. Both retry causes are decided from the state that the
+stage is about to change, so a retry never touches the count and a request
+counted against the quota is always in the pool.
+
+A core belongs to the stop ``core[4:3]``, so each stop keeps counts and holds
+for eight cores only. That keeps the hold table at 32 entries a stop instead of
+128, and it takes the cross-stop compare out of the quota check: no two
+decisions in one cycle can touch one count.
+
+Entry pool and lists
+~~~~~~~~~~~~~~~~~~~~
+
+Each stop has 12 pool entries of 73 bits (line, opcode, core, id and
+write-buffer index) and 16 linked lists over them, one for each bank and CXL
+port. A list has a head, a tail and a valid bit, and each entry has a 4-bit
+next pointer. A free map picks the lowest free entry for the next accepted
+request. Each entry's data and its next pointer sit behind clock gates that
+open only when they are written, so an idle pool draws no clock power beyond
+the gates.
+
+Each CXL port counts the entries its requests hold, and a port may take one
+of its 2 kept entries or one of the 4 shared ones. A port out of credit can
+therefore fill at most 6 entries of a stop, and the other ports keep 2 each.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+A stop reads at most one entry a cycle. Four read ports on a 12-entry pool
+would cost four 12-to-1 multiplexers of 73 bits a stop, about 13,000 cells
+over the four stops, for a rate that the stop cannot feed, since it takes at
+most one request a cycle from the mesh. In each cycle a stop offers one list
+whose lane in its bank has a credit. A two-bit phase counts the cycles, and
+stop ``s`` looks for a bank from bank ``phase + s`` upwards, so the four stops
+start from four different banks and a bank with work at every stop gets one
+offer without a collision. Within the bank the stop takes its ports
+round-robin. Each bank takes one of the offers for it, starting from the stop
+whose turn it is, into its channel register, and a stop whose offer is not
+taken offers again in the next cycle. Lane credits are counted at the top for
+each bank and port, as before.
+
+Completion crossbar and retry completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The completion crossbar gives each stop one completion a cycle, round-robin
-over the banks, from a twelve-entry queue for each bank that the bank fills
-on credits. Pipeline registers for the far banks sit in the channels, since
-the top cannot place cells over a partition.
+over the banks, from a twelve-entry queue for each bank that the bank fills on
+credits. Each stop also has one retry register, filled by its decision stage,
+which uses the stop's two-entry output buffer only in cycles that no bank
+completion wants. A stop that runs at full rate accepts half a request a cycle
+and may retry as many, so retries that took turns with the banks would take
+the output from the completions that lower the quota and keep the walk
+engines going. Only a decision that retries waits for the retry register, so
+a busy output slows a stop's retries but not its accepts, and the stop's ready
+falls only when the mesh stops taking completions. The quota count falls one
+cycle after a bank completion leaves on the mesh, never for a retry
+completion. Pipeline
+registers for the far banks sit in the channels, since the top cannot place
+cells over a partition.
 
-Both depths were set by a queueing run of the workloads. Deeper stop queues
-gained nothing. With six completion entries, a burst of completions to one
-stop stopped the walk engines for want of credit, the response lookups then
-waited for walk-queue room, and the quota soon held the stops back, so the
-completion queue was doubled instead.
+The completion queue depth was set by a queueing run of the workloads. With
+six entries, a burst of completions to one stop stopped the walk engines for
+want of credit, the response lookups then waited for walk-queue room, and the
+quota soon held the stops back, so the queue was doubled.
+
+Pool sizes
+~~~~~~~~~~
+
+We size the kept entries from the round trip of a retry. We assume a mesh
+round trip of 20 cycles from the completion pins back to the request pins,
+which with the top's own cycles (input register, decision, retry register and
+output buffer) makes about 24 cycles from one decision to the decision of the
+resend. A kept slot can stand idle for that whole time. Meanwhile the port's
+other kept entry must carry the port's share of the stop. That share is
+2 / (4 x 4) = 0.125 requests a cycle in normal traffic and 2 / (4 x 3) = 0.17
+while one port is stalled, and an entry is held 1 to 5 cycles between its
+decision and the crossbar's send, so one working entry carries up to
+0.2 requests a cycle. With a single kept entry a port would be shut for the
+whole round trip after every retry, one request in 24 cycles against the 4
+that it needs, so each port keeps two.
+
+The four shared entries let one port take up to six when a stop's traffic
+bunches on it, for example with random lines. The queueing run of the entry
+pools (run records, "lst_top: stop entry pools, retries and the crossbar")
+set the total. Eight entries a stop fell far under the throughput target, ten
+fell under it on two seeds of eighteen, and twelve held it, with 1,975 to
+1,999 lines per kcycle in the workload run and a mesh that resends after 20
+cycles. Because a stop now retries what it cannot take instead of lowering its
+ready, a saturated workload retries about one request for every two that it
+accepts, and the pool must bridge the round trip of those retries.
+
+Area
+~~~~
+
+A stop's own state is 1,925 flops, counted in the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops a stop
+   * - pool data, 12 x 73
+     - 876
+   * - next pointers, list heads, tails and valids, free map, port and
+       shared counts, port round-robin
+     - 242
+   * - holds, 32 x (set, two 6-bit tickets, two space bits)
+     - 480
+   * - kept slots, with their round-robin
+     - 48
+   * - counts and kept units of quota, 8 cores
+     - 72
+   * - retry register, valid and 43 bits
+     - 44
+   * - input register (2 x 80 bits) and ready
+     - 163
+
+Before any RTL we estimated 1,812 flops a stop against 816 at the freeze
+(per-bank queues of two 75-bit entries), and about 28,000 cells and
+4,800 um2 for the top. Synthesis of the RTL at the slow corner gave more,
+mostly in the multiplexers of the pool read and the hold table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Cells
+     - Flops
+     - Area (um2)
+   * - at the freeze
+     - 18,229
+     - 7,524
+     - 3,058
+   * - with the entry pools
+     - 35,776
+     - 11,998
+     - 5,428
+
+The count is within the locked limit of 1.5 x 26,000 cells. At the freeze the
+top's own cells took 4,688 um2 when placed, in the west column of about
+121 x 84 um above the port unit and in the channels. At the same growth from
+synthesis to placement the new top needs about 8,300 um2, which the west
+column can hold only near 80% density, so the floorplan decides whether the
+outline grows within the 2% that the die-area goal allows.
+
+Timing
+~~~~~~
+
+At SS a level of logic costs 20 to 25 ps. The decision stage starts from the
+input head register. The port decode (a shift by the granule and a select)
+runs beside the hold and space checks, which are made for all four ports at
+once and selected by the decoded port last, and beside both quota compares
+(at QUOTA and at QUOTA - 1). The accept then fans out to 12 entry gates, 16
+lists, the counts and the hold table. The pool read path runs from the lane
+credits through the offer, the head pointer select, the 12-to-1 entry
+multiplexer and the bank's choice of stop to the channel register.
+
+Two structures keep these paths short. The input register loads through a
+plain enable rather than a clock gate, because its load depends on the
+decision, which arrives too late for a gate's enable. The shared pool
+entries in use are counted in a register of their own, so that the free
+flags of a port come from registers through a few levels only.
+
+In the layout estimate of synthesis the four worst paths of the top's own
+logic run through the offer to the lane credit counters and the channel
+registers, with 1.9 to 6.3 ps of slack. The worst path of the
+netlist is the port unit's ``cxl_rwd_valid`` outputs at -16.7 ps, a wire from
+the partition's pin to the top's pin whose estimate grows with the top's
+area. Neither includes the placement, which decides.
 
 The ring node decodes ring packets for the tracker (node 6'h15). It writes a
 configuration register, or reads one, through a request and acknowledge
@@ -733,34 +901,6 @@ The bank also keeps a dedicated group for the B0 allocate change within 10 um
 of the merge-or-allocate logic: 8 NAND2, 6 NOR2, 4 AOI22, 4 OAI22 and
 inverters, in the fastest threshold voltage that the SLVT limit allows.
 
-Stepping B0
------------
-
-A0 ships without the two changes below, and B0 adds both. Each is a script on
-the routed A0 database that uses at most 30 of A0's spare gates and adds,
-moves or resizes no cell. The B0 netlist is proved equivalent to A0's RTL with
-the change applied, and a GDS comparison shows the device and
-local-interconnect layers unchanged.
-
-Prefetch allocation
-~~~~~~~~~~~~~~~~~~~
-
-A prefetch may no longer take a set's last two free ways. It allocates only
-when three or more of the eight ways are free after the bypass, and completes
-as a no-fill otherwise. Loads and stores are unchanged. The change puts a
-three-of-eight count into the allocate term of the critical loop, which is
-what the 120 ps reserve is for.
-
-No-entry flag
-~~~~~~~~~~~~~
-
-A response that finds no valid entry sets a sticky spare flop in the bank,
-which a core-domain reset clears. The bank drives it on ``spare_out[0]``. The
-top registers the OR of the four banks, synchronizes it with two ``ring_clk``
-spare flops near the ring node, and the ring node puts it into bit 1 of the
-read data of STATUS, which reads 0 in A0. A response that finds an entry in
-the other state is still dropped without trace.
-
 Model checking
 --------------
 
@@ -783,19 +923,199 @@ the response's L1 cycle, a woken retry's slot, the compare for prefetches, the
 walk-queue admission of responses and the no-fill queue's admission and
 priority. The bank section above states each of them.
 
-Known limitation
-----------------
+Bounds checked by the testbench
+-------------------------------
 
-A stop's queue for a bank is shared by the four CXL ports. When one port runs
-out of credit, its requests back up into its lane in each bank and then into
-the stops' queues. A queue whose head is for the stalled port holds the
-requests behind it for other ports, and once it is full the stop's input
-register and mesh ready stop too. Every stop that sends to the stalled port
-therefore stalls, while stops that avoid it keep running, since the request
-crossbar passes over a head without lane credit. Responses still flow, so the
-stall ends when the controller returns credits.
+A few testbench checks wait a bounded time for something the rules promise,
+or hold a throughput to a floor. This section derives each bound from the
+pipeline and queue sizes above, so that a check fails on a fault and not on
+ordinary queueing. The runs and the response delays they use are in
+:doc:`testbench`.
 
-A fix needs a per-port stop signal on the mesh port, which the mesh does not
-have. The port_stall run in :doc:`testbench` stalls one port and measures
-both sides of this: the throughput of the stops that avoid it, and the lines
-of the other ports that still complete when every stop sends to all four.
+Wake-up of a record retry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the walk engine frees a record, a load waiting for a record of that
+port must go out as a MemRd within 30 cycles of the completion that freed it.
+The completion leaves the mesh pin at least three cycles after the free (bank
+output register, channel register, completion queue and stop output), so the
+bound counts from a point that is already late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - wake-up, and L0 pick of the oldest woken retry (no response waits)
+     - 1
+   * - L0 to the M2S output register (rows L0 to M2S of the latency table)
+     - 8
+   * - bank arbitration in the port unit, three other banks ahead
+     - 3
+   * - wait for a Req credit, returned 2 to 4 cycles after each header
+     - 4
+   * - total from the free
+     - 16
+
+The check allows 30, about twice the total, because three more woken retries
+of the port may take L0 first and fail again.
+
+Waits for a released line
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A directed test that releases a held response, or frees a way, waits at most
+500 cycles for the M2S header or the completion that must follow. The
+longest path has the controller's response delay (at most 120 cycles in the
+runs that use this bound), the S2M queue and response lookup (about 10), the
+walk engine and completion path (about 10), a retry at the stop with its
+resend (up to 20 cycles of resend delay and about 10 for the decision and
+retry completion) and a request lookup to the M2S pin (16 as above), about
+190 cycles in all. The bound of 500 leaves room for the queueing that the
+directed traffic itself causes.
+
+Starvation with the kept slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core retried for space must be taken in bounded time while other cores keep
+its port full, whatever its own resend delay ``D``. Take ``k`` other cores of
+the stop whose holds wait for space and resend within ``R`` cycles, a port
+that frees a stop entry at most every ``F`` cycles, and ``L`` cycles for the
+decision, the retry completion and the stop's other resends ahead of this one
+on the mesh. The kept slot passes round-robin, and each owner keeps it for one
+freed entry and its own resend, so the core is taken within
+
+``(k + 1) (F + L) + k R + D`` cycles.
+
+In the starvation test the port gets one credit every 20 cycles. An entry of
+the stop frees only when the bank that the port unit serves next has a request
+of the stop waiting in its lane, so ``F`` is four credits, 80 cycles, plus
+10 cycles of pipeline, 90 in all. With ``k`` = 5 cores resending within
+``R`` = 40 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 40 + D`` =
+``860 + D`` cycles. A request counts as taken once 20 cycles pass after its
+mesh accept without a retry completion, since the retry completion of a
+decision leaves within a few cycles when the stop's bank completions are
+sparse and every completion is taken at once.
+
+Throughput with stalled ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port_stall run holds three figures to floors. Two floors are about half
+of what the traffic can carry, so that they catch a port or a lane that is
+held back by another one without depending on the exact arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Capacity
+     - Floor
+   * - completions of stops 1 to 3, which avoid the stalled port, while stop 0
+       sends lines of every port
+     - four banks make 2.0 lines a cycle and stop 0 takes a quarter, so
+       1,500 per 1,000 cycles
+     - 1,000
+   * - completions of the one free port while stop 0 alone sends to it and
+       the other three ports are stalled
+     - one header a cycle on the port and one request a cycle from the stop,
+       so 1,000 per 1,000 cycles
+     - 500
+   * - completions of ports 1 to 3 with port 0 stalled, when every stop sends
+       lines of all four ports through bank 0
+     - the same workload without the stall
+     - 90% of it
+
+Quota does not limit any of these. Eight cores of a stop at QUOTA 16 keep 128
+requests in flight, and with responses after 20 to 80 cycles and about 25
+cycles of pipeline a line takes about 75 cycles, so a stop could carry 1.7
+lines a cycle.
+
+Stepping B0
+-----------
+
+B0 is A0 with two changes, made from A0's spare cells by one script per level
+on the routed A0 database. Each change uses at most 30 spare gates at each
+level, and no cell is added, moved or resized, so B0 keeps A0's outline, pins,
+placement and clock tree, and differs only in metal and via layers. Apart
+from the two changes below, B0 behaves exactly as A0 in every mode and reset.
+The B0 RTL is the A0 RTL with one patch, and each routed B0 netlist is proved
+equivalent to it.
+
+Prefetch allocation
+~~~~~~~~~~~~~~~~~~~
+
+A prefetch no longer takes a set's last two free ways. It allocates only when
+at least three of the eight ways are free after the bypass, and completes
+with nofill otherwise, as it does in A0 when no way is free. For example, a
+prefetch to a new line in a set that holds six lines completes with nofill in
+B0 and allocates in A0, and the same prefetch to a set of five lines
+allocates in both. The two free ways stay for loads and stores, which are
+unchanged. A prefetch that finds its line in flight still completes with
+nofill, whatever the set holds. As in A0, a prefetch that could allocate but
+finds its port's waiter records used up waits for a record, and is then
+decided again by the rule above.
+
+The count of free ways goes into the allocate term of the critical loop.
+L1 takes it from the eight post-bypass valid bits and blocks a prefetch when
+six or more ways are valid. This is what the 120 ps reserve of the critical
+loop is kept for.
+
+No-entry flag
+~~~~~~~~~~~~~
+
+A response that A0 drops now also sets a sticky flag. A response is dropped
+when its way holds no valid entry, or an entry of the other kind (a DRS for a
+write, an NDR for a read). Such a response changes nothing else in B0
+either. The flag path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - What it holds
+   * - flag flop in each bank, next to the lookup pipeline
+     - ``clk``
+     - set in the cycle after the dropped response leaves L2, driven on the
+       bank's ``spare_out[0]``
+   * - top register
+     - ``clk``
+     - the OR of the four banks' ``spare_out[0]``, one cycle later
+   * - two synchronizer flops near the ring node
+     - ``ring_clk``
+     - the top register after two ``ring_clk`` edges
+   * - STATUS bit 1
+     - ``ring_clk``
+     - the synchronized flag, ORed into bit 1 of the read data when a read of
+       STATUS (index 0x04) takes its data
+
+A STATUS read therefore shows a dropped response once the flag has passed the
+synchronizer, which takes less than three ``ring_clk`` cycles after the
+response leaves L2. The bit reads 0 in A0, and the other bits of STATUS are
+the same in both steppings.
+
+Only a core-domain reset clears the flag. The bank's flag flop clears on the
+bank's own synchronous reset, a few ``clk`` cycles after ``rst_n`` falls,
+and the top register and the synchronizer follow within two ``ring_clk``
+cycles. Since ``rst_n`` is held low for at least four ``ring_clk`` cycles,
+the flag is clear at both ends before the core domain leaves reset. Reading
+STATUS leaves it set, and writes to STATUS are ignored as in A0. The
+synchronizer flops have no reset of their own, because they follow the top
+register whatever the ring domain does.
+
+What a ring read of STATUS returns during a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - When the packet reaches the node
+     - What the ring returns
+   * - during a core-domain reset
+     - the packet passed on unchanged with done clear, as in A0, and the flag
+       is being cleared
+   * - after a core-domain reset, before a new dropped response
+     - done set and bit 1 clear
+   * - during a ring-domain reset, or in its first two ``ring_clk`` cycles
+     - nothing: the packet is lost, as in A0
+   * - after a ring-domain reset alone
+     - done set, and bit 1 as before the reset, since the flag lives in the
+       core domain and the ring reset does not touch it
