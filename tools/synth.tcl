@@ -73,7 +73,14 @@ if {$level eq "lst_bank"} {
     read_sdc constraints/lst_bank.reserve.sdc
 }
 
-synthesize -stages $out/stages
+# The top's stop decision and pool read missed the clock by up to 9 ps in the layout
+# estimate at the normal effort. The high effort recovers that in under a minute,
+# and the partitions keep the normal effort and their netlists.
+if {$level eq "lst_top"} {
+    synthesize -stages $out/stages -effort high
+} else {
+    synthesize -stages $out/stages
+}
 
 # Reports
 report_results > $out/results.txt
