@@ -26,11 +26,11 @@ A stop decides every request that arrives. It either accepts the request into it
 
 The model has two cores at one stop, each with two request ids, and two CXL ports with one line and one bank each. The pool keeps one entry for each port and has no shared entry, so a port holds one accepted request at most, and QUOTA is 1. This is the smallest size at which a retried request, its resend and a younger request of the same core meet while the other core keeps the port's entry taken. QUOTA 2 would need three ids, since with two a core at its quota has no request left to retry. Tickets count modulo 3, one more than a core's ids, just as 6-bit tickets allow 63 requests of a core to a port.
 
-A core sends a new request to either line while it has a free id, resends a retried request at any time after its retry completion arrives, and takes its completions. The stop decides an arriving request in one step, checking hold, quota and space in that order. The bank takes the head of a port's list at any time, which frees the entry, and completes the request later, which lowers the count. The kept slot of a port goes to a waiting core at the end of the first decision that starts without an owner, or at any time between decisions, so at most one decision runs in the gap, as in the interface. With two cores, the round-robin reduces to "the other core first".
+A core sends a new request to either line while it has a free id, and resends a retried request at any time after its retry completion arrives. The stop decides an arriving request in one step, checking hold, quota and space in that order. The bank takes the head of a port's list at any time, which frees the entry, and completes the request later, which lowers the count. The completion reaches the requester in that same step, since a requester may wait as long as it likes before it uses the id again. A hold waits for space from the second space retry of its next ticket. The kept slot of a port then goes to a waiting core at the end of the first decision that starts without an owner, or at any time between decisions, so at most one decision runs in the gap, as in the interface. With two cores, the round-robin reduces to "the other core first".
 
 A message that its receiver does not expect stops the check with an error: a request whose id the stop still holds, a resend with a ticket that no hold has issued, and a retry completion or a completion for a request that awaits no answer.
 
-Rumur checks invariants and "can always reach" liveness, but not fairness, so we cannot ask it directly whether a request that is resent for ever is accepted. We check the steps that starvation needs instead. A held request is never retried for space after an entry has been kept free for it, and a waiting hold is never passed over twice for the kept slot, so a held request gets the next entry its port frees within one turn of the other core. The request that made its core keep a unit of quota is never retried for quota after a completion of that core, so it gets the next unit. Since the bank always drains and completes, every held request is accepted once its requester resends.
+Rumur checks invariants and "can always reach" liveness, but not fairness, so we cannot ask it directly whether a request that is resent for ever is accepted. We check the steps that starvation needs instead. A held request is never retried for space after an entry has been kept free for it, and a waiting hold is never passed over twice for the kept slot, so once its hold waits, a held request gets the next entry that its port frees after at most one turn of each other core. The request that made its core keep a unit of quota is never retried for quota after a completion of that core, so it gets the next unit. Since the bank always drains and completes, every held request is accepted once its requester resends.
 
 .. list-table::
    :header-rows: 1
@@ -88,22 +88,22 @@ The first rows are the figures of one ``make model`` and one ``make model-selfte
      - Result
    * - Message model, 1 way, 2 lines
      - 1,455,829
-     - 34 s
+     - 32 s
      - no error
    * - Pipeline model, 2 ways, 2 lines
      - 24,789,268
-     - 163 s
+     - 148 s
      - no error
    * - Retry model, 2 cores, 2 ports, 1 kept entry a port
-     - 1,738,841
-     - 100 s
+     - 2,049,941
+     - 113 s
      - no error
    * - Broken pipeline copy without the retry-queue compare
-     - 9,220
+     - 13,333
      - 0 s
      - order violation, as intended
    * - Broken retry copy, kept entry open to other cores
-     - 5,142
+     - 7,767
      - 0 s
      - held request retried for space, as intended
    * - Message model, 2 ways, 2 lines
@@ -135,15 +135,15 @@ The first rows are the figures of one ``make model`` and one ``make model-selfte
      - 0 s
      - younger request accepted ahead of an older retried one
    * - Retry model, hold cleared on the first acceptance of its ticket next
-     - 113
+     - 134
      - 0 s
      - waiting request left without a hold
    * - Retry model without the quota keep
-     - 2,150
+     - 798
      - 0 s
      - held request retried for quota after its core's count fell
    * - Retry model, quota keep given up on a retry for space
-     - 15,427
+     - 7,812
      - 0 s
      - held request retried for quota after its core's count fell
    * - Retry model, a retry lowers the count
@@ -159,17 +159,29 @@ The first rows are the figures of one ``make model`` and one ``make model-selfte
      - 0 s
      - ticket counter wraps onto a waiting request
    * - Retry model, kept slot given up on a retry for space
-     - 1,738,863
-     - 105 s
+     - 2,049,941
+     - 125 s
      - no error
    * - Retry model, kept slot to the lowest waiting core
-     - 1,738,841
-     - 100 s
+     - 2,049,941
+     - 121 s
+     - no error
+   * - Retry model, hold waits from the first space retry
+     - 939,899
+     - 56 s
      - no error
    * - Retry model with one shared pool entry
-     - 85,074
-     - 5 s
+     - 47,277
+     - 2 s
      - no error
+   * - Retry model, 3 cores with 1 id each, 1 port, round-robin by core number
+     - 1,412
+     - 0 s
+     - no error
+   * - The same, kept slot to the lowest waiting core
+     - 1,434
+     - 0 s
+     - waiting hold passed over by both other cores
 
 What the models found
 ---------------------
@@ -186,7 +198,7 @@ Each finding below is a test case in ``tests/cases/protocol_cases.rst``.
 
 **The retry-queue compare is needed.** A load to X allocates, and a store to X sets store waiting and retries. Without the compare, a prefetch to X that arrives next finds the READ entry and completes as no-fill ahead of the older store. This is the broken copy that ``make model-selftest`` runs.
 
-The retry model's findings are directed cases of the testbench (:doc:`testbench`, section Retry cases).
+The first retry-model finding below and the kept-slot case are directed cases of the testbench (:doc:`testbench`, section Retry cases). The two quota-keep cases have no directed test yet.
 
 **A younger request could pass a retried one of its own core** (retry model). The first version of the model followed the plan, with one hold per core and port that named the oldest retried request by its id and cleared when that request was resent and accepted. Core 1 fills port 0's entry. Core 0 sends A to line X on port 0, which is retried for space and sets the hold, and then B to X, which is retried because of the hold. A is resent and accepted, which clears the hold, and completes. Core 0 now sends C to X, which finds no hold and a free entry and is accepted, ahead of B. The requester cannot prevent this, since it may not have B's retry completion yet and never learns when a resend is accepted. The stop cannot either, because once A is in it knows neither that B exists nor its id. Tickets fix it. A hold counts the retries of its core and port (issued) and the acceptances (next), every retry completion carries the request's ticket, and the resend must return it, so only the oldest waiting request of that core and port can be accepted.
 
@@ -211,6 +223,7 @@ The rules left these points open. The models use the choices below, and the bank
 The retry model needed these decisions, which the interface's section Acceptance and retry now states.
 
 - A hold is two ticket counters rather than the id of one request, and a request keeps its ticket through every later retry. With 6-bit counters a core may have at most 63 requests to one port sent and not completed. The changed copy with two tickets for two ids shows the counter wrapping onto a waiting request.
+- A hold waits for space, and can take the kept slot, only from the second space retry of its next ticket, and a quota retry starts that count again. The first retry leaves a freed entry to whoever comes first, so the starvation checks hold from the second retry on.
 - A hold's own retry comes first. A request that is not the resend with ticket next is retried for hold even when its core is below its quota and its port has room.
 - The kept slot belongs to a port, not to a bank list, because the pool counts free entries per port. The stop therefore needs no record of which bank a held request's line hashes to.
 - A core keeps at most one unit of quota, for the port of its first quota retry, and releases it only when a request to that port is accepted. While a core waits with a kept unit, its other ports run with one unit less, and at QUOTA 1 they stop until the held request is in.
@@ -221,4 +234,4 @@ What the models leave out
 
 Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 382 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The bank models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
 
-The retry model has one stop, two cores, one bank for each port and no shared pool entry. A copy with one shared entry ran once without error (see the results above). With two cores it cannot show the round-robin over a stop's eight cores, and the copy that hands the kept slot to the lowest waiting core passes as well, so that fairness is argued rather than checked. The copy that gives up the kept slot on a retry for space also passes, because the round-robin then hands it straight back within one turn. The model leaves out cycle timing (the count's fall one edge after the completion, an entry freed in the decision's own cycle, the retry register and mesh ready), cores that use another stop, resets and a change of INTERLEAVE. These are covered by the testbench's directed runs. The model treats a resend that carries a ticket while no hold is set as an error, where the stop treats it as new, because without a reset it cannot happen.
+The retry model has one stop, two cores, one bank for each port and no shared pool entry. A copy with one shared entry passes (see the results above). A copy with three ids and QUOTA 2, run before the hold waited from the second space retry, had passed 18 million states without error when it was stopped after 12 minutes, so it is not a result. With two cores it cannot show the round-robin over a stop's eight cores, and the copy that hands the kept slot to the lowest waiting core passes as well. A copy with three cores of one id each on one port, which numbers the cores and hands the slot round-robin, passes, and its lowest-first version fails, but it has no same-core order and no quota keep, and eight cores are not checked. The copy that gives up the kept slot on a retry for space also passes, because the round-robin then hands it straight back within one turn, and so does the copy that keeps the slot from the first space retry, which the interface rejects for idle entries, not for a fault. The model leaves out cycle timing (the count's fall one edge after the completion, an entry freed in the decision's own cycle, the retry register and mesh ready), cores that use another stop, resets and a change of INTERLEAVE. These are covered by the testbench's directed runs. The model treats a resend that carries a ticket while no hold is set as an error, where the stop treats it as new, because without a reset it cannot happen.

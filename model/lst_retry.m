@@ -19,7 +19,7 @@ type
   Ticket: 0..TICKETS-1;
 
   RequesterView: enum { FREE, SENT, RETRIED };
-  StopView: enum { NONE, RETRY_OUT, QUEUED, IN_BANK, DONE_OUT };
+  StopView: enum { NONE, RETRY_OUT, QUEUED, IN_BANK };
   Cause: enum { CAUSE_HOLD, CAUSE_QUOTA, CAUSE_SPACE };
 
   -- Each CXL port has one line and one bank, so a request's port names its line
@@ -47,6 +47,7 @@ type
     valid: boolean;
     next: Ticket;
     issued: Ticket;
+    spaceRetried: boolean;
     waiting: boolean;
   end;
 
@@ -177,6 +178,7 @@ begin
   hold[c][p].valid := true;
   hold[c][p].next := 0;
   hold[c][p].issued := 0;
+  hold[c][p].spaceRetried := false;
   hold[c][p].waiting := false;
 end;
 
@@ -185,6 +187,7 @@ begin
   hold[c][p].valid := false;
   undefine hold[c][p].next;
   undefine hold[c][p].issued;
+  undefine hold[c][p].spaceRetried;
   undefine hold[c][p].waiting;
   passedOver[c][p] := false;
 end;
@@ -219,9 +222,12 @@ begin
   if IsHead(c, i) then
     owed[c][p] := false;
     quotaFreed[c][p] := false;
+    -- A hold waits for space from the second space retry of its next ticket
     if cause = CAUSE_SPACE then
-      hold[c][p].waiting := true;
+      hold[c][p].waiting := hold[c][p].spaceRetried;
+      hold[c][p].spaceRetried := true;
     else
+      hold[c][p].spaceRetried := false;
       hold[c][p].waiting := false;
       passedOver[c][p] := false;
       ReleaseKeptSlot(c, p);
@@ -272,6 +278,7 @@ begin
       undefine quotaClaim[c].port;
     endif;
     ReleaseKeptSlot(c, p);
+    hold[c][p].spaceRetried := false;
     hold[c][p].waiting := false;
     passedOver[c][p] := false;
     hold[c][p].next := NextTicket(hold[c][p].next);
@@ -359,6 +366,7 @@ begin
       hold[c][p].valid := false;
       undefine hold[c][p].next;
       undefine hold[c][p].issued;
+      undefine hold[c][p].spaceRetried;
       undefine hold[c][p].waiting;
       owed[c][p] := false;
       passedOver[c][p] := false;
@@ -422,21 +430,6 @@ ruleset c: CoreId; i: RequestId do
   end;
 endruleset;
 
-ruleset c: CoreId; i: RequestId do
-  rule "core receives a completion"
-    request[c][i].stop = DONE_OUT
-  ==>
-  begin
-    if request[c][i].requester != SENT then
-      error "completion for a request that awaits no answer";
-    endif;
-    request[c][i].requester := FREE;
-    request[c][i].stop := NONE;
-    undefine request[c][i].port;
-    undefine request[c][i].olderWaiting;
-  end;
-endruleset;
-
 -- Stop between decisions: a due kept slot can also go out in a cycle without one
 
 ruleset p: PortId do
@@ -485,7 +478,16 @@ ruleset c: CoreId; i: RequestId do
       error "quota count below zero";
     endif;
     quota[c] := quota[c] - 1;
-    request[c][i].stop := DONE_OUT;
+
+    -- The completion reaches its requester in the same step. A requester may
+    -- wait as long as it likes before it uses the id again, so nothing is lost.
+    if request[c][i].requester != SENT then
+      error "completion for a request that awaits no answer";
+    endif;
+    request[c][i].requester := FREE;
+    request[c][i].stop := NONE;
+    undefine request[c][i].port;
+    undefine request[c][i].olderWaiting;
     if quotaClaim[c].valid then
       quotaFreed[c][quotaClaim[c].port] := true;
     endif;
