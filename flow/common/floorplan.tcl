@@ -116,3 +116,48 @@ proc partition_grid {macro_cells} {
   add_pdn_connect -grid macros -layers [list M4 $::strap_layer]
   pdngen
 }
+
+# Ties at the macros
+# Synthesis leaves one tie cell of each value, and repair would give every
+# tied macro pin a tie cell of its own (512 write-mask pins in a bank). Each
+# macro gets one tie of each value that it needs instead, on a net that repair
+# leaves alone. A tie output has no load limit in the kit.
+proc share_macro_ties {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set master [[$driver getInst] getMaster]
+        if {[$driver isOutputSignal] && [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+          dict lappend groups $master $iterm
+        }
+      }
+    }
+    dict for {master pins} $groups {
+      set value [expr {[$master getType] eq "CORE_TIEHIGH" ? "high" : "low"}]
+      set tie [odb::dbInst_create $block $master [$inst getName]_tie_$value]
+      set net [odb::dbNet_create $block [$inst getName]_$value]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "floorplan: $count tie cells at the macros"
+}

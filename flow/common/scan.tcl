@@ -205,3 +205,151 @@ proc stitch_scan_chains {chain_count first_chain edge} {
     incr remaining -$share
   }
 }
+
+# Chains by clock leaf
+# A scan link between two flops of one clock leaf has next to no skew, while
+# a third of the links between leaves needed a hold buffer. Once the tree is
+# built, each chain keeps its flops but takes those of one leaf in a row, the
+# leaves in the order in which the chain first reached them.
+set link_buffer_pattern {^(hold|rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|input|output)[0-9]+$}
+
+proc is_link_buffer {inst} {
+  return [expr {[regexp $::link_buffer_pattern [$inst getName]] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The scan flop whose SI a net reaches, through inserted buffers
+proc next_scan_flop {net} {
+  set nets [list $net]
+  set found {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match $::scan_master_prefix* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {[is_link_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan: [$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# The pin on a flop's output net that leads on to a scan output, or the port itself
+proc chain_tail {net out_port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $out_port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_link_buffer $inst] && [output_net $inst] ne "NULL"} {
+      if {[chain_tail [output_net $inst] $out_port] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Inserted buffers that are left without loads go, up to the first cell that keeps some
+proc drop_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![is_link_buffer $driver]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc restitch_by_clock_leaf {chain_count first_chain} {
+  set block [ord::get_db_block]
+  set links_before 0
+  set links_after 0
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
+
+    # Flops of the chain as stitched
+    set first [next_scan_flop [port_net $block scan_in\[$chain\]]]
+    if {$first eq ""} {
+      error "scan: chain $chain has no flops"
+    }
+    set head [[$first findITerm SI] getNet]
+    set flops {}
+    for {set flop $first} {$flop ne ""} {set flop [next_scan_flop [[$flop findITerm QN] getNet]]} {
+      lappend flops $flop
+      if {[llength $flops] > [llength [$block getInsts]]} {
+        error "scan: chain $chain loops"
+      }
+    }
+    set tail [chain_tail [[[lindex $flops end] findITerm QN] getNet] scan_out\[$chain\]]
+    if {$tail eq ""} {
+      error "scan: chain $chain does not reach scan_out\[$chain\]"
+    }
+
+    # Flops grouped by leaf
+    set leaves [dict create]
+    set previous_leaf ""
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf $flop
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr links_before
+      }
+      set previous_leaf $leaf
+    }
+    incr links_after [expr {[dict size $leaves] - 1}]
+
+    # Links anew, from the chain's first net to the pin that leads to scan_out
+    set old_nets {}
+    foreach flop $flops {
+      set si [$flop findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    set previous $head
+    dict for {leaf members} $leaves {
+      foreach flop $members {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+    }
+    lappend old_nets [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    foreach net [lsort -unique $old_nets] {
+      drop_unloaded_buffers $net
+    }
+    puts "scan: chain $chain, [llength $flops] flops on [dict size $leaves] clock leaves"
+  }
+  puts "scan: $links_before links between clock leaves before, $links_after after"
+}

@@ -26,6 +26,9 @@ set spare_share 0.02
 set spare_growth 1.15
 set spare_distance 25.0
 
+# Global placement keeps the buffers and sizes of its timing repairs
+set place_keep_resize 1
+
 # Supply nets
 set power_net VDD
 set ground_net VSS

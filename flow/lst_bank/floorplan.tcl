@@ -61,6 +61,9 @@ foreach waiter $waiters {
   }
 }
 
+# Ties
+share_macro_ties
+
 # Rows and taps
 # Rows stay 2 um clear of the macros' pin sides and one row pair clear of
 # their ends. Their backs lie on the core edge.

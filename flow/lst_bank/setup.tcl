@@ -37,7 +37,11 @@ set scan_first_chain 0
 set scan_port_edge top
 
 # Placement
+# Global placement keeps none of its own buffers, which it adds while the
+# cells are still spread out. The repairs after it buffer what the legal
+# placement needs.
 set place_density 0.60
+set place_keep_resize 0
 
 # The B0 change puts a count of free ways into the allocate term, so every
 # endpoint behind it keeps 120 ps of setup slack in A0. The flow holds them

@@ -13,3 +13,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels {*}[tool_options clock]
 attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
+
+# Chains by clock leaf, before hold repair
+source flow/common/scan.tcl
+restitch_by_clock_leaf $scan_chain_count $scan_first_chain

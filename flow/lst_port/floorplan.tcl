@@ -53,6 +53,9 @@ foreach queue $queues {
   }
 }
 
+# Ties
+share_macro_ties
+
 # Rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_width -halo_width_y $row_halo_y

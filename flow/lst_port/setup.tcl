@@ -39,12 +39,17 @@ set scan_first_chain 0
 set scan_port_edge top
 
 # Placement
+# Global placement keeps none of its own buffers, which it adds while the
+# cells are still spread out. The repairs after it buffer what the legal
+# placement needs.
 set place_density 0.60
+set place_keep_resize 0
 
 # Clock tree
-# Hold is repaired with 10 ps in hand, since flat timing across the levels
-# reads hold inside a block a few ps worse than the block alone
-set hold_margin 10
+# Hold is repaired with 12 ps in hand. Flat timing across the levels reads
+# hold inside a block a few ps worse than the block alone, and sign-off reads
+# the CXL input registers 3 to 4 ps below the flow.
+set hold_margin 12
 set clock_wire_layer M5
 set max_insertion_delay 0.600
 set max_skew 0.100
