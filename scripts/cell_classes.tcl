@@ -82,7 +82,7 @@ proc cell_class {inst} {
   if {$type eq "CORE_WELLTAP"} {
     return taps
   }
-  if {[regexp {^spare_(near|[0-9]+)_} $name]} {
+  if {[regexp {^spare_[a-z0-9]+_} $name]} {
     return spares
   }
   if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
