@@ -46,7 +46,7 @@ failed checks. The netlists are those of the final stage, and
    * - stepping layers
      - ``stepping-layers``
      - ``build/LEVEL/final.gds`` of A0 and ``build/b0/LEVEL/final.gds``
-     - device and local-interconnect layers unchanged
+     - device and local-interconnect layers and cell placement unchanged
 
 The scan shift, four-state and flat timing checks are asked for in the
 requirements (Requirements of the CXL.mem far-memory load-store tracker,
@@ -179,14 +179,24 @@ Stepping layers
 ---------------
 
 B0 is made from A0 by a metal-only change, so the two GDS files of a level
-must agree on every layer below M1. ``scripts/gds_layers.py`` compares them
-with KLayout's Python module, layer by layer over the whole hierarchy, and
-fails when any of these differ: well, fin, gate, dummy gate, gate cut,
-active, both implants, SDT, the SLVT, LVT and SRAM threshold layers, LIG,
-LISD and V0. Differences on M1 and above are listed but allowed.
-``tests/cases/gds_variants.py`` makes two copies of a GDS, one with new M2
-and M3 wires and a V2, which must pass, and one with a single cell moved by
-four sites, which must fail.
+must agree on every layer below M1 and on the place of every cell.
+``scripts/gds_layers.py`` takes its layer list from the kit's layer
+properties (``asap7.lyp`` of the platform): every layer but M1 to M9, V1 to
+V9, text and the die area, which gives 33 layers with their pin, label and
+blockage datatypes (well, fin, gate, dummy gate, gate cut, active, both
+implants, SDT, the SLVT, LVT and SRAM threshold layers, LIG, LISD, V0, the
+P substrate pin and the cell boundary). It XORs each of them over the whole
+hierarchy with KLayout's Python module. It then compares the cell and
+transformation of every instance in the top cell that carries a device
+layer, or is an empty macro stand-in, and leaves out the via cells. Any
+difference fails, and so does a GDS with no shapes on these layers.
+``make stepping-layers`` writes one report a level to
+``build/checks/stepping/``.
+
+``make stepping-layers-cases`` runs the comparison on two copies of the A0
+bank made by ``tests/cases/gds_variants.py``: one with new M2 and M3 wires
+and a V2, which must pass, and one with a single cell moved by four sites,
+which must fail.
 
 Bad inputs
 ----------
@@ -238,10 +248,10 @@ scripts and the GDS script that make the larger ones from a copy under
        SPARE_DEFS="lst_port build/checks/bad/lst_port_spares.def"``
      - 1.85% of the cell area, against 2.14% before
    * - stepping layers
-     - ``python3 tests/cases/gds_variants.py`` on a copy of
-       ``build/lst_bank/final.gds``, then ``make stepping-layers
-       STEPPING_PAIRS="COPY VARIANT"`` for each variant
-     - the metal-only copy passes, and the moved ``INVx2`` fails on 11 layers
+     - ``make stepping-layers-cases``, which runs
+       ``tests/cases/gds_variants.py`` on ``build/lst_bank/final.gds``
+     - the metal-only copy passes, and the moved ``INVx2`` fails on 12 layers
+       and on the placement
 
 Results
 -------

@@ -157,12 +157,43 @@ M9.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Each SRAM macro is counted at
-4 mW, 192 mW for the 48 macros. Static IR drop is limited to 3% of the rail
-at the typical corner, 1.0% inside each partition and 2.0% in the top grid.
-The top's analysis takes its sources at points on its M7 straps on a 50 um
-grid, so the chip must feed the M7 straps at least that densely, and its own
-drop down to them comes on top of the block's 3%.
+The block has one supply pair, VDD and VSS, and its supply pins are its M7
+straps. They run north to south over the whole core, 0.288 um wide, one
+strap a net every 10.8 um: VDD from x = 4.544 um to 479.744 um and VSS
+0.384 um west of each VDD strap. The chip feeds them from its own M8 grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Chip M8 straps (y from the block's origin)
+     - Crossings
+     - Current a crossing (mean, most)
+   * - VDD
+     - 5 + 20k um, k = 0 to 9
+     - 450
+     - 1.5 mA, 3.5 mA
+   * - VSS
+     - 15 + 20k um, k = 0 to 8
+     - 405
+     - 1.7 mA, 3.2 mA
+
+Each M8 strap must be at least 1.28 um wide, with a via stack down to M7 at
+every crossing with an M7 strap of its own net, filling the overlap of the
+two straps. The currents come from the block's static analysis at 487 mW
+(694 mA a net), with the chip's grid taken as ideal at the crossings. That
+analysis prices the partitions at their own sign-off power, about 9 mW for
+each SRAM macro where the specification counts 4 mW, so the currents are on
+the high side.
+
+Static IR drop is limited to 3% of the rail at the typical corner, 1.0%
+inside each partition and 2.0% in the top grid, counted from the crossings.
+The slow corner
+times every cell at 0.63 V and the block may take 21 mV (3% of 0.70 V) off
+each rail between a crossing and a cell, so the chip must hold VDD at every
+crossing at least 0.672 V above VSS there. With the chip's own share split
+evenly between the nets, that is 0.686 V or more on VDD and 14 mV or less
+on VSS at every crossing, 2% of the rail for each net.
 
 Scan
 ----
@@ -189,37 +220,56 @@ are not. The top's ``ring_clk`` flops have a chain of their own among chains
 Hand-off views
 --------------
 
-Each level is delivered for both steppings with these views:
+``make handoff`` writes every view of both steppings into ``build/handoff``,
+one folder a stepping and level (``A0/lst_top``, ``B0/lst_bank`` and so
+on), each file named after its level:
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - the layout, with the macros merged in
+     - ``LEVEL.gds``
+     - the layout, with the macros merged in, and at the top the partitions'
+       GDS of the same stepping
    * - LEF
+     - ``LEVEL.lef``
      - the abstract: outline, pins and blockages
    * - Liberty
-     - the timing model at the slow, typical and fast corners
+     - ``LEVEL.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - the timing model at each corner, written without the input driver
    * - netlist
-     - the routed Verilog netlist
+     - ``LEVEL.v``
+     - the routed Verilog netlist, without tap and fill cells
    * - SPEF
+     - ``LEVEL.slow.spef``, ``.typical.spef``, ``.fast.spef``
      - the extracted parasitics
    * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of the func and shift modes
 
+The kit has one extraction rule file for every corner, so the three SPEF
+files of a level hold the same extraction. ``build/handoff/stepping-layers``
+holds the report of the layer comparison between the steppings.
+
 The chip uses the views of ``lst_top``. Those of the partitions are needed
-only to time the top again with its partitions.
+only to time the top again with its partitions, and the partitions' views at
+the top come from the same builds as their own folders.
 
 Steppings
 ---------
 
-A0 and B0 share their outline, pins, macros and cell placement, so their LEF
-and the chip's floorplan do not change between them. B0 is made from the
-routed A0 database with spare cells, and only metal and via layers differ. A
-GDS comparison of the two shows the device and local-interconnect layers
-unchanged.
+B0 is A0 with two functional changes, made with A0's spare cells on the
+routed A0 databases. No cell is added, moved or resized, so both steppings
+have the same outline, pins, macros, cell placement, clock tree and LEF, and
+the chip's floorplan and pin plan serve both. Only metal and via layers
+differ. The port unit is the same database in both. The comparison of A0's and
+B0's GDS (``make stepping-layers``) checks every device and
+local-interconnect layer of the kit (well, fin, gate, active, implants, SDT,
+the threshold layers, LIG, LISD and V0, and the cell boundary) and the place
+and orientation of every cell, and fails on any difference.
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +277,28 @@ unchanged.
    * - Behaviour
      - A0
      - B0
-   * - prefetch to a set with fewer than three free ways
-     - allocates a free way if there is one
-     - completes at once with nofill
-   * - S2M response that finds no valid entry
-     - dropped without trace
-     - dropped, and sets a sticky flag
+   * - prefetch to a new line in a set with one or two free ways
+     - allocates a way and issues a MemRd
+     - completes with nofill
+   * - S2M response that finds no entry in flight of its kind
+     - dropped
+     - dropped, and sets the no-entry flag
    * - STATUS bit 1
      - reads 0
-     - reads the sticky flag, cleared only by a core reset
+     - reads the no-entry flag
+   * - bank pin ``spare_out[0]``
+     - driven low
+     - the bank's no-entry flag
+
+Software reads the flag with a ring read of STATUS. With the tracker ready and
+enabled and a response dropped since the last core reset, the read
+``0x5404_0002_0000_0000`` of the example above returns as
+``0x5504_0002_0000_0007`` in B0, and as ``0x5504_0002_0000_0005`` in A0 in
+every case. Only a core reset clears the flag, and a ring reset leaves it as
+it is. The flag reaches STATUS less than three ``ring_clk`` cycles after the
+response is dropped in its bank.
+
+In B0 the flag passes two ``ring_clk`` spare flops near the ring node, which
+stay on their scan chains like every spare flop. A B0 scan pattern set must
+therefore be generated from the B0 netlist, since the capture values of these
+flops and of the banks' flag flops differ from A0.

@@ -13,13 +13,14 @@ set report [open $::env(TIMING_OUT) w]
 puts $report [format "%-8s %-10s %-40s %s" corner check through slack_ps]
 foreach name $::env(TIMING_NETS) {
   set nets [get_nets -quiet $name]
-  if {$nets eq ""} {
-    puts $report [format "%-8s %-10s %-40s %s" $corner - $name absent]
-    continue
-  }
   foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -through $nets -group_path_count 1]
-    if {[llength $paths] == 0} {
+    set paths {}
+    if {$nets ne ""} {
+      set paths [find_timing_paths -path_delay $delay -through $nets -group_path_count 1]
+    }
+    if {$nets eq ""} {
+      set slack absent
+    } elseif {[llength $paths] == 0} {
       set slack unconstrained
     } else {
       set slack [format %.1f [get_property [lindex $paths 0] slack]]

@@ -2,18 +2,9 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
 
 --- a/rtl/lst_top.v
 +++ b/rtl/lst_top.v
-@@ -202,13 +202,25 @@
-     .write_data     (ring_write_data),
-     .core_ack       (core_ack),
-     .core_read_data (core_read_data),
--    .core_up        (core_up)
-+    .core_up        (core_up),
-+    .orphan         (orphan_any)
+@@ -189,6 +189,17 @@
+     .record_limit    (record_limit)
    );
- 
-   // The output register clears only at the next ring clock edge. The reset also gates
-   // it to keep ring_out_valid low for the whole of a ring reset.
-   assign ring_out_valid = ring_valid && ring_node_rst_n;
  
 +  // No-entry flags of the banks on their spare output 0, registered once in
 +  // the core domain for the ring node's synchronizer
@@ -26,9 +17,19 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
 +    orphan_any <= bank_spare[0] || bank_spare[4] || bank_spare[8] || bank_spare[12];
 +  end
 +
-   // Banks and their channels
-   genvar b;
-   generate
+   lst_top_ring u_ring (
+     .ring_clk       (ring_clk),
+     .ring_rst_n     (ring_node_rst_n),
+@@ -202,7 +213,8 @@
+     .write_data     (ring_write_data),
+     .core_ack       (core_ack),
+     .core_read_data (core_read_data),
+-    .core_up        (core_up)
++    .core_up        (core_up),
++    .orphan         (orphan_any)
+   );
+ 
+   // The output register clears only at the next ring clock edge. The reset also gates
 @@ -262,7 +274,7 @@
      .s2m_data         (bank_s2m_data[11:0]),
      .s2m_credit       (bank_s2m_credit[0]),

@@ -55,7 +55,28 @@ set not_resp [inverted_output $resp_flop]
 set not_hit [inverted_output [flop {u_lookup.l2_resp_hit$*}]]
 set in_reset [inverted_output [flop {rst_q$*}]]
 
-# Cluster whose scan flop is nearest to the response flop
+# The cluster nearest to the response flop that still has the cells free.
+# A spare is free while its first input is on its cluster's tie.
+proc free_cells {group} {
+  set free [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp "^${group}_\[0-9\]+_(.*)\$" [$inst getName] -> kind]} {
+      continue
+    }
+    foreach pin {A A1 D} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        break
+      }
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+      dict lappend free $kind $inst
+    }
+  }
+  return $free
+}
+
 set anchor [$resp_flop getBBox]
 set best ""
 foreach inst [$block getInsts] {
@@ -64,35 +85,38 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set distance [expr {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin])}]
-  if {$best eq "" || $distance < $best_distance} {
+  if {$best ne "" && $distance >= $best_distance} {
+    continue
+  }
+  set free [free_cells $group]
+  set enough 1
+  foreach {kind count} {NAND2x1 1 AOI22x1 1 INVx1 2 SDFHx1 1} {
+    if {![dict exists $free $kind] || [llength [dict get $free $kind]] < $count} {
+      set enough 0
+    }
+  }
+  if {$enough} {
     set best $group
     set best_distance $distance
+    set cells $free
   }
+}
+if {$best eq ""} {
+  error "b0: no cluster with the flag's cells free"
 }
 puts [format "b0: cluster %s, %.1f um from %s" $best [microns $best_distance] [$resp_flop getName]]
-foreach kind {NAND2x1 AOI22x1 INVx1 SDFHx1} {
-  set cells($kind) {}
-}
-foreach inst [$block getInsts] {
-  if {[regexp "^${best}_\[0-9\]+_(.*)\$" [$inst getName] -> kind] && [info exists cells($kind)]} {
-    lappend cells($kind) $inst
-  }
-}
-lassign $cells(INVx1) inverter output_inverter
-if {$output_inverter eq ""} {
-  error "b0: $best has fewer than two inverters"
-}
+lassign [dict get $cells INVx1] inverter output_inverter
 
 # Flag flop: set by a dropped response, cleared by the bank's reset
 set resp [flag_net resp]
 set kept [flag_net kept]
 set next [flag_net next]
 set flag [flag_net flag]
-set flag_flop [lindex $cells(SDFHx1) 0]
+set flag_flop [lindex [dict get $cells SDFHx1] 0]
 set not_flag [inverted_output $flag_flop]
 connect $inverter [list A $not_resp Y $resp]
-connect [lindex $cells(NAND2x1) 0] [list A $resp B $not_hit Y $kept]
-connect [lindex $cells(AOI22x1) 0] [list A1 $not_flag A2 $kept B1 $in_reset B2 $in_reset Y $next]
+connect [lindex [dict get $cells NAND2x1] 0] [list A $resp B $not_hit Y $kept]
+connect [lindex [dict get $cells AOI22x1] 0] [list A1 $not_flag A2 $kept B1 $in_reset B2 $in_reset Y $next]
 connect $flag_flop [list D $next]
 
 # The output buffer of spare_out[0] leaves the tie for the flag

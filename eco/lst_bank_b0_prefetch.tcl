@@ -66,7 +66,8 @@ foreach bit {0 1} {
   if {[llength $flops] != 1} {
     error "b0: opcode flop $bit not found once: $flops"
   }
-  set not_opcode($bit) [[[$block findInst [lindex $flops 0]] findITerm QN] getNet]
+  set opcode_flop($bit) [$block findInst [lindex $flops 0]]
+  set not_opcode($bit) [[$opcode_flop($bit) findITerm QN] getNet]
   lappend touched $not_opcode($bit)
 }
 
@@ -107,22 +108,55 @@ spare AOI22x1 [list A1 $four(0) A2 $two(1) B1 $three(0) B2 $three(1) Y $some]
 spare NAND2x1 [list A $two(0) B $four(1) Y $rest]
 spare NAND2x1 [list A $some B $rest Y $full]
 
-# Prefetch is opcode 2. Each opcode bit passes two more inverting stages
-# (an OAI22 or a NAND2 with its inputs joined) before the decode, because the
-# direct decode left the tag macros' write enables 2.4 ps short of hold at
-# the fast corner.
-set opcode0 [new_net opcode0]
+# Prefetch is opcode 2. The opcode flops also drive the lanes' admission
+# path, which has little slack, so each takes one more load only: a cluster
+# inverter next to it, free while its input is still on its cluster's tie.
+# Behind it each bit passes two inverting stages of the dedicated group (an
+# OAI22 or a NAND2 with its inputs joined) before the decode, because a
+# direct decode left the tag macros' write enables short of hold at the fast
+# corner.
+proc near_inverter {flop} {
+  set anchor [$flop getBBox]
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_[0-9]+_[0-9]+_INVx1$} [$inst getName]]
+        || ![string match spare_*_low [[[$inst findITerm A] getNet] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "b0: no free cluster inverter"
+  }
+  return $best
+}
+
+foreach bit {0 1} {
+  set inverter [near_inverter $opcode_flop($bit)]
+  set tie [[$inverter findITerm A] getNet]
+  $tie setDoNotTouch 0
+  lappend touched $tie
+  $inverter setDoNotTouch 0
+  set opcode($bit) [new_net opcode$bit]
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect $not_opcode($bit)
+  [$inverter findITerm Y] connect $opcode($bit)
+  puts "b0: [$inverter getName] [$not_opcode($bit) getName] [$opcode($bit) getName]"
+}
+
 set late_not_opcode0 [new_net late_not_opcode0]
-set opcode1 [new_net opcode1]
 set early_not_opcode1 [new_net early_not_opcode1]
 set late_opcode1 [new_net late_opcode1]
 set not_prefetch [new_net not_prefetch]
 set prefetch [new_net prefetch]
-spare OAI22x1 [list A1 $not_opcode(0) A2 $not_opcode(0) B1 $not_opcode(0) B2 $not_opcode(0) Y $opcode0]
-spare OAI22x1 [list A1 $opcode0 A2 $opcode0 B1 $opcode0 B2 $opcode0 Y $late_not_opcode0]
-spare INVx1 [list A $not_opcode(1) Y $opcode1]
-spare NAND2x1 [list A $opcode1 B $opcode1 Y $early_not_opcode1]
-spare INVx1 [list A $early_not_opcode1 Y $late_opcode1]
+spare OAI22x1 [list A1 $opcode(0) A2 $opcode(0) B1 $opcode(0) B2 $opcode(0) Y $late_not_opcode0]
+spare NAND2x1 [list A $opcode(1) B $opcode(1) Y $early_not_opcode1]
+spare OAI22x1 [list A1 $early_not_opcode1 A2 $early_not_opcode1 B1 $early_not_opcode1 B2 $early_not_opcode1 Y $late_opcode1]
 spare NAND2x1 [list A $late_opcode1 B $late_not_opcode0 Y $not_prefetch]
 spare INVx1 [list A $not_prefetch Y $prefetch]
 

@@ -30,4 +30,4 @@ write_verilog -remove_cells [concat [list $tap_master] $fill] $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage eco
-write_spef $build_dir/final.spef
+write_spef $build_dir/route.spef

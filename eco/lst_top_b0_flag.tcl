@@ -57,7 +57,7 @@ proc inverted_output {inst {name ""}} {
 
 # Free spares by kind; flops also by the clock port at the root of their tree
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_[0-9]+_[0-9]+_(.*)$} [$inst getName] -> kind]} {
+  if {[regexp {^spare_[a-z0-9]+_[0-9]+_([A-Za-z0-9]+)$} [$inst getName] -> kind]} {
     if {$kind eq "SDFHx1"} {
       set kind "SDFHx1 [clock_root [$inst findITerm CLK]]"
     }
@@ -174,17 +174,46 @@ connect [take NOR2x1 $ring] [list A $low_pair B $bit_pair Y $low_match]
 # The third input stays on its tie, so the majority gate is an AND
 connect [take MAJx2 $ring] [list A $high_zero B $low_match Y $status]
 
-# Read data bit 1 in front of the ring node's capture
+# Read data bit 1 in front of the ring node's capture. The register's output
+# also feeds its own hold path in the core domain, so only the loads whose
+# logic reaches nothing but the capture flop move to the new net.
+proc reached_flops {iterm depth} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]] || $depth == 0} {
+    return [list [string map {\\ ""} [$inst getName]]]
+  }
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal]} {
+        lappend found {*}[reached_flops $next [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set read_flop [one_inst {u_config.read_data[1]$}]
+set capture [string map {\\ ""} [[one_inst {u_ring.packet_body[1]$}] getName]]
 set not_read [inverted_output $read_flop]
 set loads {}
 foreach iterm [$not_read getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+    continue
+  }
+  set reached [reached_flops $iterm 8]
+  if {$reached eq [list $capture]} {
     lappend loads $iterm
+  } elseif {$capture in $reached} {
+    error "b0: [[$iterm getInst] getName] feeds the capture and also $reached"
   }
 }
 if {[llength $loads] == 0} {
-  error "b0: read_data\[1\] reaches no logic"
+  error "b0: read_data\[1\] does not reach $capture"
 }
 set read_bit [flag_net read_bit]
 set not_read_b0 [flag_net not_read]
