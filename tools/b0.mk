@@ -7,6 +7,13 @@ B0_LEC_RESET_lst_bank := reset: {rst_n: 0}\nreset_cycles: 3
 B0_LEC_RESET_lst_port :=
 B0_LEC_RESET_lst_top := reset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 3
 
+# Hints from a synthesis, by the netlist that it wrote next to its stages.
+# The bank proves in under a minute without them and took ten times longer
+# with the B0 synthesis' hints.
+B0_LEC_HINTS_lst_bank :=
+B0_LEC_HINTS_lst_port :=
+B0_LEC_HINTS_lst_top := build/lst_top/synth/lst_top.v
+
 define b0_tool_rules
 $(B0_BUILD)/$(1)/synth/inputs.sha256: FORCE $(B0_BUILD)/rtl/patched
 	$$(call fingerprint,$$@,$$(B0_RTL_$(1)) tools/synth.tcl constraints/$(1).func.sdc $$(wildcard constraints/$(1).reserve.sdc))
@@ -21,8 +28,8 @@ $(B0_BUILD)/$(1)/synth/$(1).v: $(B0_BUILD)/$(1)/synth/inputs.sha256
 
 b0-synth-$(1): $(B0_BUILD)/$(1)/synth/$(1).v
 
-$(B0_BUILD)/$(1)/lec/final.pass: $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/rtl/patched $(LEC_SCRIPTS) tools/b0.mk
-	$$(call equivalence,$(1),$(B0_BUILD)/$(1)/final.v,,$(B0_BUILD)/$(1)/lec/final,scan_out,$$(B0_RTL_$(1)))
+$(B0_BUILD)/$(1)/lec/final.pass: $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/rtl/patched $(B0_LEC_HINTS_$(1)) $(LEC_SCRIPTS) tools/b0.mk
+	$$(call equivalence,$(1),$(B0_BUILD)/$(1)/final.v,$(dir $(B0_LEC_HINTS_$(1)))$(if $(B0_LEC_HINTS_$(1)),stages),$(B0_BUILD)/$(1)/lec/final,scan_out,$$(B0_RTL_$(1)))
 	@touch $$@
 
 $(B0_BUILD)/$(1)/lec/final.pass: LEC_EXTRA_$(1) := $(strip $(LEC_EXTRA_$(1))$(if $(LEC_EXTRA_$(1)),$(if $(B0_LEC_RESET_$(1)),\n))$(B0_LEC_RESET_$(1)))
