@@ -182,9 +182,9 @@ Each M8 strap must be at least 1.28 um wide, with a via stack down to M7 at
 every crossing with an M7 strap of its own net, filling the overlap of the
 two straps. The currents come from the block's static analysis at 487 mW
 (694 mA a net), with the chip's grid taken as ideal at the crossings. That
-analysis prices the partitions at their own sign-off power, about 9 mW for
-each SRAM macro where the specification counts 4 mW, so the currents are on
-the high side.
+analysis prices the partitions at their own sign-off power, which counts
+each register file at its Liberty clock energy and the specification's 4 mW
+on top, so the currents are on the high side.
 
 Static IR drop is limited to 3% of the rail at the typical corner, 1.0%
 inside each partition and 2.0% in the top grid, counted from the crossings.

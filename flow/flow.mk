@@ -55,7 +55,7 @@ endef
 stage_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(RESERVE_SDC_$(1)) $(FLOW_LIBRARY) $(SCRIPT_$(2)) \
 	$(wildcard $(PNR_HOOKS)/*.tcl) flow/$(1)/setup.tcl $(if $(LEVEL_SCRIPT_$(2)),flow/$(1)/$(LEVEL_SCRIPT_$(2))) \
 	$(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb) \
-	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS))
+	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(filter final,$(2)),$(wildcard flow/$(1)/closure.tcl))
 
 define layout_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)
@@ -140,3 +140,31 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(foreach part,$(BLOC
 		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
+
+# The chip's feed points on the top's M7 straps, for sign-off and the check
+# below, written from the routed database and committed with it
+signoff/lst_top.feed.toml: $(FLOW_BUILD)/lst_top/route.odb flow/lst_top/feed.tcl
+	@echo "lst_top: feed points"
+	@FEED_DB=$< FEED_OUT=$@ $(PNR) flow/lst_top/feed.tcl > $(FLOW_BUILD)/lst_top/logs/feed.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/lst_top/logs/feed.log; exit 1; }
+	@grep "^feed:" $(FLOW_BUILD)/lst_top/logs/feed.log
+feed-lst_top: signoff/lst_top.feed.toml
+
+# Static IR drop of the top with the partitions' current spread along their
+# pins, at the cell power of the top's last sign-off run. The first run
+# writes the partitions' loads, the second solves. IR_FEED=tests/cases/...
+# runs it on a bad feed, which must fail.
+IR_FEED ?= signoff/lst_top.feed.toml
+IR_POWER ?= build/signoff/lst_top/power/instances.tsv
+IR_OUT ?= $(FLOW_BUILD)/lst_top/ir
+IR_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/lst_top.limits.toml)
+ir-lst_top: $(FLOW_BUILD)/lst_top/final.def $(IR_FEED) $(foreach part,$(PARTITIONS),$(FLOW_BUILD)/$(part)/views/$(part).lef)
+	@test -n "$(IR_LIMIT)" || { echo "no ir_drop_pct in signoff/lst_top.limits.toml"; exit 1; }
+	@mkdir -p $(IR_OUT)
+	@for stage in loads solve; do \
+		IR_STAGE=$$stage IR_DEF=$< IR_POWER=$(IR_POWER) IR_FEED=$(IR_FEED) IR_OUT=$(IR_OUT) IR_LIMIT_PCT=$(IR_LIMIT) \
+			FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -no_splash -threads 1 flow/lst_top/ir.tcl \
+			> $(IR_OUT)/$$stage.log 2>&1 || { tail -8 $(IR_OUT)/$$stage.log; exit 1; }; \
+	done
+	@cat $(IR_OUT)/summary.txt
+.PHONY: feed-lst_top ir-lst_top

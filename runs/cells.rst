@@ -8,7 +8,8 @@ instances:
 
 * synthesized logic, by its instance name in the synthesized netlist
   (a resized or scan-swapped cell keeps its name and its class),
-* repair buffers (``rebuffer``, ``load_slew``, ``max_length``, ``max_cap``),
+* repair buffers (``rebuffer``, ``load_slew``, ``max_length``, ``max_cap``,
+  and ``slew_fix_`` from the top's closure script),
   port buffers (``input``, ``output``), hold buffers (``hold``) and logic
   rebuilt by repair (``remap``), by the names that the flow's steps give them,
 * the clock tree (``clkbuf_*`` and the macros' ``*_clock_buffer``),
@@ -267,9 +268,12 @@ Tried and left
   sit behind input ports. The partition budget lets an input change 0 ps
   after the mean clock arrival, so these follow from the budget.
 * About 40 hold buffers in the bank and 220 in the port unit feed macro
-  inputs, whose Liberty asks 50 ps of hold. Clocking the macros earlier than
-  their neighbours would trade them for setup on the paths into the macros.
-  That was not tried.
+  inputs, whose Liberty asks 50 ps of hold. On copies we hung each macro's
+  clock buffer one tree level higher, so that the macros are clocked earlier
+  than their neighbours. The port unit went from 775 to 620 hold buffers and
+  27,481 to 27,328 cells, but its route WNS fell from +72.7 to +49.8 ps. The
+  bank grew to 20,374 cells with its WNS at +25.0 ps. The macro clocks stay
+  as they are.
 * The ``scan_en`` trees fell from 324 to 245 buffers (bank) and 451 to 242
   (port unit) with the placement change. A sparser tree was not tried.
 * The top was not changed here. In its final of 11:07, 8,502 of its 9,386
@@ -315,10 +319,10 @@ of 11:07 was built from.
 Not checked
 -----------
 
-The whole sign-off of the rebuilt bank and port unit was not run here, nor its
-DRC and LVS decks on their new GDS. The B0 change must be made again on the
-new routed bank, and the top has not yet been timed against the partitions'
-new views. The bank's pins keep their edge stretches, but the pin placer
+The DRC and LVS checks of sign-off passed on the new GDS of both levels
+(``--only drc,lvs``). The whole sign-off of the rebuilt bank and port unit
+was not run here. The B0 change must be made again on the new routed bank,
+and the top has not yet been timed against the partitions' new views. The bank's pins keep their edge stretches, but the pin placer
 orders some of them differently within a stretch (the ``cfg_record_limit``
 and ``cpl_*`` pins moved by up to 9 um), because the synthesized tie net no
 longer reaches the macros.

@@ -148,6 +148,30 @@ proc insert_spare_group_near {net_name cells flavour} {
   puts "spares: $count cells next to [$driver getName], the driver of $net_name"
 }
 
+# A group of spare cells at the middle of the cells whose names match a
+# pattern, its flops on the given clock port
+proc insert_spare_group_among {prefix pattern cells flavour clock} {
+  set block [ord::get_db_block]
+  set count 0
+  set x 0.0
+  set y 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set x [expr {$x + [microns [$box xMin]]}]
+      set y [expr {$y + [microns [$box yMin]]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spares: no cells match $pattern"
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set placed [add_spare_group $prefix $cells $flavour $x $y [[$block findBTerm $clock] getNet]]
+  puts [format "spares: %d cells at (%.1f, %.1f), the middle of %d cells %s" $placed $x $y $count $pattern]
+}
+
 # A group's cells are created on one point. Before legalization they are
 # packed into a few short rows there, and the dedicated group beside the
 # driver of its net, so that legalization moves them little.

@@ -29,3 +29,8 @@ foreach net [[ord::get_db_block] getNets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+
+# The top's own chains keep the flops of one clock leaf together, so that
+# few scan links cross between leaves and need hold buffers
+source flow/common/scan.tcl
+restitch_by_clock_leaf $scan_chain_count $scan_first_chain

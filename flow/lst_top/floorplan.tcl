@@ -81,11 +81,9 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # Power grid
 # M1 and M2 rails and M5 straps serve the top's own cells. M6 and M7 straps
-# cross the partitions and drop onto their M5 supply pins. All the current
-# of the partitions comes in on M7 from points 50 um apart, so the M6 and M7
-# straps are as wide as the kit allows (0.544 um) and 2.7 um apart, two
-# fifths of each layer. Vias between M6 and M7 get a wider cut pitch, because the
-# default arrays break V6 spacing.
+# cross the partitions and drop onto their M5 supply pins, and the chip's M8
+# straps land on the M7 straps. Vias between M6 and M7 get a wider cut
+# pitch, because the default arrays break V6 spacing.
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
@@ -95,8 +93,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width $grid_width -spacing $grid_spacing -pitch $grid_m6_pitch -offset $grid_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $grid_width -spacing $grid_spacing -pitch $grid_m7_pitch -offset $grid_m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

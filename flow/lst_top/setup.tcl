@@ -34,8 +34,17 @@ set pin_edges {
 set pin_spots {{clk left 0.0} {ring_clk left 0.0} {rst_n left 0.0} {ring_rst_n left 0.0}}
 
 # Power grid
+# The chip lands an M8 strap a net every 20 um on the M7 straps. With the
+# partitions' current drawn along their M5 pins, 0.288 um straps at these
+# pitches keep the static drop near 1.1%, under the top's 2%.
 set pin_layers {M7}
 set grid_cut_pitch {0.34 0.08}
+set grid_width 0.288
+set grid_spacing 0.096
+set grid_m6_pitch 5.4
+set grid_m6_offset 0.513
+set grid_m7_pitch 10.8
+set grid_m7_offset 2.0
 
 # Routing
 set signal_layers M2-M7
@@ -48,9 +57,17 @@ set scan_first_chain 20
 set scan_port_edge left
 
 # Placement
+# The first global placement keeps none of the buffers of its timing
+# passes, which it makes while the cells are still spread out
 set place_density 0.45
+set place_keep_resize 0
 
 # Spares
+# The ring node gets a group of its own, since the grid gives it one
+# ring_clk cluster at most and the B0 flag needs two synchronizer flops there
+set extra_spare_groups {
+  spare_ring u_ring.* {SDFHx1 SDFHx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 INVx1 INVx1} R ring_clk
+}
 # Some 1,200 port buffers and the hold buffers of the CXL inputs come after
 # the spare clusters, so the top grows more than the partitions
 set spare_growth 1.3

@@ -4,6 +4,11 @@ source flow/common/setup.tcl
 
 read_stage route
 
+# A level may mend what the route stage reported, on the routed database
+if {[file exists flow/$level/closure.tcl]} {
+  source flow/$level/closure.tcl
+}
+
 # Decap before plain filler, in each threshold flavour, since a gap between
 # two cells of one flavour takes a filler of that flavour
 set fill {}
