@@ -26,12 +26,16 @@
     "rtl/lst_top_completion.v",
     "rtl/lst_top_config.v",
     "rtl/lst_top_decode.v",
+    "rtl/lst_top_holds.v",
+    "rtl/lst_top_pick.v",
+    "rtl/lst_top_pool.v",
     "rtl/lst_top_queue.v",
     "rtl/lst_top_quota.v",
     "rtl/lst_top_request.v",
     "rtl/lst_top_reset.v",
     "rtl/lst_top_ring.v",
-    "rtl/lst_top_skid.v"
+    "rtl/lst_top_skid.v",
+    "rtl/lst_top_stop.v"
   ],
   "inc": [],
   "clocks": [

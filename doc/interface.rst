@@ -832,8 +832,8 @@ Requests that meet
      - round-robin over the banks
    * - requests of several stops for one bank
      - a stop sends at most one request a cycle, and each bank takes one a
-       cycle, round-robin over the stops that offer it one; the order between
-       stops is free
+       cycle from the stops that offer it one, in an order that rotates every
+       cycle; the order between stops is free
 
 A core-domain reset empties the pools and clears every count, kept unit of
 quota, hold, kept slot and retry register. Requests in flight, retried ones

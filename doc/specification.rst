@@ -499,9 +499,9 @@ head we decode its CXL port from INTERLEAVE, hash its bank, and check, in one
 stage, its hold, its core's count against QUOTA and the free entries of its
 port. The same stage writes the outcome: the pool entry and list link of an
 accepted request with the count update, or the retry completion with the
-ticket and hold update. Both retry causes are decided from the state that the
-stage is about to change, so a retry never touches the count and a request
-counted against the quota is always in the pool.
+ticket and hold update. All three causes are decided from the state that the
+stage is about to change, so a retry never touches the count and every request
+that the count holds has been accepted.
 
 A core belongs to the stop ``core[4:3]``, so each stop keeps counts and holds
 for eight cores only. That keeps the hold table at 32 entries a stop instead of
@@ -553,9 +553,8 @@ engines going. Only a decision that retries waits for the retry register, so
 a busy output slows a stop's retries but not its accepts, and the stop's ready
 falls only when the mesh stops taking completions. The quota count falls one
 cycle after a bank completion leaves on the mesh, never for a retry
-completion. Pipeline
-registers for the far banks sit in the channels, since the top cannot place
-cells over a partition.
+completion. Pipeline registers for the far banks sit in the channels, since
+the top cannot place cells over a partition.
 
 The completion queue depth was set by a queueing run of the workloads. With
 six entries, a burst of completions to one stop stopped the walk engines for
@@ -631,16 +630,17 @@ mostly in the multiplexers of the pool read and the hold table:
      - 7,524
      - 3,058
    * - with the entry pools
-     - 35,776
-     - 11,998
-     - 5,428
+     - 34,640
+     - 12,014
+     - 5,391
 
 The count is within the locked limit of 1.5 x 26,000 cells. At the freeze the
 top's own cells took 4,688 um2 when placed, in the west column of about
-121 x 84 um above the port unit and in the channels. At the same growth from
-synthesis to placement the new top needs about 8,300 um2, which the west
-column can hold only near 80% density, so the floorplan decides whether the
-outline grows within the 2% that the die-area goal allows.
+121 x 84 um above the port unit and in the channels, and at the same growth
+the new top needs about 8,300 um2. A trial layout of the synthesis of 14:01
+UTC (34,541 cells) kept the freeze outline of 492.0 x 193.6 um and routed at
+80.7% utilization with +12.4 ps of setup and +11.0 ps of hold slack, so the
+pools fit without the 2% that the die-area goal allows.
 
 Timing
 ~~~~~~
@@ -654,18 +654,22 @@ lists, the counts and the hold table. The pool read path runs from the lane
 credits through the offer, the head pointer select, the 12-to-1 entry
 multiplexer and the bank's choice of stop to the channel register.
 
-Two structures keep these paths short. The input register loads through a
-plain enable rather than a clock gate, because its load depends on the
-decision, which arrives too late for a gate's enable. The shared pool
-entries in use are counted in a register of their own, so that the free
-flags of a port come from registers through a few levels only.
+Three structures keep these paths short. The input register's clock gates
+open whenever new data may load, and the load itself is a plain enable behind
+them, because it depends on the decision, which arrives too late for a gate's
+enable. The shared pool entries in use are counted in a register of their
+own, so that the free flags of a port come from registers through a few
+levels only. The lane credit counters keep their nonzero flags in registers
+too, and the send of a cycle only selects between values made ahead of it,
+because it closes a loop through every stop's offer and the bank's pick.
 
-In the layout estimate of synthesis the four worst paths of the top's own
-logic run through the offer to the lane credit counters and the channel
-registers, with 1.9 to 6.3 ps of slack. The worst path of the
-netlist is the port unit's ``cxl_rwd_valid`` outputs at -16.7 ps, a wire from
-the partition's pin to the top's pin whose estimate grows with the top's
-area. Neither includes the placement, which decides.
+The top is synthesized at the high effort, since the normal effort left
+these paths up to 9 ps short in the layout estimate. At the high effort the
+worst path of the top's own logic in that estimate has 3.2 ps of slack, from
+the input head register through the decision into a list head. The worst
+path of the netlist is the port unit's ``cxl_rwd_valid`` outputs at -16.2 ps,
+a wire from the partition's pin to the top's pin whose estimate grows with
+the top's area. None of this includes the placement, which decides.
 
 The ring node decodes ring packets for the tracker (node 6'h15). It writes a
 configuration register, or reads one, through a request and acknowledge
@@ -999,9 +1003,9 @@ sparse and every completion is taken at once.
 Throughput with stalled ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port_stall run holds three figures to floors. Two floors are about half
-of what the traffic can carry, so that they catch a port or a lane that is
-held back by another one without depending on the exact arbitration.
+The port_stall run holds three figures to floors. Two floors are half of what
+the traffic can carry, so that they catch a port or a lane that is held back
+by another one without depending on the exact arbitration.
 
 .. list-table::
    :header-rows: 1
@@ -1013,7 +1017,7 @@ held back by another one without depending on the exact arbitration.
        sends lines of every port
      - four banks make 2.0 lines a cycle and stop 0 takes a quarter, so
        1,500 per 1,000 cycles
-     - 1,000
+     - 750
    * - completions of the one free port while stop 0 alone sends to it and
        the other three ports are stalled
      - one header a cycle on the port and one request a cycle from the stop,

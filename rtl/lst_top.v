@@ -4,8 +4,9 @@
 // between the partitions passes one channel register here, and credits make those
 // registers invisible to the protocol.
 module lst_top #(
-  parameter STOP_QUEUE_DEPTH = 2,
-  parameter CPL_QUEUE_DEPTH  = 12
+  parameter POOL_ENTRIES    = 12,
+  parameter PORT_KEPT       = 2,
+  parameter CPL_QUEUE_DEPTH = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -77,7 +78,10 @@ module lst_top #(
 
   // Request and completion channels
   wire [3:0]   depart;
-  wire [19:0]  depart_core;
+  wire [11:0]  depart_slot;
+  wire [3:0]   retry_valid;
+  wire [171:0] retry_data;
+  wire [3:0]   retry_sent;
   wire [3:0]   req_valid;
   wire [307:0] req_data;
   wire [15:0]  req_credit;
@@ -132,7 +136,8 @@ module lst_top #(
   );
 
   lst_top_request #(
-    .STOP_QUEUE_DEPTH (STOP_QUEUE_DEPTH)
+    .POOL_ENTRIES    (POOL_ENTRIES),
+    .PORT_KEPT       (PORT_KEPT)
   ) u_request (
     .clk             (clk),
     .rst_n           (top_rst_n),
@@ -145,8 +150,11 @@ module lst_top #(
     .ports           (ports),
     .quota           (quota),
     .depart          (depart),
-    .depart_core     (depart_core),
+    .depart_slot     (depart_slot),
     .core_counts     (core_counts),
+    .retry_valid     (retry_valid),
+    .retry_data      (retry_data),
+    .retry_sent      (retry_sent),
     .bank_req_valid  (req_valid),
     .bank_req_data   (req_data),
     .bank_req_credit (req_credit)
@@ -165,8 +173,11 @@ module lst_top #(
     .mesh_cpl_valid  (mesh_cpl_valid),
     .mesh_cpl_ready  (mesh_cpl_ready),
     .mesh_cpl_data   (mesh_cpl_data),
+    .retry_valid     (retry_valid),
+    .retry_data      (retry_data),
+    .retry_sent      (retry_sent),
     .depart          (depart),
-    .depart_core     (depart_core)
+    .depart_slot     (depart_slot)
   );
 
   lst_top_config u_config (
@@ -216,6 +227,7 @@ module lst_top #(
       lst_top_channel u_channel (
         .clk              (clk),
         .rst_n            (top_rst_n),
+        .scan_en          (scan_en),
         .bank_m2s_valid   (bank_m2s_valid[4*b +: 4]),
         .bank_m2s_data    (bank_m2s_data[64*b +: 64]),
         .bank_m2s_credit  (bank_m2s_credit[4*b +: 4]),

@@ -2,6 +2,7 @@
 module lst_top_channel (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [3:0]  bank_m2s_valid,
   // Bit 63 is the upper opcode bit, which the bank ties to 0. It is not registered,
   // because the bank's timing view has no arc to it.
@@ -24,7 +25,9 @@ module lst_top_channel (
   output reg  [4:0]  retries
 );
 
-  reg [62:0] m2s_data;
+  reg  [62:0] m2s_data;
+  wire        m2s_clk;
+  wire        s2m_clk;
 
   // Valids and credits
   always @(posedge clk) begin
@@ -42,8 +45,25 @@ module lst_top_channel (
   end
 
   // Headers
-  always @(posedge clk) begin
-    m2s_data      <= bank_m2s_data[62:0];
+  lst_clock_gate u_m2s_gate (
+    .clk       (clk),
+    .enable    (bank_m2s_valid != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (m2s_clk)
+  );
+
+  always @(posedge m2s_clk) begin
+    m2s_data <= bank_m2s_data[62:0];
+  end
+
+  lst_clock_gate u_s2m_gate (
+    .clk       (clk),
+    .enable    (port_s2m_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s2m_clk)
+  );
+
+  always @(posedge s2m_clk) begin
     bank_s2m_data <= port_s2m_data;
   end
 

@@ -1,7 +1,8 @@
 // Completion path from the four banks to the four mesh stops. Each bank's completions pass a
 // channel register into a queue at the top, and the bank holds one credit for every free
-// queue slot. Each stop takes one completion a cycle, round-robin over the banks whose head
-// completion is for it, into a two-entry output buffer whose head drives the mesh pins.
+// queue slot. Each stop takes one completion a cycle into a two-entry output buffer whose head
+// drives the mesh pins: round-robin over the banks whose head completion is for it, or else the
+// stop's retry completion.
 module lst_top_completion #(
   parameter CPL_QUEUE_DEPTH = 12
 ) (
@@ -19,8 +20,11 @@ module lst_top_completion #(
   output wire [3:0]   mesh_cpl_valid,
   input  wire [3:0]   mesh_cpl_ready,
   output wire [255:0] mesh_cpl_data,
+  input  wire [3:0]   retry_valid,
+  input  wire [171:0] retry_data,
+  output wire [3:0]   retry_sent,
   output reg  [3:0]   depart,
-  output reg  [19:0]  depart_core
+  output reg  [11:0]  depart_slot
 );
 
   localparam OWED = $clog2(CPL_QUEUE_DEPTH + 1);
@@ -37,6 +41,7 @@ module lst_top_completion #(
     for (b = 0; b < 4; b = b + 1) begin : g_bank
       reg             channel_valid;
       reg  [50:0]     channel_data;
+      wire            channel_clk;
       reg  [OWED-1:0] owed;
       reg             credit;
       wire            send_credit;
@@ -50,7 +55,14 @@ module lst_top_completion #(
         end
       end
 
-      always @(posedge clk) begin
+      lst_clock_gate u_channel_gate (
+        .clk       (clk),
+        .enable    (bank_cpl_valid[b]),
+        .scan_en   (scan_en),
+        .gated_clk (channel_clk)
+      );
+
+      always @(posedge channel_clk) begin
         channel_data <= {bank_cpl_data[66*b + 64 +: 2], bank_cpl_data[66*b +: 49]};
       end
 
@@ -101,19 +113,33 @@ module lst_top_completion #(
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_stop
       wire [3:0]  request;
+      wire        retry_wins;
+      wire [42:0] retry;
+      wire [57:0] retry_header;
       wire [48:0] chosen;
       wire        push;
+      wire [57:0] push_data;
       wire        pop;
       wire        head_valid;
       wire        skid_valid;
-      wire [48:0] head;
+      wire [57:0] head;
 
-      // Bank arbitration
+      // Bank completions go first, since they lower the counts and keep the walk engines
+      // running. A retry completion that waits holds back only the stop's retries.
       assign request[0] = queue_valid[0] && (queue_head[0][50:49] == s) && !skid_valid;
       assign request[1] = queue_valid[1] && (queue_head[1][50:49] == s) && !skid_valid;
       assign request[2] = queue_valid[2] && (queue_head[2][50:49] == s) && !skid_valid;
       assign request[3] = queue_valid[3] && (queue_head[3][50:49] == s) && !skid_valid;
 
+      assign retry_wins    = retry_valid[s] && !skid_valid && (request == 4'd0);
+      assign retry_sent[s] = retry_wins;
+
+      // Fields of a retry completion: ticket, cause, retry, wbuf, tag 0, port, error 0,
+      // nofill 0, opcode, core and id.
+      assign retry        = retry_data[43*s +: 43];
+      assign retry_header = {retry[42:35], 1'b1, retry[34:25], 12'd0, retry[24:23], 2'd0, retry[22:0]};
+
+      // Bank arbitration
       lst_rr_arbiter #(
         .N (4)
       ) u_arbiter (
@@ -124,24 +150,26 @@ module lst_top_completion #(
         .grant   (grant[4*s +: 4])
       );
 
-      assign push   = (grant[4*s +: 4] != 4'd0);
+      assign push   = (grant[4*s +: 4] != 4'd0) || retry_wins;
       assign chosen = ({49{grant[4*s]}}     & queue_head[0][48:0])
                     | ({49{grant[4*s + 1]}} & queue_head[1][48:0])
                     | ({49{grant[4*s + 2]}} & queue_head[2][48:0])
                     | ({49{grant[4*s + 3]}} & queue_head[3][48:0]);
 
+      assign push_data = retry_wins ? retry_header : {9'd0, chosen};
+
       // Output buffer
       assign pop = head_valid && mesh_cpl_ready[s];
 
       lst_top_skid #(
-        .WIDTH       (49),
+        .WIDTH       (58),
         .CLEAR_EMPTY (1)
       ) u_output (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .push       (push),
-        .push_data  (chosen),
+        .push_data  (push_data),
         .pop        (pop),
         .head_valid (head_valid),
         .head       (head),
@@ -149,19 +177,19 @@ module lst_top_completion #(
       );
 
       assign mesh_cpl_valid[s]         = head_valid;
-      assign mesh_cpl_data[64*s +: 64] = {15'd0, head};
+      assign mesh_cpl_data[64*s +: 64] = {6'd0, head};
 
-      // Departures, which lower the core's count a cycle later
+      // Departures of bank completions, which lower the core's count a cycle later
       always @(posedge clk) begin
         if (!rst_n) begin
           depart[s] <= 1'b0;
         end else begin
-          depart[s] <= pop;
+          depart[s] <= pop && !head[49];
         end
       end
 
       always @(posedge clk) begin
-        depart_core[5*s +: 5] <= head[20:16];
+        depart_slot[3*s +: 3] <= head[18:16];
       end
     end
   endgenerate

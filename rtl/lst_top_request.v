@@ -1,10 +1,10 @@
-// Request path from the four mesh stops to the four banks. A request waits in its stop's
-// input buffer while we decode its CXL port and bank and check its core's quota, and then
-// moves into the stop's queue for that bank. Each bank takes one request a cycle, round-robin
-// over the stops whose head request has a lane credit for its port, into the channel register
-// in front of the bank's pins. The bank returns a lane credit for every lane entry it frees.
+// Request path from the four mesh stops to the four banks. Each stop decides its requests and
+// offers at most one pooled request a cycle, and each bank takes one of the offers made to it
+// into the channel register in front of its pins. A two-bit phase rotates which stop and bank
+// go first. The top counts every lane's credits, and a stop offers only where a lane has one.
 module lst_top_request #(
-  parameter STOP_QUEUE_DEPTH = 2
+  parameter POOL_ENTRIES = 12,
+  parameter PORT_KEPT    = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -12,7 +12,7 @@ module lst_top_request #(
   input  wire         allow,
   input  wire [3:0]   mesh_req_valid,
   output wire [3:0]   mesh_req_ready,
-  // Bits 111:73 of each stop are reserved and ignored.
+  // Bits 111:80 of each stop are reserved and ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [447:0] mesh_req_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -20,140 +20,114 @@ module lst_top_request #(
   input  wire [1:0]   ports,
   input  wire [5:0]   quota,
   input  wire [3:0]   depart,
-  input  wire [19:0]  depart_core,
+  input  wire [11:0]  depart_slot,
   output wire [191:0] core_counts,
+  output wire [3:0]   retry_valid,
+  output wire [171:0] retry_data,
+  input  wire [3:0]   retry_sent,
   output wire [3:0]   bank_req_valid,
   output wire [307:0] bank_req_data,
   input  wire [15:0]  bank_req_credit
 );
 
-  localparam ENTRY = 75;
+  wire [15:0] lane_ok;
+  wire [3:0]  taken;
+  wire [3:0]  offer_valid;
+  wire [7:0]  offer_bank;
+  wire [7:0]  offer_port;
+  wire [72:0] offer_data [0:3];
+  wire [15:0] grant;
+  reg  [1:0]  phase;
 
-  reg  [3:0]       ready;
-  wire [3:0]       head_valid;
-  wire [3:0]       skid_valid;
-  wire [19:0]      head_core;
-  wire [3:0]       quota_ok;
-  wire [3:0]       accept;
-  wire [15:0]      queue_push;
-  wire [15:0]      queue_pop;
-  wire [15:0]      queue_valid;
-  wire [15:0]      queue_space;
-  wire [ENTRY-1:0] entry [0:3];
-  wire [ENTRY-1:0] queue_head [0:15];
+  // Crossbar phase
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 1'b1;
+    end
+  end
 
   // Stops
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_stop
-      wire        push;
-      wire [72:0] head;
-      wire [1:0]  port;
-      wire [1:0]  bank;
-      wire        quota_stall;
-      wire        full_next;
-
-      // Input buffer
-      assign push = mesh_req_valid[s] && ready[s];
-
-      lst_top_skid #(
-        .WIDTH (73)
-      ) u_input (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .push       (push),
-        .push_data  (mesh_req_data[112*s +: 73]),
-        .pop        (accept[s]),
-        .head_valid (head_valid[s]),
-        .head       (head),
-        .skid_valid (skid_valid[s])
+      lst_top_stop #(
+        .POOL_ENTRIES (POOL_ENTRIES),
+        .PORT_KEPT    (PORT_KEPT),
+        .STOP         (s)
+      ) u_stop (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .allow          (allow),
+        .mesh_req_valid (mesh_req_valid[s]),
+        .mesh_req_ready (mesh_req_ready[s]),
+        .mesh_req_data  (mesh_req_data[112*s +: 80]),
+        .granule        (granule),
+        .ports          (ports),
+        .quota          (quota),
+        .depart         (depart[s]),
+        .depart_slot    (depart_slot[3*s +: 3]),
+        .counts         (core_counts[48*s +: 48]),
+        .lane_ok        (lane_ok),
+        .phase          (phase),
+        .taken          (taken[s]),
+        .offer_valid    (offer_valid[s]),
+        .offer_bank     (offer_bank[2*s +: 2]),
+        .offer_port     (offer_port[2*s +: 2]),
+        .offer_data     (offer_data[s]),
+        .retry_valid    (retry_valid[s]),
+        .retry_data     (retry_data[43*s +: 43]),
+        .retry_sent     (retry_sent[s])
       );
 
-      // Decode. The bank folds opcode 3 into a prefetch and clears the write-buffer
-      // index of anything but a store, so both pass here as they came.
-      lst_top_decode u_decode (
-        .line    (head[39:0]),
-        .granule (granule),
-        .ports   (ports),
-        .port    (port),
-        .bank    (bank)
-      );
-
-      assign head_core[5*s +: 5] = head[46:42];
-      assign entry[s] = {port, head[72:0]};
-
-      // Admission
-      assign accept[s] = head_valid[s] && quota_ok[s] && queue_space[4*s + bank];
-      assign queue_push[4*s +: 4] = {4{accept[s]}} & (4'b0001 << bank);
-
-      // Ready for the next cycle
-      assign quota_stall = head_valid[s] && !quota_ok[s];
-      assign full_next   = (skid_valid[s] || (push && head_valid[s])) && !accept[s];
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          ready[s] <= 1'b0;
-        end else begin
-          ready[s] <= allow && !quota_stall && !full_next;
-        end
-      end
-
-      assign mesh_req_ready[s] = ready[s];
+      assign taken[s] = grant[s] | grant[4 + s] | grant[8 + s] | grant[12 + s];
     end
   endgenerate
 
-  // Quota
-  lst_top_quota u_quota (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .quota       (quota),
-    .head_valid  (head_valid[2:0]),
-    .head_core   (head_core),
-    .accept      (accept),
-    .depart      (depart),
-    .depart_core (depart_core),
-    .quota_ok    (quota_ok),
-    .core_counts (core_counts)
-  );
-
-  // Stop queues, index 4*stop + bank
-  genvar q;
-  generate
-    for (q = 0; q < 16; q = q + 1) begin : g_queue
-      lst_top_queue #(
-        .WIDTH (ENTRY),
-        .DEPTH (STOP_QUEUE_DEPTH)
-      ) u_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (queue_push[q]),
-        .push_data (entry[q / 4]),
-        .pop       (queue_pop[q]),
-        .not_empty (queue_valid[q]),
-        .has_space (queue_space[q]),
-        .head      (queue_head[q])
-      );
-    end
-  endgenerate
-
-  // Crossbar and channel registers, one per bank
+  // Crossbar, lane credits and channel registers, one per bank
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_bank
-      reg  [3:0]       credit_in;
-      reg  [2:0]       credit [0:3];
-      wire [3:0]       credit_ok;
-      wire [3:0]       request;
-      wire [3:0]       grant;
-      wire             send;
-      wire [1:0]       stop;
-      wire [ENTRY-1:0] chosen;
-      wire [1:0]       chosen_port;
-      reg              channel_valid;
-      reg  [76:0]      channel_data;
-      wire             channel_clk;
+      reg  [3:0]  credit_in;
+      reg  [2:0]  credit [0:3];
+      wire [3:0]  request;
+      wire [3:0]  pick;
+      wire        send;
+      wire [1:0]  stop;
+      wire [72:0] chosen;
+      wire [1:0]  chosen_port;
+      reg         channel_valid;
+      reg  [76:0] channel_data;
+      wire        channel_clk;
+
+      // Offers for this bank
+      assign request[0] = offer_valid[0] && (offer_bank[1:0] == b);
+      assign request[1] = offer_valid[1] && (offer_bank[3:2] == b);
+      assign request[2] = offer_valid[2] && (offer_bank[5:4] == b);
+      assign request[3] = offer_valid[3] && (offer_bank[7:6] == b);
+
+      // Bank b starts from the stop whose turn it is, the one that starts from bank b.
+      lst_top_pick u_pick (
+        .request (request),
+        .start   (b - phase),
+        .grant   (pick)
+      );
+
+      assign grant[4*b +: 4] = pick;
+      assign send = (pick != 4'd0);
+      assign stop = {pick[3] | pick[2], pick[3] | pick[1]};
+
+      assign chosen = ({73{pick[0]}} & offer_data[0])
+                    | ({73{pick[1]}} & offer_data[1])
+                    | ({73{pick[2]}} & offer_data[2])
+                    | ({73{pick[3]}} & offer_data[3]);
+
+      assign chosen_port = ({2{pick[0]}} & offer_port[1:0])
+                         | ({2{pick[1]}} & offer_port[3:2])
+                         | ({2{pick[2]}} & offer_port[5:4])
+                         | ({2{pick[3]}} & offer_port[7:6]);
 
       // Lane credits
       always @(posedge clk) begin
@@ -164,53 +138,32 @@ module lst_top_request #(
         end
       end
 
+      // The lane's credit and its nonzero flag are both kept in registers, and the send of
+      // this cycle selects between values made ahead of it, because the send closes a loop
+      // through every stop's offer and this bank's pick.
       genvar p;
       for (p = 0; p < 4; p = p + 1) begin : g_lane
-        wire taken;
+        wire       used;
+        wire [2:0] credit_kept;
+        wire [2:0] credit_used;
+        reg        nonzero;
 
-        assign taken        = send && (chosen_port == p);
-        assign credit_ok[p] = (credit[p] != 3'd0);
+        assign used        = send && (chosen_port == p);
+        assign credit_kept = credit_in[p] ? credit[p] + 1'b1 : credit[p];
+        assign credit_used = credit_in[p] ? credit[p] : credit[p] - 1'b1;
 
         always @(posedge clk) begin
           if (!rst_n) begin
             credit[p] <= 3'd0;
-          end else if (credit_in[p] && !taken) begin
-            credit[p] <= credit[p] + 1'b1;
-          end else if (taken && !credit_in[p]) begin
-            credit[p] <= credit[p] - 1'b1;
+            nonzero   <= 1'b0;
+          end else begin
+            credit[p] <= used ? credit_used : credit_kept;
+            nonzero   <= used ? (credit_used != 3'd0) : (credit_kept != 3'd0);
           end
         end
+
+        assign lane_ok[4*b + p] = nonzero;
       end
-
-      // Stop arbitration
-      assign request[0] = queue_valid[b]      && credit_ok[queue_head[b][74:73]];
-      assign request[1] = queue_valid[4 + b]  && credit_ok[queue_head[4 + b][74:73]];
-      assign request[2] = queue_valid[8 + b]  && credit_ok[queue_head[8 + b][74:73]];
-      assign request[3] = queue_valid[12 + b] && credit_ok[queue_head[12 + b][74:73]];
-
-      lst_rr_arbiter #(
-        .N (4)
-      ) u_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (request),
-        .advance (1'b1),
-        .grant   (grant)
-      );
-
-      assign send = (grant != 4'd0);
-      assign stop = {grant[3] | grant[2], grant[3] | grant[1]};
-
-      assign queue_pop[b]      = grant[0];
-      assign queue_pop[4 + b]  = grant[1];
-      assign queue_pop[8 + b]  = grant[2];
-      assign queue_pop[12 + b] = grant[3];
-
-      assign chosen = ({ENTRY{grant[0]}} & queue_head[b])
-                    | ({ENTRY{grant[1]}} & queue_head[4 + b])
-                    | ({ENTRY{grant[2]}} & queue_head[8 + b])
-                    | ({ENTRY{grant[3]}} & queue_head[12 + b]);
-      assign chosen_port = chosen[74:73];
 
       // Channel register
       always @(posedge clk) begin
@@ -229,7 +182,7 @@ module lst_top_request #(
       );
 
       always @(posedge channel_clk) begin
-        channel_data <= {chosen[74:47], stop, chosen[46:0]};
+        channel_data <= {chosen_port, chosen[72:47], stop, chosen[46:0]};
       end
 
       assign bank_req_valid[b]         = channel_valid;

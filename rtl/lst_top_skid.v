@@ -1,7 +1,8 @@
 // Two-entry buffer whose oldest entry always sits in the head register
 module lst_top_skid #(
   parameter WIDTH       = 64,
-  parameter CLEAR_EMPTY = 0
+  parameter CLEAR_EMPTY = 0,
+  parameter LATE_POP    = 0
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -19,14 +20,12 @@ module lst_top_skid #(
   wire [WIDTH-1:0] head_next;
   wire             head_load;
   wire             skid_load;
-  wire             head_clk;
-  wire             skid_clk;
 
-  // Entry loads. With CLEAR_EMPTY the head loads zeros in reset and whenever it empties,
-  // so that an output taken straight from it reads 0 while not valid.
+  // Entry loads. With CLEAR_EMPTY the head loads zeros in reset and when it empties, so
+  // that an output taken straight from it reads 0 while not valid, and then holds them.
   generate
     if (CLEAR_EMPTY) begin : g_clear
-      assign head_load = !rst_n || !head_valid || pop;
+      assign head_load = !rst_n || pop || (!head_valid && push);
       assign head_next = {WIDTH{rst_n}} & (skid_valid ? skid_data : ({WIDTH{push}} & push_data));
     end else begin : g_hold
       assign head_load = (!head_valid || pop) && (push || skid_valid);
@@ -47,24 +46,39 @@ module lst_top_skid #(
     end
   end
 
-  // Entries
+  // Entries. With LATE_POP the gates open on any data that may load and the loads are plain
+  // enables behind them, for a pop that arrives too late for a clock gate's enable. The skid
+  // entry then loads on every push, which is harmless while it stays empty.
+  wire head_clk;
+  wire skid_clk;
+
   lst_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (LATE_POP ? (push || skid_valid) : head_load),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
-  always @(posedge head_clk) begin
-    head_data <= head_next;
-  end
-
   lst_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (LATE_POP ? push : skid_load),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
+
+  generate
+    if (LATE_POP) begin : g_late
+      always @(posedge head_clk) begin
+        if (head_load) begin
+          head_data <= head_next;
+        end
+      end
+    end else begin : g_gated
+      always @(posedge head_clk) begin
+        head_data <= head_next;
+      end
+    end
+  endgenerate
 
   always @(posedge skid_clk) begin
     skid_data <= push_data;

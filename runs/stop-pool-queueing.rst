@@ -1,0 +1,135 @@
+lst_top: stop entry pools, retries and the crossbar
+===================================================
+
+The stop entry pools replace the per-bank stop queues so that a CXL port out
+of credit no longer stops the other ports' requests at the mesh. A stop now
+retries what it cannot take, and a retried request comes back a mesh round
+trip later. These runs set the pool size and the rules that keep the retries
+cheap. All of them are RTL simulations in the simulator, on a private copy of
+the testbench of commit 0ca5887 (outside the repository), changed in four
+ways: a retry completion takes its request out of the reference model, the
+mesh resends each retried request 20 cycles after its retry completion, new
+requests and resends take turns at a stop, and a core sends nothing new to a
+port while one of its requests there waits for a resend, while the other
+cores of the stop go on. The copy does not model the quota at mesh level any
+more, so its quota checks were not read. The layout was not involved.
+
+First results
+-------------
+
+With a mesh that kept one queue a stop, resends and new requests in turns,
+the workload run read 1,569 to 1,824 on seeds 1 to 4. Every new request of a
+core whose port was held was retried for its hold, took one of the stop's
+decisions and came back again. Making each core wait with its own new
+requests to a port that it has to resend to, and letting the other cores go
+on, took the run to 1,997 on seed 1. The interface now asks requesters for
+that (section What a requester must do).
+
+Cause and fix
+-------------
+
+Over seeds 1 to 18 with that mesh the first pools of 12 entries read 1,882 on
+seed 13 and 1,967 on seed 6 against a mean of 1,987. On seed 13 the lines of
+three stops went to one lane of one bank at a time, and a lane of four entries
+refills only if a stop offers it in the cycle its credit returns. With one
+read a cycle per stop, each stop offered a bank round-robin, and in 7 to 13%
+of the cycles a bank with work at some stop got no offer:
+
+::
+
+   TRACE3 missed 52 60 64 35 nocredit 215 208 204 226       (per 500 cycles, banks 0 to 3)
+   TRACE4 bank0 L0 busy 465 empty 35
+
+The crossbar now starts stop ``s`` from bank ``phase + s`` and bank ``b`` from
+stop ``b - phase``, a rotation that gives every bank one offer in each cycle
+when every stop has work for it. Seed 13 rose to 1,943.
+
+The rest of the loss on seed 13 came from the kept slots. A slot was kept at
+the first space retry of a hold, and under full load every port of a stop had
+one standing idle for a round trip, so about three of the twelve entries sat
+empty. With no kept slots at all seed 13 read 1,981. The slot is now kept
+from the second space retry of the same ticket, which still keeps a ticket
+that keeps failing from waiting for ever:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept slot from
+     - Seeds 1 to 18, mean
+     - Lowest (seed)
+   * - first space retry
+     - 1,984.8
+     - 1,943 (13)
+   * - second space retry
+     - 1,987.9
+     - 1,975 (4)
+
+Pool size
+---------
+
+Runs with the round-robin crossbar and the slot kept from the first space
+retry, before both changes above, with two entries kept a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries a stop
+     - Workload, seeds 1 to 18, mean (lowest)
+     - Random lines, seeds 1 to 6, mean (lowest)
+   * - 8
+     - 1,843.8 (1,727), seeds 1 to 6
+     - 1,892.5 (1,851)
+   * - 10
+     - 1,978.7 (1,865)
+     - 1,931.5 (1,892)
+   * - 12
+     - 1,986.6 (1,882)
+     - 1,945.5 (1,899)
+
+Eight entries leave a port one working entry when its kept slot stands idle.
+Ten fall under 1,969 on seeds 9 and 13. We keep 12. With the rotation, 16 and 20
+entries read 1,914 and 1,978 on seed 13 against 1,943 for 12, inside the
+spread of one seed, so more entries were not taken.
+
+Final
+-----
+
+The RTL with the rotation and the kept slot from the second space retry. The
+runs were made on the RTL of 14:05, and again on that of 14:55 (clock gates on
+the channel registers and the stop input, the list-head and lane-credit timing
+changes), with the same figure on every seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Frozen top, committed bench
+   * - workload, seeds 1 to 18
+     - 1,975 to 1,999 (mean 1,987.9), 12 cycles request to M2S
+     - 1,982 to 2,000 (mean 1,992.4)
+   * - random lines, seeds 1 to 8
+     - 1,896 to 1,955 (mean 1,937.9)
+     - 1,878 to 1,909, seeds 2 to 5
+   * - port_stall, stops 1 to 3 while stop 0 sends to the stalled port, seed 7
+     - 1,681 lines per kcycle
+     - 1,567
+   * - port_stall, stall_reach, seed 7
+     - 365 lines per kcycle to the other ports, 379 without the stall
+     - 80
+   * - port_stall, one free port of four, seed 7
+     - 629 lines per kcycle
+     - 516
+
+The workload retries about 13,300 requests for 28,000 accepted, because the
+bench offers more than the banks take and a stop no longer lowers its ready
+when a port is full.
+
+Not checked
+-----------
+
+The committed testbench does not resend yet, so none of these figures comes
+from it, and the sign-off run of the workload will read the bench that lands.
+Resend delays other than 20 cycles were tried only on seed 1 (40 cycles:
+1,979). The mean of the workload is 4 lines per kcycle under the frozen top's,
+and the lowest seed has 6 lines per kcycle of margin.
