@@ -156,3 +156,79 @@ case are fixed.
      - Holds for the plan as written. Fixed by passing such a packet on with
        done clear, so that software sends it again.
      - ring
+
+Review of the retry change
+--------------------------
+
+The second review's open case led to a change of the top. A stop now keeps
+an entry pool with a queue for each bank and CXL port, and a request that
+cannot be queued is taken on the mesh and answered with a retry completion.
+That change, and the top's power feed, were reviewed against the requirements
+and the changed plan in the same way as the first review, with each fault
+shown by a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Port 0 returns no credit, the queues of port 0 fill and every core is
+       soon retried on a port-0 line. With one hold for each core, that
+       core's requests to ports 1 to 3 are retried as well, so within a few
+       dozen cycles nothing is taken for any port.
+     - high
+     - Each core has one hold for each CXL port. Requests to one line always
+       go to the same bank and port, so line order needs nothing more, and
+       the core's other ports run on.
+     - port_stall (the other ports' figure with port 0 stalled, held to 90%
+       of the same workload without the stall, and a core's younger
+       port-0 request held while its requests to ports 1 to 3 complete)
+   * - DR-13
+     - The quota was checked in the decode stage and the full queue a stage
+       later. A request counted and then retried never completed, so its
+       count never fell, and after a few resends its core was retried for
+       quota for ever. In the same split, an older store retried for a full
+       queue and a younger load to its line retried for quota in one cycle
+       could leave the load in the hold, so the load passed the store.
+     - high
+     - Both causes are decided in one stage, which also writes the queue and
+       counts the request against the count it is about to change. A retry
+       completion never changes the count, and the hold keeps the oldest
+       retried request.
+     - badtag_quota (a core at its quota with its queue full, resending many
+       times, and a store and a load to one line retried back to back)
+   * - DR-14
+     - A slot kept for the oldest retried core for 8 cycles, a credit every
+       20 cycles and a 40-cycle mesh round trip: every resend of that core
+       lands after its window, and it is never taken. Any fixed window
+       depends on the mesh round trip, which the tracker does not bound.
+     - high
+     - The freed slot is kept until the oldest held request is resent, and
+       is given up early only if that resend is retried for quota. The
+       requester must resend every retried request.
+     - hotset (one core retried while others keep its queue full, with
+       resend delays from 4 to 400 cycles)
+   * - DR-15
+     - Sixteen separate queues of two entries a stop, at about 60 bits an
+       entry, add about 17,000 cells and 3,200 um2 to a top planned at
+       13,000 cells, and the die grows to about 2.8:1.
+     - medium
+     - One entry pool a stop, with an index list for each bank and port and
+       one entry kept for each port, sized by the queueing run and kept
+       within the freeze outline plus 2%.
+     - top synthesis cell count against the die-area goal
+   * - DR-16
+     - A feed point at every crossing of the chip's M8 with the top's M7,
+       every 12.5 um, lets even a minimum M7 strap pass the IR check, so the
+       check no longer tests the top's own grid.
+     - high
+     - The feed is taken at a chip M8 pitch of 20 um per net, so that the
+       top's M7 still spreads the current. The integration notes give the
+       current of each crossing and the lowest voltage that the chip must
+       hold there, which is the chip's own share.
+     - the top's whole sign-off with the new feed

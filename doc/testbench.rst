@@ -53,8 +53,20 @@ every request an id that none of its outstanding requests has, and every store a
 write-buffer index that no outstanding store has, so that the reference model
 can name each one. Loads and prefetches carry random ``wbuf`` bits and every
 request carries random reserved bits, which the tracker must ignore, and the
-data bus carries random bits while valid is low. The stop lowers
-``mesh_cpl_ready`` at random, with the percentage each run sets.
+data bus carries random bits while valid is low. A new request has bit 73
+clear and random ticket bits. The stop lowers ``mesh_cpl_ready`` at random,
+with the percentage each run sets.
+
+The runs name any core, and the stop keeps only its low three bits, so that
+core ``c`` always goes out on stop ``c[4:3]``. A stop sends every retried
+request again, with its id, core, line, opcode and write-buffer index
+unchanged, bit 73 set and the ticket of its retry completion. The delay
+before the resend is drawn between ``resend_delay_min`` and
+``resend_delay_max`` (2 and 20 cycles unless a run changes them), or taken
+from a list that a run gives for one core's next retries. While both a resend
+and a new request are waiting, the stop sends them in turns. A core sends
+nothing new to a CXL port while 63 of its requests to that port are open,
+retried ones included, as the interface requires.
 
 A controller raises ``cxl_ctl_ready`` a set number of cycles after ``rst_n``
 rises and grants its Req and RwD credits once ``cxl_lst_ready`` is high, never
@@ -107,18 +119,39 @@ completion, or eight other lines of its set were. An entry exists only while
 one of its requests is outstanding, so a no-fill outside those windows is a
 fault.
 
-Order is checked per stop, because requests of one stop for one line reach the
-bank in order. Between two requests of one stop to one line, the younger must
-be served by a later transaction, or by the same read when the younger is a
-load joining it. A store must not send its MemWr while an older store of its
-stop to the line waits, and a load must not complete ahead of an older store of
-its stop. Pairs of loads are compared only when each fits exactly one read.
+Each presentation of a request on the mesh is a record of its own. A retry
+completion takes its record off the line, since a retried request holds no
+place in the line's order, and hands the request back to its stop. The retry
+completion must carry the request's id, core, opcode, port and write-buffer
+index, with nofill, error and tag 0, a cause of 0 to 2, and a ticket. A
+request that was matched to a transaction must never be retried, and a stop's
+retry completions must leave in the order of the requests' mesh accepts.
 
-At each mesh accept the model holds a core to its quota plus the requests of
-that core among the last two accepted on each stop, which may still wait in the
-stop's input register. At the end of a run nothing may be outstanding, no line
-may have more MemRd than loads and filled prefetches, and every controller must
-hold 64 NDR and 64 DRS credits again.
+Order is checked between two requests to one line whenever the order is
+known at the pins. Requests that one stop takes for a line reach the bank in
+the order of acceptance. Across stops the interface leaves the order free, so
+the model orders two requests only when the older one has visibly reached its
+bank (its MemWr or its completion has left) before the mesh handed over the
+younger one. The younger must then be served by a later transaction, or by the
+same read when it is a load joining it. A store must not send its MemWr while
+an older store to the line waits, and a load must not complete ahead of an
+older store. Pairs of loads are compared only when each fits exactly one read.
+
+Holds, quota and retry causes are checked once every outcome is known, at the
+end of a run and before each core reset. For each hold (stop, core and CXL
+port) the model replays the presentations in mesh order through the ticket
+rules of the interface, and checks every retry's ticket and whether its cause
+is hold, and that no request is taken while it should be held. The pins do
+not show exactly when a request is decided, but they bound it: after the edge
+that takes it, and before the stop takes its second next request, before its
+own retry completion and before its MemWr or completion. A count and an entry
+are bounded the same way. The model fails a request taken with its core at
+QUOTA, a retry for quota with its core below QUOTA, a retry for space with its
+core at QUOTA, and a retry for space with two entries free for its port, only
+where every cycle of that window breaks the rule. At the end of a run nothing
+may be outstanding or waiting for a resend, no line may have more MemRd than
+loads and filled prefetches, and every controller must hold 64 NDR and 64 DRS
+credits again.
 
 Checks on every cycle
 ---------------------
@@ -215,19 +248,20 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
    * - ``hotset``
      - 3,600 requests from all 32 cores over twelve lines of one set in each
        bank, two M2S credits a port
-     - everything completes in order per stop; ``BANK_RETRIES`` of every bank
-       at most 16
-     - DR-5
+     - everything completes in order; ``BANK_RETRIES`` of every bank at most
+       16; then the starvation case (section Retry cases)
+     - DR-5, DR-14
    * - ``port_stall``
      - stop 0 streams lines of every port, stops 1 to 3 only lines of the other
        three; one port gets no M2S credit for 4,000 cycles; then the other way
        round, three ports without credit and stop 0 alone on the fourth
      - ``FIGURE stall_other_lines_per_kcycle``, completions of stops 1 to 3 over
-       3,000 cycles of the stall, at least 1,000; the lone free port completes
-       at least 250 lines in 1,000 cycles while the other three lanes of every
-       bank are full; then everything completes; then three second-review
-       cases (below)
-     - DR-5
+       3,000 cycles of the stall, at least 750; the lone free port completes
+       at least 500 lines in 1,000 cycles while the other three lanes of every
+       bank are full; then everything completes; then the other ports' figure
+       with and without a stall, a core held on one port and running on the
+       others (section Retry cases), and two second-review cases (below)
+     - DR-5, DR-12
    * - ``s2m_pairs``
      - 600 stores alone, then 600 loads alone, each with the M2S credits
        withheld for 400 cycles so that headers queue; 6,000 alternating loads
@@ -240,28 +274,36 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - 3,200 requests while 120 responses with tags that name nothing in flight
        are sent (a set that the traffic never uses, way 8 to 15, or a
        transaction of the other kind); then ``QUOTA`` 4 with twelve held loads
-       of one core on stop 0; then ``QUOTA`` 0
+       of one core on stop 0; then ``QUOTA`` 0; then the quota and ticket
+       cases (section Retry cases)
      - the tags are dropped without effect and their credits return; stop 0
-       holds 4 counted and at most two waiting requests, another core on stop 1
-       completes, ``CORE_COUNT`` reads 4; under ``QUOTA`` 0 no request goes out
-       and ``CORE_COUNT`` reads 0
-     - DR-5
+       has 4 requests taken and the other 8 are retried and sent again at
+       least 40 times in 600 cycles, another core on stop 1 completes,
+       ``CORE_COUNT`` reads 4; under ``QUOTA`` 0 every request is retried again
+       and again, none goes out and ``CORE_COUNT`` reads 0
+     - DR-5, DR-13
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
        cycles in mid-traffic; the controllers raise ``cxl_ctl_ready`` 4, 150,
        400 and 30 cycles after the reset and grant only 8 M2S credits, each
        returned 40 cycles late, so that a counter that kept credits over the
-       reset overdraws
+       reset overdraws; before each reset port 1 loses its credits for 300
+       cycles, so that retries and holds are in flight, and stop 0 is left
+       sending only resends, one of which waits on its port through the reset
      - outputs low through reset and clear; registers back at their reset
-       values; a request presented before ``CONTROL.enable`` is taken in the
-       first cycle of ``mesh_req_ready``; the held lines go out again into a
-       cleared table; no S2M credit before ``cxl_ctl_ready``
-     - DR-8, DR-9
+       values; at least 50 retries before the reset; a request presented
+       before ``CONTROL.enable`` is taken in the first cycle of
+       ``mesh_req_ready``, and on stop 0 it is the resend from before the
+       reset; the first request of every stop after the reset is taken, not
+       retried, and tickets start again from 0; the held lines go out again
+       into a cleared table; no S2M credit before ``cxl_ctl_ready``
+     - DR-8, DR-9, DR-13
    * - ``ring_reset``
-     - three times, in mid-traffic: ``ring_rst_n`` low for 4 to 6 ring cycles
-       while a write is in flight, and a read sent in the first ring cycle
-       after the reset ends
-     - core traffic completes untouched; the registers keep their values;
+     - three times, in mid-traffic with port 2 out of credit: ``ring_rst_n``
+       low for 4 to 6 ring cycles while a write is in flight, and a read sent
+       in the first ring cycle after the reset ends
+     - core traffic completes untouched, with at least 50 retries and resends
+       across each ring reset; the registers keep their values;
        ``ring_out_valid`` low in reset; the read returns the right value
      - DR-9
    * - ``ring``
@@ -340,10 +382,13 @@ Each case of the design review's second round has a directed part in one run.
      - pass
    * - A port without credit blocks the other ports at the mesh stops
      - ``port_stall``
-     - Port 0 without credit while every stop sends lines of all four ports
-       through bank 0; ``FIGURE stall_other_ports_lines_per_kcycle`` says how
-       many lines of ports 1 to 3 complete, and does not fail the run
-     - 69 per kcycle, the case is open
+     - Every stop sends the same 4,000 loads of all four ports through bank 0,
+       first with every port running, then with port 0 without credit; the
+       lines of ports 1 to 3 completed over 2,000 cycles are printed as
+       ``FIGURE nostall_other_ports_lines_per_kcycle`` and
+       ``FIGURE stall_other_ports_lines_per_kcycle``, and the second must be
+       at least 90% of the first
+     - @STALL_RESULT@
    * - Retries of a stalled port fill the retry queue and the records
      - ``port_stall``
      - Twenty stores from two stops to a held line of a stalled port; 200
@@ -374,6 +419,70 @@ Each case of the design review's second round has a directed part in one run.
        reset ends, and the write then takes effect
      - pass
 
+Retry cases
+-----------
+
+The retry design of the top came with its own review cases (DR-12 to DR-14)
+and two counterexamples of the retry model (:doc:`protocol_model`). Each has a
+directed part in one run, and the reference model checks tickets, causes and
+order in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 45 15
+
+   * - Case
+     - Run
+     - What the bench drives and checks
+     - Result
+   * - One hold per core stops the core's other ports (DR-12)
+     - ``port_stall``
+     - Port 0 without credit and stop 0's port-0 entries full; core 6 sends a
+       port-0 load, a port-0 store, 30 loads and stores to ports 1 to 3 and
+       another port-0 load. The first is retried for space and the others of
+       port 0 are held, while all 30 of the other ports complete within 800
+       cycles. The stall figure above is the other half of this case.
+     - @DR12_RESULT@
+   * - A core at its quota with its port full, resending many times (DR-13)
+     - ``badtag_quota``
+     - Core 5 holds 16 lines at QUOTA 16 while port ``p`` is full at stop 0.
+       Its port-``p`` load is retried for quota at least 10 times in 300
+       cycles while ``CORE_COUNT`` stays 16, then for space once one
+       completion lowers the count to 15, and is taken once the port moves.
+     - @DR13A_RESULT@
+   * - An older store and a younger load of one core to one line, both
+       retried (DR-13)
+     - ``badtag_quota``
+     - The store is retried for quota (core 5, another port) or for space
+       (core 6, port ``p``) and the load right behind it is held. The load is
+       sent again 3 cycles after its retry and the store 300 cycles after.
+       The line's first transaction must be the store's MemWr.
+     - @DR13B_RESULT@
+   * - A retried core starves while others keep its port full (DR-14)
+     - ``hotset``
+     - Five cores of stop 0 keep port ``p`` full, which gets one M2S credit
+       every 20 cycles. Core 7 is retried for space and resends every 4, 40,
+       150 or 400 cycles. It must be taken within ``860 + D`` cycles of its
+       first retry (:doc:`specification`, section Bounds checked by the
+       testbench).
+     - @DR14_RESULT@
+   * - A younger request passes a retried one of its core after the oldest
+       is taken (retry model, first counterexample)
+     - ``badtag_quota``
+     - Stores A and B of core 7 to one line of a full port: A is retried for
+       space and B is held. A is sent again after 20 cycles and B after 900.
+       Once the port moves and A completes, store C follows, 0 or 40 cycles
+       later. C must be held until B is taken, and the line's three MemWr
+       must leave in the order A, B, C.
+     - @CE1_RESULT@
+   * - A core reset and a ring reset while retries are in flight
+     - ``core_reset``, ``ring_reset``
+     - As in the runs table: at least 50 retries before each core reset and
+       across each ring reset, a resend taken in the first cycle of ready
+       after a core reset as a new request, and the first request of every
+       stop after a core reset taken
+     - @RESET_RESULT@
+
 Figures
 -------
 
@@ -403,19 +512,30 @@ Figures
    * - ``stall_other_lines_per_kcycle``
      - ``port_stall``
      - completions of the three free stops while one port has no credit
-     - at least 1,000, checked by the bench
+     - at least 750, checked by the bench
+   * - ``lone_port_lines_per_kcycle``
+     - ``port_stall``
+     - completions of the one port with credit while the other three have
+       none, from stop 0 alone
+     - at least 500, checked by the bench
+   * - ``nostall_other_ports_lines_per_kcycle``
+     - ``port_stall``
+     - completions of ports 1 to 3 when every stop sends lines of all four
+       ports through bank 0 and every port has credit
+     - none, the reference for the next figure
    * - ``stall_other_ports_lines_per_kcycle``
      - ``port_stall``
-     - completions of the other ports' lines while port 0 has no credit and
-       every stop also sends to port 0
-     - none, the case is open
+     - the same with port 0 out of credit
+     - at least 90% of the figure above, checked by the bench
 
 The bench fails a run on ``req_to_m2s_cycles`` above 13, on
-``stall_other_lines_per_kcycle`` below 1,000 and on 250 for the lone free port.
-These two floors are the bench's own, about half of what a port or the
-remaining lanes can carry, and catch a lane or port that is held back by
-another one. The throughput figures are only
-printed, and sign-off judges ``lines_per_kcycle`` against its goal. We measure
+``stall_other_lines_per_kcycle`` below 750, on 500 for the lone free port,
+and on ``stall_other_ports_lines_per_kcycle`` below 90% of its reference.
+The two floors are derived in :doc:`specification`, section Bounds checked by
+the testbench, together with the bench's wait limits (30 cycles for a record
+retry, 500 for a released line, and the starvation bound). The throughput
+figures are only printed, and sign-off judges ``lines_per_kcycle`` against
+its goal. We measure
 it late and long because the first 1,500 cycles carry no responses and run
 ahead, and the rate then swings by about 3% over a few thousand cycles (from
 1,914 to 2,044 in 4,000-cycle windows over five seeds).

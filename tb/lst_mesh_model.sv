@@ -12,6 +12,7 @@ module lst_mesh_model
 );
 
   bit [15:0] next_id[STOPS] = '{default: 16'd0};
+  bit last_new[STOPS] = '{default: 1'b0};
 
   initial begin
     mesh_req_valid = '0;
@@ -28,6 +29,56 @@ module lst_mesh_model
     return next_id[stop] - 16'd1;
   endfunction
 
+  function automatic int due_resend(int stop);
+    longint oldest[CORES * PORTS];
+    bit [CORES * PORTS - 1:0] known = '0;
+    int keys[$];
+
+    if (resend_queue[stop].size() == 0) begin
+      return -1;
+    end
+    foreach (resend_queue[stop][position]) begin
+      int key = {resend_queue[stop][position].request.core, port_of(resend_queue[stop][position].request.line, interleave)};
+      keys.push_back(key);
+      if (!known[key] || resend_queue[stop][position].first_retry < oldest[key]) begin
+        known[key] = 1'b1;
+        oldest[key] = resend_queue[stop][position].first_retry;
+      end
+    end
+    foreach (resend_queue[stop][position]) begin
+      if (resend_queue[stop][position].due <= model.cycle &&
+          (!resend_in_order || resend_queue[stop][position].first_retry == oldest[keys[position]])) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit may_send(mesh_request_t request);
+    bit [1:0] port = port_of(request.line, interleave);
+    if (request.opcode == OP_STORE && wbufs_in_use == WBUFS) begin
+      return 1'b0;
+    end
+    if (hold_back_new && waiting_resends[request.core][port] != 0) begin
+      return 1'b0;
+    end
+    return model.core_port_open[request.core][port] < 63;
+  endfunction
+
+  // Position of the next new request to send, or -1. Holding back a core takes the next request of
+  // another core, among the first 64, and never one that passes an older request of its own core.
+  function automatic int next_new(int stop);
+    bit [CORES-1:0] seen = '0;
+    for (int position = 0; position < stimulus[stop].size() && position < (hold_back_new ? 64 : 1); position++) begin
+      int core = stimulus[stop][position].core;
+      if (!seen[core] && may_send(stimulus[stop][position])) begin
+        return position;
+      end
+      seen[core] = 1'b1;
+    end
+    return -1;
+  endfunction
+
   always @(posedge clk) begin
     logic [3:0] next_valid;
     logic [3:0] next_ready;
@@ -38,16 +89,39 @@ module lst_mesh_model
     next_data = mesh_req_data;
     for (int stop = 0; stop < STOPS; stop++) begin
       automatic bit presenting = mesh_req_valid[stop] === 1'b1;
+      automatic int resend = -1;
+      automatic int fresh = -1;
 
       // A request stays on the port until it is taken.
       if (presenting && mesh_req_ready[stop] === 1'b1) begin
         presenting = 1'b0;
       end
-      if (!presenting && stimulus[stop].size() != 0 && random_range(99) >= request_gap_percent) begin
-        automatic mesh_request_t request = stimulus[stop].pop_front();
-        request.id = take_id(stop);
-        request.wbuf = (request.opcode == OP_STORE) ? take_wbuf() : 10'(random_word());
-        request.reserved = {random_word(), 7'(random_word())};
+      // Resends and new requests take turns while both wait. A resend keeps its id and wbuf. A
+      // core sends nothing new to a port while 63 of its requests to it are open, and a store
+      // waits for a free write-buffer index.
+      if (!presenting) begin
+        resend = due_resend(stop);
+        fresh = next_new(stop);
+      end
+      if (!presenting && (fresh >= 0 || resend >= 0) && random_range(99) >= request_gap_percent) begin
+        automatic mesh_request_t request;
+        if (resend >= 0 && (fresh < 0 || last_new[stop])) begin
+          request = resend_queue[stop][resend].request;
+          {request.reserved, request.ticket, request.resend} = {random_word(), 7'(random_word())};
+          request.ticket = resend_queue[stop][resend].ticket;
+          request.resend = 1'b1;
+          resend_queue[stop].delete(resend);
+          waiting_resends[request.core][port_of(request.line, interleave)]--;
+          last_new[stop] = 1'b0;
+        end else begin
+          request = stimulus[stop][fresh];
+          stimulus[stop].delete(fresh);
+          request.id = take_id(stop);
+          request.wbuf = (request.opcode == OP_STORE) ? take_wbuf() : 10'(random_word());
+          {request.reserved, request.ticket, request.resend} = {random_word(), 7'(random_word())};
+          request.resend = 1'b0;
+          last_new[stop] = 1'b1;
+        end
         next_data[112*stop +: 112] = request;
         presenting = 1'b1;
       end

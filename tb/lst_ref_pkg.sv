@@ -19,6 +19,10 @@ package lst_ref_pkg;
   localparam bit [1:0] OP_PREFETCH = 2'd2;
   localparam bit [1:0] OP_RESERVED = 2'd3;
 
+  localparam bit [1:0] CAUSE_SPACE = 2'd0;
+  localparam bit [1:0] CAUSE_QUOTA = 2'd1;
+  localparam bit [1:0] CAUSE_HOLD = 2'd2;
+
   localparam bit [7:0] REG_CONTROL = 8'h00;
   localparam bit [7:0] REG_INTERLEAVE = 8'h01;
   localparam bit [7:0] REG_QUOTA = 8'h02;
@@ -30,7 +34,9 @@ package lst_ref_pkg;
 
   // Field formats
   typedef struct packed {
-    bit [38:0] reserved;
+    bit [31:0] reserved;
+    bit [5:0]  ticket;
+    bit        resend;
     bit [9:0]  wbuf;
     bit [15:0] id;
     bit [4:0]  core;
@@ -39,7 +45,10 @@ package lst_ref_pkg;
   } mesh_request_t;
 
   typedef struct packed {
-    bit [14:0] reserved;
+    bit [5:0]  reserved;
+    bit [5:0]  ticket;
+    bit [1:0]  cause;
+    bit        retry;
     bit [9:0]  wbuf;
     bit [11:0] tag;
     bit [1:0]  port;
@@ -149,15 +158,43 @@ package lst_ref_pkg;
     endcase
   endfunction
 
-  // Configuration as software last wrote it
+  // Configuration as software last wrote it. While a QUOTA write is on its way, quota holds the
+  // higher and quota_floor the lower of the two values.
   bit [31:0] interleave = 32'h20;
   int quota = 16;
+  int quota_floor = 16;
 
   // Mesh stop controls
   mesh_request_t stimulus[STOPS][$];
   int unsigned request_gap_percent = 0;
   int unsigned completion_ready_percent = 100;
   bit wbuf_busy[WBUFS] = '{default: 1'b0};
+  int wbufs_in_use = 0;
+
+  // A retried request goes back to its stop, to be sent again after a delay that the run sets.
+  typedef struct {
+    mesh_request_t request;
+    bit [5:0] ticket;
+    longint due;
+    longint first_retry;
+  } resend_t;
+
+  resend_t resend_queue[STOPS][$];
+  int unsigned resend_delay_min = 2;
+  int unsigned resend_delay_max = 20;
+
+  // In order, a stop resends only the request of each core and CXL port that was first retried
+  // earliest, as a requester that keeps its retried requests in a list would. Otherwise any
+  // request whose delay is over may go, which the interface allows as well.
+  bit resend_in_order = 1'b1;
+
+  // A core sends nothing new to a CXL port while one of its requests to it waits for a resend,
+  // and a stop then sends the next request of another core instead.
+  bit hold_back_new = 1'b1;
+  int waiting_resends[CORES][PORTS];
+
+  // Delays for a core's next retries, in the order in which their completions arrive, before the random ones
+  int unsigned resend_script[CORES][$];
 
   // Controller controls
   int unsigned response_delay_min = 20;
@@ -180,11 +217,19 @@ package lst_ref_pkg;
       int index = (start + offset) % WBUFS;
       if (!wbuf_busy[index]) begin
         wbuf_busy[index] = 1'b1;
+        wbufs_in_use++;
         return index[9:0];
       end
     end
     $fatal(1, "testbench ran out of write-buffer indexes");
     return 10'd0;
+  endfunction
+
+  function automatic void free_wbuf(bit [9:0] index);
+    if (wbuf_busy[index]) begin
+      wbuf_busy[index] = 1'b0;
+      wbufs_in_use--;
+    end
   endfunction
 
   // A line with the given bank, set and CXL port under the current interleave
@@ -199,6 +244,7 @@ package lst_ref_pkg;
     return 40'd0;
   endfunction
 
+  // One presentation of a request on the mesh; a resend after a retry is a new one
   class request_record;
     int stop = 0;
     mesh_request_t request = '0;
@@ -209,6 +255,15 @@ package lst_ref_pkg;
     bit assigned = 1'b0;
     bit exact = 1'b0;
     int index = 0;
+    int attempt = 0;
+    longint first_accept_cycle = 0;
+    bit retried = 1'b0;
+    longint retry_cycle = -1;
+    longint first_retry = -1;
+    bit [1:0] retry_cause = 2'd0;
+    bit [5:0] retry_ticket = 6'd0;
+    bit waiting_resend = 1'b0;
+    longint evidence = -1;
   endclass
 
   class transaction_record;
@@ -234,6 +289,33 @@ package lst_ref_pkg;
     longint busy_end[$];
   endclass
 
+  // Sorted clock edges, counted up to a bound
+  class time_list;
+    longint values[$];
+
+    function void add(longint value);
+      values.push_back(value);
+    endfunction
+
+    function void sort_values();
+      values.sort();
+    endfunction
+
+    function int upto(longint bound);
+      int low = 0;
+      int high = values.size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (values[middle] <= bound) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return low;
+    endfunction
+  endclass
+
   class lst_reference;
     longint cycle = 0;
     int errors = 0;
@@ -242,11 +324,28 @@ package lst_ref_pkg;
     line_record set_lines[bit [7:0]][$];
     request_record pending[STOPS][bit [15:0]];
     transaction_record in_flight[bit [11:0]];
-    request_record last_accepted[STOPS][$];
     int core_outstanding[CORES] = '{default: 0};
     int pending_count = 0;
 
+    // Every presentation taken on the mesh since the last core reset, in order, and the quota over time
+    request_record attempts[$];
+    longint quota_cycles[$];
+    int quota_values[$];
+    int quota_floors[$];
+
+    // Requests of a core to one CXL port sent and not completed, retried ones included
+    int core_port_open[CORES][PORTS];
+
+    // Mesh accept of a stop's latest retried presentation, since retry completions leave in decision order
+    longint retried_accept[STOPS] = '{default: -1};
+
     longint accepted = 0;
+    longint resent = 0;
+    longint retries = 0;
+    longint stop_retries[STOPS] = '{default: 0};
+    longint core_retries[CORES] = '{default: 0};
+    longint cause_retries[STOPS][4];
+    longint core_cause_retries[CORES][4];
     longint completed = 0;
     longint abandoned = 0;
     longint m2s_reads = 0;
@@ -260,6 +359,16 @@ package lst_ref_pkg;
     function void report(string message);
       errors++;
       $error("cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Called on every clk edge; keeps the quota that software last wrote, as the bench widens it during a write
+    function void tick(longint now);
+      cycle = now;
+      if (quota_values.size() == 0 || quota_values[$] != quota || quota_floors[$] != quota_floor) begin
+        quota_cycles.push_back(now);
+        quota_values.push_back(quota);
+        quota_floors.push_back(quota_floor);
+      end
     endfunction
 
     function line_record line_of(bit [39:0] line);
@@ -291,24 +400,48 @@ package lst_ref_pkg;
       return pending[stop].size();
     endfunction
 
-    // Mesh request accepted at a stop
+    // Requests of a stop that are outstanding and not waiting to be sent again
+    function int stop_taken(int stop);
+      int count = 0;
+      foreach (pending[stop][id]) begin
+        count += pending[stop][id].waiting_resend ? 0 : 1;
+      end
+      return count;
+    endfunction
+
+    // Mesh request taken at a stop, first sent or sent again after a retry
     function void accept(int stop, mesh_request_t request);
       request_record record;
+      request_record previous;
       line_record owner;
-      int allowance;
-
-      if (pending[stop].exists(request.id)) begin
-        $fatal(1, "testbench reused id %0d on stop %0d", request.id, stop);
-      end
 
       record = new;
       record.stop = stop;
       record.request = request;
       record.port = port_of(request.line, interleave);
       record.accept_cycle = cycle;
+      record.first_accept_cycle = cycle;
+      if (pending[stop].exists(request.id)) begin
+        previous = pending[stop][request.id];
+        if (!previous.waiting_resend) begin
+          $fatal(1, "testbench reused id %0d on stop %0d", request.id, stop);
+        end
+        if (previous.request.line != request.line || previous.request.opcode != request.opcode ||
+            previous.request.core != request.core ||
+            (request.opcode == OP_STORE && previous.request.wbuf != request.wbuf)) begin
+          $fatal(1, "testbench changed id %0d of stop %0d when sending it again", request.id, stop);
+        end
+        record.attempt = previous.attempt + 1;
+        record.first_accept_cycle = previous.first_accept_cycle;
+        record.first_retry = previous.first_retry;
+        resent++;
+      end else begin
+        pending_count++;
+        accepted++;
+        core_port_open[request.core][record.port]++;
+      end
       pending[stop][request.id] = record;
-      pending_count++;
-      accepted++;
+      attempts.push_back(record);
 
       owner = line_of(request.line);
       if (owner.pending == 0) begin
@@ -317,30 +450,79 @@ package lst_ref_pkg;
       end
       owner.pending++;
       owner.requests.push_back(record);
-
-      // The count rises only as a request leaves the stop's input register, which holds two,
-      // so a core may have the last two requests of every stop beyond its quota.
       core_outstanding[request.core]++;
-      last_accepted[stop].push_back(record);
-      if (last_accepted[stop].size() > 2) begin
-        void'(last_accepted[stop].pop_front());
-      end
-      allowance = quota;
-      for (int other = 0; other < STOPS; other++) begin
-        for (int position = 0; position < last_accepted[other].size(); position++) begin
-          if (last_accepted[other][position].complete_cycle < 0 &&
-              last_accepted[other][position].request.core == request.core) begin
-            allowance++;
-          end
-        end
-      end
-      if (core_outstanding[request.core] > allowance) begin
-        report($sformatf("core %0d has %0d requests outstanding, quota %0d", request.core,
-                         core_outstanding[request.core], quota));
-      end
     endfunction
 
-    // Same-stop order against an older request, or a younger one, that has its transaction
+    // A retried request was never accepted: it leaves its line, and its stop sends it again.
+    function void retry(int stop, completion_t completion);
+      request_record record = pending[stop][completion.id];
+      line_record owner = lines[record.request.line];
+      resend_t resend;
+
+      bit [1:0] opcode = (record.request.opcode == OP_RESERVED) ? OP_PREFETCH : record.request.opcode;
+      bit [9:0] wbuf = (opcode == OP_STORE) ? record.request.wbuf : 10'd0;
+
+      if (completion.core != record.request.core || completion.opcode != opcode || completion.nofill ||
+          completion.error || completion.port != record.port || completion.tag != 0 || completion.wbuf != wbuf ||
+          completion.cause == 2'd3 || completion.reserved != 0) begin
+        report($sformatf("stop %0d id %0d: retry completion %h, expected core %0d opcode %0d port %0d wbuf %0d",
+                         stop, completion.id, completion, record.request.core, opcode, record.port, wbuf));
+      end
+      if (record.accept_cycle < retried_accept[stop]) begin
+        report($sformatf("stop %0d id %0d: retry completion of a request taken at %0d after the retry completion of one taken at %0d",
+                         stop, completion.id, record.accept_cycle, retried_accept[stop]));
+      end
+      retried_accept[stop] = record.accept_cycle;
+      if (record.assigned) begin
+        report($sformatf("stop %0d id %0d: retried after its line's transaction was matched to it", stop,
+                         completion.id));
+      end
+      foreach (owner.requests[position]) begin
+        if (owner.requests[position] == record) begin
+          owner.requests.delete(position);
+          break;
+        end
+      end
+      owner.pending--;
+      if (owner.pending == 0) begin
+        owner.busy_end[owner.busy_end.size() - 1] = cycle;
+      end
+      core_outstanding[record.request.core]--;
+      record.retried = 1'b1;
+      record.retry_cycle = cycle;
+      if (record.first_retry < 0) begin
+        record.first_retry = cycle;
+      end
+      record.retry_cause = completion.cause;
+      record.retry_ticket = completion.ticket;
+      record.waiting_resend = 1'b1;
+      retries++;
+      stop_retries[stop]++;
+      core_retries[record.request.core]++;
+      cause_retries[stop][completion.cause]++;
+      core_cause_retries[record.request.core][completion.cause]++;
+
+      resend.request = record.request;
+      resend.ticket = completion.ticket;
+      resend.first_retry = record.first_retry;
+      resend.due = cycle + ((resend_script[record.request.core].size() != 0) ?
+                            resend_script[record.request.core].pop_front() :
+                            random_range(resend_delay_max, resend_delay_min));
+      resend_queue[stop].push_back(resend);
+      waiting_resends[record.request.core][record.port]++;
+    endfunction
+
+    // Requests that one stop takes for a line reach its bank in the order of acceptance. Across
+    // stops the order is free, except that a request that has visibly reached its bank (its MemWr
+    // or its completion has left) is ahead of every request that the mesh hands over after that.
+    function bit ordered(request_record older, request_record younger);
+      if (older.stop == younger.stop) begin
+        return older.accept_cycle < younger.accept_cycle;
+      end
+      return older.evidence >= 0 && older.evidence < younger.accept_cycle;
+    endfunction
+
+    // Order against an older request, or a younger one, that has its transaction
     function void check_pair(request_record older, request_record younger);
       bit younger_joins;
 
@@ -352,21 +534,21 @@ package lst_ref_pkg;
       end
       younger_joins = younger.request.opcode == OP_LOAD && older.request.opcode != OP_STORE;
       if (younger_joins ? younger.index < older.index : younger.index <= older.index) begin
-        report($sformatf("line %h stop %0d: id %0d (opcode %0d) was handled before the older id %0d (opcode %0d)",
+        report($sformatf("line %h: stop %0d id %0d (opcode %0d, taken at %0d) was handled before the older stop %0d id %0d (opcode %0d, taken at %0d)",
                          younger.request.line, younger.stop, younger.request.id, younger.request.opcode,
-                         older.request.id, older.request.opcode));
+                         younger.accept_cycle, older.stop, older.request.id, older.request.opcode, older.accept_cycle));
       end
     endfunction
 
     function void check_order(line_record owner, request_record record);
       foreach (owner.requests[position]) begin
         request_record other = owner.requests[position];
-        if (other == record || other.stop != record.stop) begin
+        if (other == record) begin
           continue;
         end
-        if (other.accept_cycle < record.accept_cycle) begin
+        if (ordered(other, record)) begin
           check_pair(other, record);
-        end else begin
+        end else if (ordered(record, other)) begin
           check_pair(record, other);
         end
       end
@@ -443,20 +625,21 @@ package lst_ref_pkg;
       end
       transaction.store.assigned = 1'b1;
       transaction.store.exact = 1'b1;
+      transaction.store.evidence = cycle;
       transaction.store.index = transaction.index;
       foreach (owner.requests[position]) begin
         request_record other = owner.requests[position];
-        if (other.stop != transaction.store.stop || other == transaction.store) begin
+        if (other == transaction.store) begin
           continue;
         end
-        if (other.accept_cycle < transaction.store.accept_cycle) begin
+        if (ordered(other, transaction.store)) begin
           if (other.request.opcode == OP_STORE && !other.assigned) begin
-            report($sformatf("line %h stop %0d: store id %0d left ahead of the older store id %0d",
-                             line, other.stop, transaction.store.request.id, other.request.id));
+            report($sformatf("line %h: store of stop %0d id %0d left ahead of the older store of stop %0d id %0d",
+                             line, transaction.store.stop, transaction.store.request.id, other.stop, other.request.id));
           end
-        end else if (other.assigned && !other.nofill) begin
-          report($sformatf("line %h stop %0d: id %0d was handled before the older store id %0d",
-                           line, other.stop, other.request.id, transaction.store.request.id));
+        end else if (ordered(transaction.store, other) && other.assigned && !other.nofill) begin
+          report($sformatf("line %h: stop %0d id %0d was handled before the older store of stop %0d id %0d",
+                           line, other.stop, other.request.id, transaction.store.stop, transaction.store.request.id));
         end
       end
       check_order(owner, transaction.store);
@@ -520,12 +703,12 @@ package lst_ref_pkg;
       candidates = 0;
       foreach (owner.requests[position]) begin
         request_record other = owner.requests[position];
-        if (other.stop != record.stop || other.accept_cycle >= record.accept_cycle) begin
+        if (!ordered(other, record)) begin
           continue;
         end
         if (other.request.opcode == OP_STORE && !other.assigned) begin
-          report($sformatf("line %h stop %0d: id %0d completed ahead of the older store id %0d",
-                           owner.line, record.stop, record.request.id, other.request.id));
+          report($sformatf("line %h: stop %0d id %0d completed ahead of the older store of stop %0d id %0d",
+                           owner.line, record.stop, record.request.id, other.stop, other.request.id));
         end
         if (!other.assigned || other.nofill) begin
           continue;
@@ -573,11 +756,23 @@ package lst_ref_pkg;
         return;
       end
       record = pending[stop][completion.id];
+      if (record.waiting_resend) begin
+        report($sformatf("stop %0d: completion %h for id %0d, which was retried and not sent again", stop,
+                         completion, completion.id));
+        return;
+      end
+      if (completion.retry) begin
+        retry(stop, completion);
+        return;
+      end
+      if (record.evidence < 0) begin
+        record.evidence = cycle;
+      end
       owner = lines[record.request.line];
       opcode = (record.request.opcode == OP_RESERVED) ? OP_PREFETCH : record.request.opcode;
 
       if (completion.core != record.request.core || completion.opcode != opcode ||
-          completion.port != record.port || completion.reserved != 0 ||
+          completion.port != record.port || completion.reserved != 0 || completion.cause != 0 || completion.ticket != 0 ||
           completion.wbuf != ((opcode == OP_STORE) ? record.request.wbuf : 10'd0)) begin
         report($sformatf("stop %0d id %0d: completion %h, expected core %0d opcode %0d port %0d wbuf %0d",
                          stop, completion.id, completion, record.request.core, opcode, record.port,
@@ -634,36 +829,310 @@ package lst_ref_pkg;
       pending[stop].delete(completion.id);
       pending_count--;
       core_outstanding[record.request.core]--;
+      core_port_open[record.request.core][record.port]--;
       owner.pending--;
       if (owner.pending == 0) begin
         owner.busy_end[owner.busy_end.size() - 1] = cycle;
       end
       if (opcode == OP_STORE) begin
-        wbuf_busy[record.request.wbuf] = 1'b0;
+        free_wbuf(record.request.wbuf);
       end
       completed++;
       stop_completions[stop]++;
       port_completions[record.port]++;
     endfunction
 
+    function int count_at(time_list starts, time_list ends, longint now);
+      return starts.upto(now) - ends.upto(now);
+    endfunction
+
+    // Lowest and highest quota in force over a window of cycles
+    function void quota_between(longint first, longint last, output int lowest, output int highest);
+      lowest = 64;
+      highest = 0;
+      foreach (quota_cycles[position]) begin
+        longint last_cycle = (position + 1 < quota_cycles.size()) ? quota_cycles[position + 1] - 1 : cycle;
+        if (quota_cycles[position] <= last && last_cycle >= first) begin
+          lowest = (quota_floors[position] < lowest) ? quota_floors[position] : lowest;
+          highest = (quota_values[position] > highest) ? quota_values[position] : highest;
+        end
+      end
+    endfunction
+
+    // Faults of the attempt checks are reported ten at a time
+    int faults = 0;
+
+    function bit first_faults();
+      faults++;
+      return faults <= 10;
+    endfunction
+
+    function int hold_key(request_record record);
+      return (record.stop * 8 + record.request.core[2:0]) * PORTS + record.port;
+    endfunction
+
+    function bit outcome_known(request_record attempt);
+      return attempt.retried || attempt.complete_cycle >= 0 || attempt.assigned;
+    endfunction
+
+    function string attempt_text(request_record attempt);
+      return $sformatf("id %0d taken at %0d %s%s", attempt.request.id, attempt.accept_cycle,
+                       attempt.request.resend ? $sformatf("resend ticket %0d", attempt.request.ticket) : "new",
+                       attempt.retried ? $sformatf(", retried at %0d cause %0d ticket %0d", attempt.retry_cycle,
+                                                   attempt.retry_cause, attempt.retry_ticket) : ", taken");
+    endfunction
+
+    // The first faults of a hold also print the presentations that led to them.
+    function void ticket_fault(request_record attempts_of_hold[$], int position, string message);
+      if (first_faults()) begin
+        for (int earlier = (position > 8) ? position - 8 : 0; earlier < position; earlier++) begin
+          $display("  %s", attempt_text(attempts_of_hold[earlier]));
+        end
+        report(message);
+      end
+    endfunction
+
+    // Tickets of one hold. A retry while the hold is clear sets it with ticket 0. While it is set,
+    // only the resend with ticket next is decided, a new request takes ticket issued and a
+    // resend keeps its own.
+    function void check_tickets(request_record attempts_of_hold[$], ref bit held_retry[request_record]);
+      bit hold_set = 1'b0;
+      bit [5:0] next_ticket = 6'd0;
+      bit [5:0] issued = 6'd0;
+
+      foreach (attempts_of_hold[position]) begin
+        request_record attempt = attempts_of_hold[position];
+        bit ticketed;
+        bit held;
+        string name;
+
+        // The outcome of a request lost in a core reset is unknown, and so is everything after it.
+        if (!outcome_known(attempt)) begin
+          break;
+        end
+        ticketed = hold_set && attempt.request.resend;
+        held = hold_set && (!ticketed || attempt.request.ticket != next_ticket);
+        name = $sformatf("stop %0d core %0d port %0d id %0d (taken at %0d, %s)", attempt.stop, attempt.request.core,
+                         attempt.port, attempt.request.id, attempt.accept_cycle,
+                         attempt.request.resend ? $sformatf("resend with ticket %0d", attempt.request.ticket) : "new");
+        if (attempt.retried) begin
+          bit [5:0] expected = !hold_set ? 6'd0 : ticketed ? attempt.request.ticket : issued;
+          if (attempt.retry_ticket != expected) begin
+            ticket_fault(attempts_of_hold, position,
+                         $sformatf("%s: retried with ticket %0d, expected %0d", name, attempt.retry_ticket, expected));
+          end
+          if ((attempt.retry_cause == CAUSE_HOLD) != held) begin
+            ticket_fault(attempts_of_hold, position,
+                         $sformatf("%s: retried with cause %0d while the hold was %s (next %0d, issued %0d)", name,
+                                   attempt.retry_cause, hold_set ? "set" : "clear", next_ticket, issued));
+          end
+          if (attempt.retry_cause == CAUSE_HOLD) begin
+            held_retry[attempt] = 1'b1;
+          end else if (attempt.retry_cause != CAUSE_SPACE && attempt.retry_cause != CAUSE_QUOTA && first_faults()) begin
+            report($sformatf("%s: retried with cause %0d", name, attempt.retry_cause));
+          end
+          if (!hold_set) begin
+            hold_set = 1'b1;
+            next_ticket = 6'd0;
+            issued = 6'd1;
+          end else if (!ticketed) begin
+            issued++;
+          end
+        end else if (held) begin
+          ticket_fault(attempts_of_hold, position,
+                       $sformatf("%s: taken while the hold was set (next %0d, issued %0d)", name, next_ticket, issued));
+        end else if (hold_set) begin
+          next_ticket++;
+          hold_set = next_ticket != issued;
+        end
+      end
+    endfunction
+
+    // Holds, quota and retry causes, checked over every presentation once its outcome is known.
+    // A decision falls between the edge after the mesh accept and the latest edge that the pins
+    // allow: before the stop takes its second next request, before the request's own retry
+    // completion, MemWr or completion. Each check fails only where every cycle of that window
+    // breaks the rule.
+    function void check_attempts();
+      longint latest[request_record];
+      time_list core_upper_starts[CORES];
+      time_list core_lower_starts[CORES];
+      time_list core_ends[CORES];
+      time_list entry_starts[STOPS][PORTS];
+      time_list entry_ends[STOPS][PORTS];
+      request_record by_key[int][$];
+      request_record by_stop[STOPS][$];
+      bit held_retry[request_record];
+      int margin[request_record];
+
+      for (int core = 0; core < CORES; core++) begin
+        core_upper_starts[core] = new;
+        core_lower_starts[core] = new;
+        core_ends[core] = new;
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          entry_starts[stop][port] = new;
+          entry_ends[stop][port] = new;
+        end
+      end
+      foreach (attempts[position]) begin
+        by_stop[attempts[position].stop].push_back(attempts[position]);
+        by_key[hold_key(attempts[position])].push_back(attempts[position]);
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        foreach (by_stop[stop][position]) begin
+          request_record attempt = by_stop[stop][position];
+          longint bound = cycle;
+          if (position + 2 < by_stop[stop].size()) begin
+            bound = by_stop[stop][position + 2].accept_cycle;
+          end
+          if (attempt.retried && attempt.retry_cycle < bound) begin
+            bound = attempt.retry_cycle;
+          end
+          if (attempt.evidence >= 0 && attempt.evidence < bound) begin
+            bound = attempt.evidence;
+          end
+          latest[attempt] = bound;
+        end
+      end
+
+      // A count covers decisions from the edge after the accepting decision to the edge after the
+      // completion. An entry is held at most from then until the completion.
+      foreach (attempts[position]) begin
+        request_record attempt = attempts[position];
+        int core = attempt.stop * 8 + attempt.request.core[2:0];
+        longint last_cycle = (attempt.complete_cycle < 0) ? cycle : attempt.complete_cycle;
+        if (attempt.retried) begin
+          continue;
+        end
+        core_upper_starts[core].add(attempt.accept_cycle + 2);
+        core_ends[core].add(last_cycle + 2);
+        core_lower_starts[core].add(outcome_known(attempt) ? latest[attempt] + 1 : cycle + 2);
+        entry_starts[attempt.stop][attempt.port].add(attempt.accept_cycle + 2);
+        entry_ends[attempt.stop][attempt.port].add(last_cycle + 1);
+      end
+      for (int core = 0; core < CORES; core++) begin
+        core_upper_starts[core].sort_values();
+        core_lower_starts[core].sort_values();
+        core_ends[core].sort_values();
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          entry_starts[stop][port].sort_values();
+          entry_ends[stop][port].sort_values();
+        end
+      end
+
+      foreach (by_key[key]) begin
+        check_tickets(by_key[key], held_retry);
+      end
+
+      // A core keeps a unit of quota for the port of its first quota retry until a request to
+      // that port is taken; meanwhile its other ports are held to QUOTA - 1.
+      for (int stop = 0; stop < STOPS; stop++) begin
+        bit keeping[8] = '{default: 1'b0};
+        bit [1:0] kept_port[8];
+        foreach (by_stop[stop][position]) begin
+          request_record attempt = by_stop[stop][position];
+          int slot = attempt.request.core[2:0];
+          if (!outcome_known(attempt)) begin
+            break;
+          end
+          margin[attempt] = (keeping[slot] && kept_port[slot] != attempt.port) ? 1 : 0;
+          if (attempt.retried && attempt.retry_cause == CAUSE_QUOTA && !keeping[slot]) begin
+            keeping[slot] = 1'b1;
+            kept_port[slot] = attempt.port;
+          end else if (!attempt.retried && keeping[slot] && kept_port[slot] == attempt.port) begin
+            keeping[slot] = 1'b0;
+          end
+        end
+      end
+
+      foreach (attempts[position]) begin
+        request_record attempt = attempts[position];
+        int core = attempt.stop * 8 + attempt.request.core[2:0];
+        bit over_quota = 1'b1;
+        bit under_quota = 1'b1;
+        bit space_free = 1'b1;
+        string name;
+
+        if (!outcome_known(attempt) || !margin.exists(attempt) || latest[attempt] - attempt.accept_cycle > 400) begin
+          continue;
+        end
+        for (longint decided = attempt.accept_cycle + 1; decided <= latest[attempt]; decided++) begin
+          int lowest;
+          int highest;
+          int free_entries = 4;
+          quota_between(decided, decided, lowest, highest);
+          over_quota &= count_at(core_lower_starts[core], core_ends[core], decided) >= highest - margin[attempt];
+          under_quota &= count_at(core_upper_starts[core], core_ends[core], decided) < lowest - margin[attempt];
+          for (int port = 0; port < PORTS; port++) begin
+            int used = count_at(entry_starts[attempt.stop][port], entry_ends[attempt.stop][port], decided);
+            free_entries -= (used > 2) ? used - 2 : 0;
+            if (port == attempt.port && used < 2) begin
+              free_entries += 2 - used;
+            end
+          end
+          space_free &= free_entries >= 2;
+        end
+        name = $sformatf("stop %0d core %0d id %0d, taken at %0d and decided by %0d", attempt.stop,
+                         attempt.request.core, attempt.request.id, attempt.accept_cycle, latest[attempt]);
+        if (!attempt.retried) begin
+          if (over_quota && first_faults()) begin
+            report($sformatf("%s: accepted with its core at its quota", name));
+          end
+        end else if (!held_retry.exists(attempt)) begin
+          if (attempt.retry_cause == CAUSE_QUOTA && under_quota && first_faults()) begin
+            report($sformatf("%s: retried for quota below its quota", name));
+          end
+          if (attempt.retry_cause == CAUSE_SPACE && over_quota && first_faults()) begin
+            report($sformatf("%s: retried for space, not for quota, with its core at its quota", name));
+          end
+          if (attempt.retry_cause == CAUSE_SPACE && space_free && first_faults()) begin
+            report($sformatf("%s: retried for space with two entries free for its port", name));
+          end
+        end
+      end
+      if (faults > 10) begin
+        report($sformatf("%0d faults in holds, quota and retries, the first ten shown", faults));
+      end
+      faults = 0;
+    endfunction
+
     // Core reset: everything in flight is abandoned
     function void abandon();
+      check_attempts();
+      attempts.delete();
+      for (int stop = 0; stop < STOPS; stop++) begin
+        resend_queue[stop].delete();
+      end
+      for (int core = 0; core < CORES; core++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          waiting_resends[core][port] = 0;
+        end
+      end
       abandoned += pending_count;
       for (int stop = 0; stop < STOPS; stop++) begin
         request_record outstanding[bit [15:0]] = pending[stop];
         foreach (outstanding[id]) begin
           if (outstanding[id].request.opcode == OP_STORE) begin
-            wbuf_busy[outstanding[id].request.wbuf] = 1'b0;
+            free_wbuf(outstanding[id].request.wbuf);
           end
         end
         pending[stop].delete();
-        last_accepted[stop].delete();
       end
       lines.delete();
       set_lines.delete();
       in_flight.delete();
       for (int core = 0; core < CORES; core++) begin
         core_outstanding[core] = 0;
+        for (int port = 0; port < PORTS; port++) begin
+          core_port_open[core][port] = 0;
+        end
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        retried_accept[stop] = -1;
       end
       pending_count = 0;
     endfunction
@@ -672,6 +1141,8 @@ package lst_ref_pkg;
     function void finish();
       int reads;
       int readers;
+
+      check_attempts();
 
       if (pending_count != 0) begin
         report($sformatf("%0d requests never completed", pending_count));

@@ -5,8 +5,17 @@ module lst_tb;
   import lst_ref_pkg::*;
 
   localparam int RESET_GRACE = 3;
+  localparam int CREDIT_TO_HEADER = 4;
   localparam int CLEAR_CYCLES = 64;
   localparam int CORE_UP_CYCLES = 300;
+
+  // Bounds and floors
+  localparam int RECORD_WAKE_CYCLES = 30;
+  localparam int RELEASE_WAIT_CYCLES = 500;
+  localparam int STARVE_CREDIT_CYCLES = 20;
+  localparam int STARVE_BOUND_CYCLES = 860;
+  localparam int FREE_STOPS_FLOOR = 750;
+  localparam int LONE_PORT_FLOOR = 500;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 2.37;
 
@@ -142,6 +151,7 @@ module lst_tb;
   logic [255:0] held_cpl_data = '0;
   bit ready_seen[STOPS] = '{default: 1'b0};
   bit first_ready_taken[STOPS] = '{default: 1'b0};
+  mesh_request_t first_ready_data[STOPS];
 
   function automatic void fail(string message);
     model.report(message);
@@ -152,7 +162,7 @@ module lst_tb;
     bit quiet_required;
 
     cycle++;
-    model.cycle = cycle;
+    model.tick(cycle);
     control_outputs = {mesh_req_ready, mesh_cpl_valid, cxl_req_valid, cxl_rwd_valid, cxl_ndr_credit,
                        cxl_drs_credit, cxl_lst_ready};
 
@@ -214,6 +224,7 @@ module lst_tb;
         if (mesh_req_ready[stop] === 1'b1 && !ready_seen[stop]) begin
           ready_seen[stop] = 1'b1;
           first_ready_taken[stop] = mesh_req_valid[stop] === 1'b1;
+          first_ready_data[stop] = mesh_req_data[112*stop +: 112];
         end
         if (mesh_req_valid[stop] === 1'b1 && mesh_req_ready[stop] === 1'b1) begin
           model.accept(stop, mesh_req_data[112*stop +: 112]);
@@ -502,11 +513,17 @@ module lst_tb;
     if (index == REG_QUOTA && data[5:0] > quota) begin
       quota = data[5:0];
     end
+    if (index == REG_QUOTA && data[5:0] < quota_floor) begin
+      quota_floor = data[5:0];
+    end
     ring_access(1'b1, index, data, ignored);
     case (index)
       REG_CONTROL: enable_known_zero = !data[0];
       REG_INTERLEAVE: interleave = data & 32'h37;
-      REG_QUOTA: quota = data[5:0];
+      REG_QUOTA: begin
+        quota = data[5:0];
+        quota_floor = data[5:0];
+      end
       default: ;
     endcase
   endtask
@@ -576,11 +593,12 @@ module lst_tb;
     end
   endtask
 
+  // Core c belongs to stop c[4:3], so a run's core number keeps only its low bits.
   function automatic void push(int stop, bit [39:0] line, bit [1:0] opcode, int core);
     mesh_request_t request = '0;
     request.line = line;
     request.opcode = opcode;
-    request.core = core[4:0];
+    request.core = {stop[1:0], core[2:0]};
     stimulus[stop].push_back(request);
   endfunction
 
@@ -680,6 +698,7 @@ module lst_tb;
     expect_register(REG_STATUS, 32'h1);
     interleave = 32'h20;
     quota = 16;
+    quota_floor = 16;
   endtask
 
   task automatic configure(bit [31:0] interleave_value, int quota_value, int records_value);
@@ -712,18 +731,195 @@ module lst_tb;
   endtask
 
   // Throughput over a steady window of streaming traffic
+  bit measuring = 1'b0;
+
   task automatic measure(string figure, int warmup, int window, output longint rate);
     longint start_lines;
     longint lines;
     cycles(warmup);
     start_lines = model.m2s_reads + model.m2s_writes;
+    measuring = 1'b1;
     cycles(window);
+    measuring = 1'b0;
     lines = model.m2s_reads + model.m2s_writes - start_lines;
     for (int stop = 0; stop < STOPS; stop++) begin
       check(stimulus[stop].size() != 0, $sformatf("stop %0d ran out of requests inside the window", stop));
     end
     rate = lines * 1000 / window;
     $display("FIGURE %s %0d", figure, rate);
+  endtask
+
+  // A burst of responses holds L0 while all four lanes of the bank fill. The lanes must then be
+  // served in turn, so the first sixteen new lines leave four on each port.
+  task automatic lane_turns(int bank);
+    bit [39:0] held[40];
+    bit [39:0] fresh[PORTS][12];
+    longint order[$];
+    int first[PORTS];
+
+    completion_ready_percent = 100;
+    for (int index = 0; index < 40; index++) begin
+      held[index] = pick_line(bank, random_range(63), index % PORTS);
+      hold_line[held[index]] = 1'b1;
+      push(index % STOPS, held[index], OP_LOAD, 8 * (index % STOPS) + index / STOPS % 8);
+    end
+    for (int index = 0; index < 40; index++) begin
+      wait_transactions(held[index], 1, 2000);
+    end
+    cycles(response_delay_max + 10);
+
+    // Fresh loads reach the lanes while the burst runs
+    foreach (held[index]) begin
+      hold_line.delete(held[index]);
+    end
+    cycles(10);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 12; index++) begin
+        fresh[port][index] = pick_line(bank, random_range(63), port);
+        push(port, fresh[port][index], OP_LOAD, 8 * port + index % 8);
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 12; index++) begin
+        wait_transactions(fresh[port][index], 1, 2000);
+        order.push_back({model.lines[fresh[port][index]].transactions[0].issue_cycle[61:0], 2'(port)});
+      end
+    end
+    order.sort();
+    first = '{default: 0};
+    for (int position = 0; position < 16; position++) begin
+      first[order[position][1:0]]++;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      check(first[port] >= 3, $sformatf("bank %0d: port %0d got %0d of the first 16 lines after a response burst",
+                                        bank, port, first[port]));
+    end
+    drain(5000);
+  endtask
+
+  // Three port-2 loads sleep in the retry queue, so port 2 has one free retry slot. A port-2 load
+  // and two port-1 loads wait behind a burst of responses, with the lane pointer past port 1. The
+  // lookups in L1 and L2 at the end of the burst are responses, not new requests, so the port-2
+  // load is admitted at once and must leave before the second port-1 load. Bursts of 16 to 23
+  // responses move the end of the burst against the pipeline.
+  task automatic admission_turns(int bank);
+    bit [39:0] written = pick_line(bank, random_range(63), 2);
+    bit [5:0] busy_set = set_of(written);
+
+    hold_line[written] = 1'b1;
+    push(0, written, OP_STORE, 0);
+    wait_transactions(written, 1, 1000);
+    for (int stop = 1; stop < STOPS; stop++) begin
+      push(stop, written, OP_LOAD, 8 * stop);
+    end
+    cycles(100);
+    expect_register(REG_BANK_RETRIES + bank, 3);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [39:0] burst[$];
+      bit [39:0] pointer;
+      bit [39:0] second_port;
+      bit [39:0] first_port[2];
+
+      // Burst lines on ports 0 and 3, then one port-1 load to set the lane pointer
+      for (int index = 0; index < 16 + trial; index++) begin
+        bit [39:0] line;
+        do line = pick_line(bank, random_range(63), 3 * (index % 2)); while (set_of(line) == busy_set);
+        burst.push_back(line);
+        hold_line[line] = 1'b1;
+        push(3 * (index % 2), line, OP_LOAD, 24 * (index % 2) + index / 2 % 8);
+      end
+      foreach (burst[index]) begin
+        wait_transactions(burst[index], 1, 1000);
+      end
+      do pointer = pick_line(bank, random_range(63), 1); while (set_of(pointer) == busy_set);
+      hold_line[pointer] = 1'b1;
+      push(1, pointer, OP_LOAD, 12);
+      wait_transactions(pointer, 1, 1000);
+      cycles(response_delay_max + 10);
+
+      // Release the burst and send the three loads into it
+      do second_port = pick_line(bank, random_range(63), 2); while (set_of(second_port) == busy_set);
+      foreach (first_port[index]) begin
+        do first_port[index] = pick_line(bank, random_range(63), 1); while (set_of(first_port[index]) == busy_set);
+      end
+      foreach (burst[index]) begin
+        hold_line.delete(burst[index]);
+      end
+      cycles(10);
+      push(2, second_port, OP_LOAD, 17);
+      push(1, first_port[0], OP_LOAD, 13);
+      push(1, first_port[1], OP_LOAD, 14);
+      wait_transactions(second_port, 1, 1000);
+      wait_transactions(first_port[1], 1, 1000);
+      check(model.lines[second_port].transactions[0].issue_cycle < model.lines[first_port[1]].transactions[0].issue_cycle,
+            $sformatf("bank %0d: an admitted port-2 load waited behind two port-1 loads (burst of %0d)", bank,
+                      burst.size()));
+      foreach (burst[index]) begin
+        wait_completed(burst[index], 1, 2000, "burst line did not complete");
+      end
+    end
+
+    hold_line.delete();
+    drain(5000);
+  endtask
+
+  // A store whose port holds no RwD credit waits in the port unit until the controller returns
+  // one. It must leave 12 cycles after its acceptance or on the fifth cycle after the credit's
+  // pulse, whichever is later. Each port takes credits 0 to 10 cycles after the store is accepted,
+  // so the credit meets the header on every stage of its way.
+  task automatic credit_turns();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int delay = 0; delay <= 10; delay++) begin
+        bit [39:0] first = pick_line(random_range(3), random_range(63), port);
+        bit [39:0] second = pick_line(random_range(3), random_range(63), port);
+        longint accept_cycle;
+        longint pulse_cycle;
+        longint expected;
+
+        stall_port[port] = 1'b1;
+        push(0, first, OP_STORE, 1);
+        wait_transactions(first, 1, 500);
+        push(0, second, OP_STORE, 2);
+        wait_accepted(model.accepted + 1, 500);
+        accept_cycle = model.lines[second].requests[0].accept_cycle;
+        cycles(delay);
+        stall_port[port] = 1'b0;
+        do @(posedge clk); while (cxl_rwd_credit[port] !== 1'b1);
+        pulse_cycle = cycle;
+        wait_transactions(second, 1, 500);
+        expected = (accept_cycle + 12 > pulse_cycle + CREDIT_TO_HEADER) ? accept_cycle + 12 : pulse_cycle + CREDIT_TO_HEADER;
+        check(model.lines[second].transactions[0].issue_cycle == expected,
+              $sformatf("port %0d: MemWr %0d cycles after acceptance with its credit %0d cycles after, expected %0d",
+                        port, model.lines[second].transactions[0].issue_cycle - accept_cycle, pulse_cycle - accept_cycle,
+                        expected - accept_cycle));
+        drain(2000);
+      end
+    end
+  endtask
+
+  // A core reset while every walk engine waits for completion credit. Nothing the engines held
+  // may come out after the reset.
+  task automatic walk_reset();
+    bit [39:0] line;
+
+    completion_ready_percent = 0;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 60; index++) begin
+        push(stop, {random_word(), 8'(random_word())}, OP_LOAD, 8 * stop + index % 8);
+      end
+    end
+    cycles(600);
+    core_reset(45);
+    completion_ready_percent = 100;
+    wait_ready();
+    configure(32'h20, 16, 128);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      stimulus[stop].delete();
+      push(stop, {random_word(), 8'(random_word())}, OP_LOAD, 8 * stop);
+    end
+    drain(3000);
   endtask
 
   // Runs
@@ -743,7 +939,7 @@ module lst_tb;
     // One uncontended load, mesh pin to CXL pin
     probe = {random_word(), 8'(random_word())};
     push(0, probe, OP_LOAD, 0);
-    wait_transactions(probe, 1, 500);
+    wait_transactions(probe, 1, RELEASE_WAIT_CYCLES);
     accept_cycle = model.lines[probe].requests[0].accept_cycle;
     latency = model.lines[probe].transactions[0].issue_cycle - accept_cycle;
     $display("FIGURE req_to_m2s_cycles %0d", latency);
@@ -792,6 +988,8 @@ module lst_tb;
     bit [39:0] line;
     request_record prefetch;
 
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
     configure(32'h20, 16, 128);
     response_delay_min = 5;
     response_delay_max = 60;
@@ -826,12 +1024,14 @@ module lst_tb;
     check(model.transaction_count(line) == 3, $sformatf("load, store, load of line %h made %0d transactions",
                                                           line, model.transaction_count(line)));
 
-    // A load behind a write, and a prefetch on a line in flight
+    // A prefetch from another stop once the write is out, and a load behind the write. The
+    // prefetch goes first, since a load waiting for the write would hold it back too.
     line = pick_line(random_range(3), random_range(63), -1);
     hold_line[line] = 1'b1;
     push(2, line, OP_STORE, 9);
-    push(2, line, OP_LOAD, 9);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     push(3, line, OP_PREFETCH, 10);
+    push(2, line, OP_LOAD, 9);
     cycles(300);
     check(model.transaction_count(line) == 1, "load did not wait behind the outstanding write");
     prefetch = request_of(line, OP_PREFETCH, 0);
@@ -885,11 +1085,11 @@ module lst_tb;
     hold_line.delete(ways[gap % WAYS]);
     cycles(gap);
     push(1, line, OP_LOAD, 1);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     cycles(100);
     check(model.transaction_count(line) == 1, $sformatf("gap %0d: the second load made its own read", gap));
     hold_line.delete(line);
-    wait_completed(line, 2, 500, "loads behind a woken retry waited for an unrelated response");
+    wait_completed(line, 2, RELEASE_WAIT_CYCLES, "loads behind a woken retry waited for an unrelated response");
     hold_line.delete();
     drain(3000);
   endtask
@@ -906,8 +1106,8 @@ module lst_tb;
     push(0, first, OP_STORE, 0);
     cycles(gap);
     push(0, second, OP_LOAD, 1);
-    wait_transactions(first, 1, 500);
-    wait_transactions(second, 1, 500);
+    wait_transactions(first, 1, RELEASE_WAIT_CYCLES);
+    wait_transactions(second, 1, RELEASE_WAIT_CYCLES);
     check(model.lines[first].transactions[0].tag != model.lines[second].transactions[0].tag,
           $sformatf("gap %0d: two allocations took one way", gap));
     hold_line.delete((gap % 2) ? first : second);
@@ -924,7 +1124,7 @@ module lst_tb;
 
     hold_line[line] = 1'b1;
     push(0, line, OP_LOAD, 0);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     push(1, line, OP_STORE, 1);
     cycles(gap);
     push(2, line, OP_PREFETCH, 2);
@@ -942,8 +1142,8 @@ module lst_tb;
     end
     read_done = model.lines[line].transactions[0].response_cycle;
     hold_line[line] = 1'b1;
-    wait_transactions(line, 2, 500);
-    wait_completed(line, 2, 500, "prefetch did not complete while the write was held");
+    wait_transactions(line, 2, RELEASE_WAIT_CYCLES);
+    wait_completed(line, 2, RELEASE_WAIT_CYCLES, "prefetch did not complete while the write was held");
     check(prefetch != null && prefetch.complete_cycle >= 0 && prefetch.nofill, "prefetch behind a store was filled");
     if (gap >= 2 && prefetch != null) begin
       check(prefetch.complete_cycle > read_done, $sformatf("gap %0d: prefetch completed before the store allocated", gap));
@@ -965,7 +1165,7 @@ module lst_tb;
       push(0, pick_line(random_range(3), random_range(63), -1), OP_LOAD, 3);
     end
     push(0, line, OP_PREFETCH, 2);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     cycles(20);
     prefetch = request_of(line, OP_PREFETCH, 0);
     check(prefetch != null && prefetch.complete_cycle < 0, $sformatf("gap %0d: prefetch passed the retrying load", gap));
@@ -975,8 +1175,8 @@ module lst_tb;
     end
     write_done = model.lines[line].transactions[0].response_cycle;
     hold_line[line] = 1'b1;
-    wait_transactions(line, 2, 500);
-    wait_completed(line, 2, 500, "store and prefetch did not complete while the read was held");
+    wait_transactions(line, 2, RELEASE_WAIT_CYCLES);
+    wait_completed(line, 2, RELEASE_WAIT_CYCLES, "store and prefetch did not complete while the read was held");
     check(prefetch.complete_cycle > write_done && prefetch.nofill,
           $sformatf("gap %0d: prefetch completed at %0d (no-fill %0d), the NDR that lets the load allocate at %0d",
                     gap, prefetch.complete_cycle, prefetch.nofill, write_done));
@@ -994,7 +1194,7 @@ module lst_tb;
     for (int index = 0; index < 128; index++) begin
       held[index] = pick_line(bank, index % 64, 1);
       hold_line[held[index]] = 1'b1;
-      push(index % STOPS, held[index], (index == 77) ? OP_STORE : OP_LOAD, index % CORES);
+      push(index % STOPS, held[index], (index == 77) ? OP_STORE : OP_LOAD, index / STOPS);
     end
     for (int index = 0; index < 128; index++) begin
       wait_transactions(held[index], 1, 4000);
@@ -1002,7 +1202,7 @@ module lst_tb;
     foreach (extra[index]) begin
       extra[index] = pick_line(bank, (5 * index) % 64, 1);
       hold_line[extra[index]] = 1'b1;
-      push(index % STOPS, extra[index], OP_LOAD, index % CORES);
+      push(index % STOPS, extra[index], OP_LOAD, index / STOPS);
     end
     cycles(200);
     issued = 0;
@@ -1015,7 +1215,7 @@ module lst_tb;
     for (int index = 0; index < 12; index++) begin
       int waited = 0;
       hold_line.delete(held[index]);
-      wait_completed(held[index], 1, 500, "held line did not complete on release");
+      wait_completed(held[index], 1, RELEASE_WAIT_CYCLES, "held line did not complete on release");
       do begin
         @(posedge clk);
         waited++;
@@ -1023,9 +1223,9 @@ module lst_tb;
         foreach (extra[position]) begin
           issued += model.transaction_count(extra[position]);
         end
-      end while (issued < index + 1 && waited < 30);
-      check(issued == index + 1, $sformatf("%0d waiting loads went out 30 cycles after record %0d was freed", issued,
-                                           index + 1));
+      end while (issued < index + 1 && waited < RECORD_WAKE_CYCLES);
+      check(issued == index + 1, $sformatf("%0d waiting loads went out %0d cycles after record %0d was freed", issued,
+                                           RECORD_WAKE_CYCLES, index + 1));
     end
 
     // The rest are freed in bursts, a few cycles apart.
@@ -1059,8 +1259,8 @@ module lst_tb;
       end
 
       // Prefetches go first, since a request never passes a waiting one to its line.
-      push(2, ninth, OP_PREFETCH, 14);
-      push(3, ways[3], OP_PREFETCH, 15);
+      push(2, ninth, OP_PREFETCH, 17);
+      push(3, ways[3], OP_PREFETCH, 24);
       cycles(200);
       record = request_of(ninth, OP_PREFETCH, 0);
       check(record != null && record.complete_cycle >= 0 && record.nofill,
@@ -1068,22 +1268,22 @@ module lst_tb;
       record = request_of(ways[3], OP_PREFETCH, 0);
       check(record != null && record.complete_cycle >= 0 && record.nofill,
             "prefetch to a line in flight did not complete with no-fill");
-      push(0, ninth, OP_LOAD, 12);
-      push(1, ninth, OP_STORE, 13);
+      push(0, ninth, OP_LOAD, 2);
+      push(1, ninth, OP_STORE, 11);
       cycles(300);
       check(model.transaction_count(ninth) == 0, "ninth line of a full set got an M2S transaction");
       expect_register(REG_BANK_LINES + bank, WAYS);
       expect_register(REG_BANK_RETRIES + bank, 2);
-      expect_register(REG_CORE_COUNT + 12, 1);
-      expect_register(REG_CORE_COUNT + 13, 1);
-      expect_register(REG_CORE_COUNT + 14, 0);
+      expect_register(REG_CORE_COUNT + 2, 1);
+      expect_register(REG_CORE_COUNT + 11, 1);
+      expect_register(REG_CORE_COUNT + 17, 0);
 
       // One response frees a way for the waiting load, and the store follows it. No completion
       // may move meanwhile, so a retry that wrongly waits for a freed record never wakes.
       hold_line[ninth] = 1'b1;
       completion_ready_percent = 0;
       hold_line.delete(ways[(round * 5) % WAYS]);
-      wait_transactions(ninth, 1, 500);
+      wait_transactions(ninth, 1, RELEASE_WAIT_CYCLES);
       completion_ready_percent = 100;
       cycles(100);
       check(model.transaction_count(ninth) == 1, "store to the ninth line passed the waiting load");
@@ -1092,7 +1292,7 @@ module lst_tb;
       check(model.transaction_count(ninth) == 2, "ninth line did not get a read and then a write");
       expect_register(REG_BANK_LINES + bank, 0);
       expect_register(REG_BANK_RETRIES + bank, 0);
-      ring_read(REG_CORE_COUNT + 12, value);
+      ring_read(REG_CORE_COUNT + 2, value);
       check(value == 0, "core count did not fall after the completions");
 
       // Four loads of one port wait in the retry queue of a full set.
@@ -1110,6 +1310,12 @@ module lst_tb;
 
     for (int round = 0; round < 12; round++) begin
       retry_slots(round % 4);
+    end
+
+    // Lane order and admission after a response burst
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_turns(bank);
+      admission_turns(bank);
     end
   endtask
 
@@ -1136,7 +1342,7 @@ module lst_tb;
       end
     end
     foreach (reads[index]) begin
-      wait_transactions(reads[index], 1, 500);
+      wait_transactions(reads[index], 1, RELEASE_WAIT_CYCLES);
     end
     cycles(50);
     foreach (reads[index]) begin
@@ -1148,7 +1354,7 @@ module lst_tb;
       hold_line.delete(reads[index]);
     end
     foreach (reads[index]) begin
-      wait_transactions(reads[index], 2, 500);
+      wait_transactions(reads[index], 2, RELEASE_WAIT_CYCLES);
     end
     foreach (asleep[index]) begin
       check(model.transaction_count(asleep[index]) == 0, "load to a held full set went out");
@@ -1167,12 +1373,12 @@ module lst_tb;
     push(0, asleep, OP_LOAD, 20);
     hold_line[line] = 1'b1;
     push(1, line, OP_LOAD, 21);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     push(2, line, OP_STORE, 22);
     cycles(100);
     check(model.transaction_count(line) == 1, "store went out while the read was in flight");
     hold_line.delete(line);
-    wait_transactions(line, 2, 500);
+    wait_transactions(line, 2, RELEASE_WAIT_CYCLES);
     check(model.transaction_count(asleep) == 0, "load to a full set went out while the set was held");
     hold_line.delete();
     drain(3000);
@@ -1226,7 +1432,7 @@ module lst_tb;
     ring_write(REG_RECORDS, 1);
     hold_line[held] = 1'b1;
     push(0, held, OP_LOAD, 1);
-    wait_transactions(held, 1, 500);
+    wait_transactions(held, 1, RELEASE_WAIT_CYCLES);
     push(1, line, OP_STORE, 2);
     for (int index = 0; index < gap; index++) begin
       push(1, pick_line(random_range(3), random_range(63), -1), OP_LOAD, 3);
@@ -1235,7 +1441,7 @@ module lst_tb;
     cycles(150);
     check(model.transaction_count(line) == 0, "a request went out with the port's only record in use");
     hold_line.delete(held);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     check(model.lines[line].transactions[0].write, $sformatf("gap %0d: the load allocated ahead of the older store", gap));
     drain(3000);
   endtask
@@ -1259,6 +1465,8 @@ module lst_tb;
     bit [39:0] pool[48];
     bit [31:0] retries;
 
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
     configure(32'h20, 16, 128);
     response_delay_min = 10;
     response_delay_max = 80;
@@ -1272,7 +1480,7 @@ module lst_tb;
     end
     for (int stop = 0; stop < STOPS; stop++) begin
       for (int index = 0; index < 900; index++) begin
-        push(stop, pool[random_range(47)], random_opcode(50, 30, 15), 4 * random_range(7) + stop);
+        push(stop, pool[random_range(47)], random_opcode(50, 30, 15), 8 * stop + random_range(7));
       end
     end
     cycles(2000);
@@ -1281,6 +1489,92 @@ module lst_tb;
       check(retries <= 16, $sformatf("bank %0d reports %0d retries", bank, retries));
     end
     drain(40000);
+    starvation();
+  endtask
+
+  bit feeding = 1'b0;
+
+  // Mesh accept of the attempt of a line that has gone 20 cycles without a retry completion,
+  // or -1. A retry completion leaves within a few cycles of its decision when every completion
+  // is taken at once.
+  function automatic longint taken_at(bit [39:0] line);
+    if (!model.lines.exists(line)) begin
+      return -1;
+    end
+    foreach (model.lines[line].requests[position]) begin
+      if (model.lines[line].requests[position].accept_cycle + 20 <= cycle) begin
+        return model.lines[line].requests[position].accept_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One core of stop 0 is retried for space while five others keep the stop's entries of port p
+  // full, and the port gets one M2S credit every 20 cycles. Whatever its resend delay, the core
+  // must be taken within the bound that the specification derives for this case.
+  task automatic starvation();
+    int port = random_range(3);
+    int victim = 7;
+    int delays[4] = '{4, 40, 150, 400};
+
+    ring_write(REG_QUOTA, 63);
+    completion_ready_percent = 100;
+    resend_delay_min = 20;
+    resend_delay_max = 40;
+    stall_port[port] = 1'b1;
+    for (int index = 0; index < 130; index++) begin
+      push(0, pick_line(random_range(3), random_range(63), port), OP_LOAD, 1 + index % 5);
+    end
+    wait_retried(1, 3000);
+
+    // Credits trickle in, and new requests of the five cores keep about twelve waiting to be sent again.
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        stall_port[port] = 1'b1;
+        cycles(STARVE_CREDIT_CYCLES - 1);
+        stall_port[port] = 1'b0;
+        cycles(1);
+      end
+      while (feeding) begin
+        if (stimulus[0].size() == 0 && model.stop_pending(0) - model.stop_taken(0) < 12) begin
+          push(0, pick_line(random_range(3), random_range(63), port), OP_LOAD, 1 + random_range(4));
+        end
+        cycles(1);
+      end
+    join_none
+
+    foreach (delays[round]) begin
+      bit [39:0] line = pick_line(random_range(3), random_range(63), port);
+      longint first_retry;
+      int waited = 0;
+      longint bound = STARVE_BOUND_CYCLES + delays[round];
+
+      for (int index = 0; index < 100; index++) begin
+        resend_script[victim].push_back(delays[round]);
+      end
+      push(0, line, OP_LOAD, victim);
+      wait_retried(victim, 1000);
+      first_retry = cycle;
+      while (taken_at(line) < 0 && waited < bound + 20) begin
+        @(posedge clk);
+        waited++;
+      end
+      resend_script[victim].delete();
+      $display("resend delay %0d: taken %0d cycles after the first retry, %0d retries", delays[round],
+               (taken_at(line) < 0) ? -1 : taken_at(line) - first_retry, model.core_retries[victim]);
+      check(taken_at(line) >= 0 && taken_at(line) - first_retry <= bound,
+            $sformatf("a core with resend delay %0d was not taken within %0d cycles while others kept its port full",
+                      delays[round], bound));
+    end
+    feeding = 1'b0;
+    cycles(STARVE_CREDIT_CYCLES);
+    stall_port[port] = 1'b0;
+    resend_delay_min = 2;
+    resend_delay_max = 20;
+    completion_ready_percent = 80;
+    drain(20000);
+    ring_write(REG_QUOTA, 16);
   endtask
 
   // One port without M2S credit while the other three keep streaming
@@ -1311,7 +1605,8 @@ module lst_tb;
     completions = model.stop_completions[1] + model.stop_completions[2] + model.stop_completions[3] -
                   start_completions;
     $display("FIGURE stall_other_lines_per_kcycle %0d", completions * 1000 / 3000);
-    check(completions * 1000 / 3000 >= 1000, "the three free ports fell below 1000 lines per kcycle");
+    check(completions * 1000 / 3000 >= FREE_STOPS_FLOOR,
+          $sformatf("the three stops that avoid the stalled port fell below %0d lines per kcycle", FREE_STOPS_FLOOR));
     for (int stop = 1; stop < STOPS; stop++) begin
       check(stimulus[stop].size() != 0, $sformatf("stop %0d ran out of requests during the stall", stop));
     end
@@ -1336,37 +1631,92 @@ module lst_tb;
     start_completions = model.stop_completions[0];
     cycles(1000);
     completions = model.stop_completions[0] - start_completions;
-    $display("free lane %0d lines per kcycle", completions);
-    check(completions >= 250, $sformatf("the one free port completed %0d lines in 1000 cycles", completions));
+    $display("FIGURE lone_port_lines_per_kcycle %0d", completions);
+    check(completions >= LONE_PORT_FLOOR, $sformatf("the one free port completed %0d lines in 1000 cycles", completions));
     for (int port = 0; port < PORTS; port++) begin
       stall_port[port] = 1'b0;
     end
     drain(30000);
 
     stall_reach();
+    held_core_other_ports();
     stalled_port_stores();
     woken_store_full_queue();
   endtask
 
-  // Port 0 without credit while every stop sends lines of all four ports through bank 0. The stop
-  // queues are shared by the ports, so the stall reaches the other ports; the figure says how far.
-  task automatic stall_reach();
+  // Lines of ports 1 to 3 completed over 2,000 cycles while every stop sends lines of all four
+  // ports through bank 0, with or without port 0 out of credit
+  task automatic other_ports_rate(bit [39:0] lines[STOPS][$], bit stall, output longint rate);
     longint start_completions;
     longint completions;
 
     for (int stop = 0; stop < STOPS; stop++) begin
-      for (int index = 0; index < 1000; index++) begin
-        push(stop, pick_line(0, random_range(63), random_range(3)), OP_LOAD, 8 * stop + index % 8);
+      foreach (lines[stop][index]) begin
+        push(stop, lines[stop][index], OP_LOAD, 8 * stop + index % 8);
       end
     end
-    stall_port[0] = 1'b1;
+    stall_port[0] = stall;
     cycles(500);
     start_completions = model.port_completions[1] + model.port_completions[2] + model.port_completions[3];
     cycles(2000);
     completions = model.port_completions[1] + model.port_completions[2] + model.port_completions[3] - start_completions;
-    $display("FIGURE stall_other_ports_lines_per_kcycle %0d", completions * 1000 / 2000);
+    rate = completions * 1000 / 2000;
     stall_port[0] = 1'b0;
     drain(20000);
+  endtask
+
+  // Port 0 stalled must leave the other ports at 90% or more of what the same workload gives them
+  // without the stall.
+  task automatic stall_reach();
+    bit [39:0] lines[STOPS][$];
+    longint free_rate;
+    longint stall_rate;
+
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 1000; index++) begin
+        lines[stop].push_back(pick_line(0, random_range(63), random_range(3)));
+      end
+    end
+    other_ports_rate(lines, 1'b0, free_rate);
+    other_ports_rate(lines, 1'b1, stall_rate);
+    $display("FIGURE nostall_other_ports_lines_per_kcycle %0d", free_rate);
+    $display("FIGURE stall_other_ports_lines_per_kcycle %0d", stall_rate);
+    check(stall_rate * 10 >= free_rate * 9,
+          $sformatf("ports 1 to 3 carried %0d lines per kcycle with port 0 stalled, under 90%% of %0d without",
+                    stall_rate, free_rate));
+  endtask
+
+  // A core's port-0 request is retried and its next one to port 0 is held, while its requests to
+  // the other ports are taken and complete.
+  task automatic held_core_other_ports();
+    int core = 6;
+    bit [39:0] stalled[3];
+    bit [39:0] others[30];
+
+    hold_back_new = 1'b0;
+    fill_port(0, 0);
+    stalled[0] = pick_line(random_range(3), random_range(63), 0);
+    stalled[1] = pick_line(random_range(3), random_range(63), 0);
+    push(0, stalled[0], OP_LOAD, core);
+    push(0, stalled[1], OP_STORE, core);
+    foreach (others[index]) begin
+      others[index] = pick_line(random_range(3), random_range(63), 1 + index % 3);
+      push(0, others[index], random_opcode(60, 40, 0), core);
+    end
+    stalled[2] = pick_line(random_range(3), random_range(63), 0);
+    push(0, stalled[2], OP_LOAD, core);
+    cycles(800);
+    foreach (others[index]) begin
+      check(completed_of(others[index]) == 1, "a core's request to a free port waited behind its held port-0 requests");
+    end
+    foreach (stalled[index]) begin
+      check(model.transaction_count(stalled[index]) == 0, "a request went out on a port without credit");
+    end
+    check(model.core_cause_retries[core][CAUSE_SPACE] != 0 && model.core_cause_retries[core][CAUSE_HOLD] != 0,
+          "the core's port-0 requests were not retried for space and then held");
+    stall_port[0] = 1'b0;
+    drain(10000);
+    hold_back_new = 1'b1;
   endtask
 
   // Twenty stores to one line held in flight on a stalled port fill that port's retry slots; the
@@ -1378,7 +1728,7 @@ module lst_tb;
 
     hold_line[line] = 1'b1;
     push(0, line, OP_LOAD, 0);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     stall_port[port] = 1'b1;
     for (int index = 0; index < 20; index++) begin
       push(index % 2, line, OP_STORE, 1 + index % 4);
@@ -1403,7 +1753,7 @@ module lst_tb;
 
     hold_line[line] = 1'b1;
     push(0, line, OP_LOAD, 0);
-    wait_transactions(line, 1, 500);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
     push(1, line, OP_STORE, 1);
     cycles(50);
     stall_port[port] = 1'b1;
@@ -1475,8 +1825,7 @@ module lst_tb;
     bit [39:0] held[12];
     bit [39:0] blocked[3];
     int stalled_core = 5;
-    longint start;
-    bit [31:0] value;
+    longint retries_before;
 
     configure(32'h20, 16, 128);
     response_delay_min = 20;
@@ -1526,9 +1875,9 @@ module lst_tb;
     $display("dropped responses %0d", model.dropped);
     check(model.dropped >= 80, $sformatf("only %0d responses were dropped", model.dropped));
 
-    // A core at its quota holds its stop
+    // A core at its quota: the requests beyond it are retried, and sent again until they are taken
     ring_write(REG_QUOTA, 4);
-    start = model.accepted;
+    retries_before = model.core_retries[stalled_core];
     foreach (held[index]) begin
       held[index] = pick_line(random_range(3), random_range(63), -1);
       hold_line[held[index]] = 1'b1;
@@ -1536,11 +1885,9 @@ module lst_tb;
     end
     push(0, {random_word(), 8'(random_word())}, OP_LOAD, 7);
     for (int index = 0; index < 16; index++) begin
-      push(1, {random_word(), 8'(random_word())}, OP_LOAD, 16 + index % 4);
+      push(1, {random_word(), 8'(random_word())}, OP_LOAD, 8 + index % 4);
     end
     cycles(600);
-    check(model.stop_pending(0) == 5 || model.stop_pending(0) == 6,
-          $sformatf("stop 0 took %0d requests of a core with quota 4", model.stop_pending(0)));
     check(model.stop_pending(1) == 0, "another core's requests did not complete");
     begin
       int transactions = 0;
@@ -1549,24 +1896,236 @@ module lst_tb;
       end
       check(transactions == 4, $sformatf("core at quota 4 got %0d lines out", transactions));
     end
+    check(model.core_retries[stalled_core] - retries_before >= 40,
+          $sformatf("a core at its quota was retried only %0d times in 600 cycles", model.core_retries[stalled_core] - retries_before));
     expect_register(REG_CORE_COUNT + stalled_core, 4);
     hold_line.delete();
     drain(5000);
+    expect_register(REG_CORE_COUNT + stalled_core, 0);
 
-    // QUOTA 0 admits nothing
+    // QUOTA 0 retries every request
     ring_write(REG_QUOTA, 0);
+    retries_before = model.core_retries[17];
     foreach (blocked[index]) begin
       blocked[index] = {random_word(), 8'(random_word())};
-      push(2, blocked[index], OP_LOAD, 9);
+      push(2, blocked[index], OP_LOAD, 17);
     end
     cycles(500);
-    check(model.stop_pending(2) <= 2, "quota 0 admitted more than the input register holds");
     foreach (blocked[index]) begin
       check(model.transaction_count(blocked[index]) == 0, "a request went out under quota 0");
     end
-    expect_register(REG_CORE_COUNT + 9, 0);
+    check(model.core_retries[17] - retries_before >= 20, "requests under quota 0 were not retried again and again");
+    expect_register(REG_CORE_COUNT + 17, 0);
     ring_write(REG_QUOTA, 16);
     drain(3000);
+
+    quota_and_space();
+    for (int gap = 0; gap < 2; gap++) begin
+      ticket_order(gap * 40);
+    end
+    quota_keep();
+
+    // A store that waits for its credit, and a core reset with the walk engines stalled
+    credit_turns();
+    walk_reset();
+  endtask
+
+  // First presentation of a line's request that was retried, or -1
+  function automatic longint first_retry_of(bit [39:0] line);
+    foreach (model.attempts[position]) begin
+      if (model.attempts[position].request.line == line && model.attempts[position].retried) begin
+        return model.attempts[position].retry_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // At QUOTA 1 a core streams loads to port 1, and its second load, to port 0, is the first to be
+  // retried for quota. Every retry of the core is sent again only after 100 cycles. Once the port-0
+  // load has been retried, only the port-1 load already in flight may complete before it is
+  // taken; without the kept unit every completion would go to the next port-1 load.
+  task automatic quota_keep();
+    int core = 12;
+    bit [39:0] kept = pick_line(random_range(3), random_range(63), 0);
+    bit [39:0] others[40];
+    longint retried_at = -1;
+    longint taken;
+    int passed = 0;
+    int waited = 0;
+
+    ring_write(REG_QUOTA, 1);
+    for (int index = 0; index < 200; index++) begin
+      resend_script[core].push_back(100);
+    end
+    foreach (others[index]) begin
+      others[index] = pick_line(random_range(3), random_range(63), 1);
+      push(1, others[index], OP_LOAD, core);
+      if (index == 0) begin
+        push(1, kept, OP_LOAD, core);
+      end
+    end
+    while ((retried_at = first_retry_of(kept)) < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(retried_at >= 0, "the port-0 load of a core at QUOTA 1 was never retried");
+    waited = 0;
+    while (taken_at(kept) < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken = taken_at(kept);
+    foreach (others[index]) begin
+      line_record owner = model.lines.exists(others[index]) ? model.lines[others[index]] : null;
+      if (owner != null && owner.requests.size() != 0 && owner.requests[0].complete_cycle > retried_at &&
+          (taken < 0 || owner.requests[0].complete_cycle < taken)) begin
+        passed++;
+      end
+    end
+    $display("kept unit: port-0 load taken %0d cycles after its first retry, %0d port-1 loads completed meanwhile",
+             (taken < 0) ? -1 : taken - retried_at, passed);
+    check(taken >= 0 && passed <= 1,
+          $sformatf("%0d younger port-1 loads of the core completed while its port-0 load waited for a unit", passed));
+    drain(10000);
+    resend_script[core].delete();
+    ring_write(REG_QUOTA, 16);
+  endtask
+
+  // Port p of every stop fills up: it gets no M2S credit, and cores 1 to 4 of every stop send it
+  // 400 loads, more than its queues downstream and the stops' pools hold even at QUOTA 16.
+  // Returns once the stop has retried one of them for space.
+  task automatic fill_port(int stop, int port);
+    longint space_before = model.cause_retries[stop][CAUSE_SPACE];
+    int waited = 0;
+
+    stall_port[port] = 1'b1;
+    for (int source = 0; source < STOPS; source++) begin
+      for (int index = 0; index < 100; index++) begin
+        push(source, pick_line(random_range(3), random_range(63), port), OP_LOAD, 8 * source + 1 + index % 4);
+      end
+    end
+    while (model.cause_retries[stop][CAUSE_SPACE] == space_before && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited < 3000, $sformatf("stop %0d never ran out of entries for port %0d", stop, port));
+  endtask
+
+  task automatic wait_retried(int core, int limit);
+    longint retries_at_start = model.core_retries[core];
+    int waited = 0;
+    while (model.core_retries[core] == retries_at_start && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited < limit, $sformatf("core %0d was not retried within %0d cycles", core, limit));
+  endtask
+
+  // A core at its quota whose port is also full is retried for quota, then for space once a
+  // completion lowers its count, and is taken once the port moves again. A store and a load of
+  // one core to one line, retried back to back (the store for quota or for space, the load held
+  // behind it), are taken in that order although the load is sent again long before the store.
+  task automatic quota_and_space();
+    int port = random_range(3);
+    int other_port = (port + 1 + random_range(2)) % PORTS;
+    int core = 5;
+    int spare_core = 6;
+    bit [39:0] own[16];
+    bit [39:0] waiting = pick_line(random_range(3), random_range(63), port);
+    bit [39:0] quota_line = pick_line(random_range(3), random_range(63), other_port);
+    bit [39:0] space_line = pick_line(random_range(3), random_range(63), port);
+    longint quota_before;
+    longint space_before;
+    bit [31:0] value;
+
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
+    foreach (own[index]) begin
+      own[index] = pick_line(random_range(3), random_range(63), (port + 1 + index % 3) % PORTS);
+      hold_line[own[index]] = 1'b1;
+      push(0, own[index], OP_LOAD, core);
+    end
+    wait_accepted(model.accepted + 16, 1000);
+    fill_port(0, port);
+
+    quota_before = model.core_cause_retries[core][CAUSE_QUOTA];
+    push(0, waiting, OP_LOAD, core);
+    wait_retried(core, 1000);
+    cycles(300);
+    check(model.core_cause_retries[core][CAUSE_QUOTA] - quota_before >= 10,
+          $sformatf("a core at its quota was retried for quota %0d times in 300 cycles",
+                    model.core_cause_retries[core][CAUSE_QUOTA] - quota_before));
+    expect_register(REG_CORE_COUNT + core, 16);
+
+    // One completion lowers the count while the port is still full.
+    space_before = model.core_cause_retries[core][CAUSE_SPACE];
+    hold_line.delete(own[0]);
+    wait_completed(own[0], 1, RELEASE_WAIT_CYCLES, "a held line did not complete on release");
+    cycles(200);
+    check(model.transaction_count(waiting) == 0, "a request went out on a port without credit");
+    check(model.core_cause_retries[core][CAUSE_SPACE] != space_before, "the core below its quota was not retried for space");
+    expect_register(REG_CORE_COUNT + core, 15);
+
+    // The core keeps a unit for port p through the space retries, so a store to another port is
+    // retried for quota at 15, one under QUOTA.
+    quota_before = model.core_cause_retries[core][CAUSE_QUOTA];
+    resend_script[core] = '{300, 3};
+    push(0, quota_line, OP_STORE, core);
+    push(0, quota_line, OP_LOAD, core);
+    resend_script[spare_core] = '{300, 3};
+    push(0, space_line, OP_STORE, spare_core);
+    push(0, space_line, OP_LOAD, spare_core);
+    cycles(200);
+    check(model.transaction_count(quota_line) == 0 && model.transaction_count(space_line) == 0,
+          "a store went out while its core kept a unit for another port or its port was full");
+    check(model.core_cause_retries[core][CAUSE_QUOTA] != quota_before,
+          "a request to another port was not retried for quota one under QUOTA while the core kept a unit");
+    expect_register(REG_CORE_COUNT + core, 15);
+
+    stall_port[port] = 1'b0;
+    hold_line.delete();
+    drain(10000);
+    resend_script[core].delete();
+    resend_script[spare_core].delete();
+    check(model.transaction_count(quota_line) == 2 && model.lines[quota_line].transactions[0].write,
+          "a load held behind a store retried for quota was taken ahead of it");
+    check(model.transaction_count(space_line) == 2 && model.lines[space_line].transactions[0].write,
+          "a load held behind a store retried for space was taken ahead of it");
+    ring_read(REG_CORE_COUNT + core, value);
+    check(value == 0, $sformatf("core count %0d after everything completed", value));
+    resend_in_order = 1'b1;
+    hold_back_new = 1'b1;
+  endtask
+
+  // Three stores A, B and C of one core to one line. A is retried for space and B is held; A is
+  // taken and completes, then C is sent, after a gap, while B's resend is still far off. The
+  // ticket must hold C back until B is taken.
+  task automatic ticket_order(int gap);
+    int port = random_range(3);
+    int core = 7;
+    bit [39:0] line = pick_line(random_range(3), random_range(63), port);
+
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
+    fill_port(0, port);
+    push(0, line, OP_STORE, core);
+    push(0, line, OP_STORE, core);
+    resend_script[core] = '{20, 900};
+    cycles(200);
+    stall_port[port] = 1'b0;
+    wait_completed(line, 1, 3000, "the first store did not complete");
+    cycles(gap);
+    push(0, line, OP_STORE, core);
+    drain(10000);
+    resend_script[core].delete();
+    resend_in_order = 1'b1;
+    hold_back_new = 1'b1;
+    check(model.transaction_count(line) == 3, $sformatf("three stores made %0d transactions", model.transaction_count(line)));
+    for (int index = 1; index < model.transaction_count(line); index++) begin
+      check(model.lines[line].transactions[index].store.first_accept_cycle >
+            model.lines[line].transactions[index - 1].store.first_accept_cycle,
+            $sformatf("gap %0d: store %0d of one core to one line was taken out of order", gap, index));
+    end
   endtask
 
   // Core reset alone, twice, in mid-traffic
@@ -1575,8 +2134,13 @@ module lst_tb;
     // The controllers leave reset at different times, one long after the tracker's table clear.
     ctl_ready_delay = '{4, 150, 400, 30};
     credit_return_delay = 40;
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
     for (int round = 0; round < 2; round++) begin
       bit [39:0] stale[4];
+      longint retries_before;
+      int waited;
+      resend_t leftover;
 
       configure(32'h21 + round, 20 + round, 100);
       response_delay_min = 20;
@@ -1591,8 +2155,43 @@ module lst_tb;
           push(stop, {random_word(), 8'(random_word())}, random_opcode(50, 40, 10), random_range(CORES - 1));
         end
       end
-      cycles(1500 + random_range(500));
-      core_reset(45 + random_range(30));
+      cycles(1200 + random_range(500));
+
+      // Retries are in flight at the reset: port 1 runs out of credit, and stop 0 is left with
+      // resends only. A stop that has nothing on its port once the reset has emptied the resend
+      // queues gets one of its retried loads back, so that it presents a resend through the reset.
+      retries_before = model.retries;
+      stall_port[1] = 1'b1;
+      cycles(300);
+      stimulus[0].delete();
+      waited = 0;
+      leftover.request = '0;
+      while (waited < 2000) begin
+        foreach (resend_queue[0][position]) begin
+          if (resend_queue[0][position].request.opcode == OP_LOAD) begin
+            leftover = resend_queue[0][position];
+          end
+        end
+        if (leftover.request.opcode == OP_LOAD && leftover.request.line != 0) begin
+          break;
+        end
+        @(posedge clk);
+        waited++;
+      end
+      check(waited < 2000, "stop 0 had no retried load before the reset");
+      check(model.retries - retries_before >= 50,
+            $sformatf("only %0d retries in the 300 cycles before the reset", model.retries - retries_before));
+      fork
+        core_reset(45 + random_range(30));
+        begin
+          cycles(5);
+          if (mesh_req_valid[0] !== 1'b1) begin
+            leftover.due = cycle;
+            resend_queue[0].push_back(leftover);
+            waiting_resends[leftover.request.core][port_of(leftover.request.line, interleave)]++;
+          end
+        end
+      join
 
       // The held lines are asked for again, from a table that must have been cleared.
       for (int stop = 0; stop < STOPS; stop++) begin
@@ -1612,9 +2211,23 @@ module lst_tb;
         check(ready_seen[stop] && first_ready_taken[stop],
               $sformatf("stop %0d: no request taken in the first cycle of ready", stop));
       end
+      check(first_ready_data[0][73], "stop 0 did not send a resend in the first cycle of ready");
       drain(20000);
       for (int stop = 0; stop < STOPS; stop++) begin
         check(model.transaction_count(stale[stop]) == 1, "a line in flight at reset did not go out again");
+      end
+
+      // Holds and tickets start afresh: the first request of every stop, a resend from before the
+      // reset on stop 0, is taken.
+      for (int stop = 0; stop < STOPS; stop++) begin
+        foreach (model.attempts[position]) begin
+          if (model.attempts[position].stop == stop) begin
+            check(!model.attempts[position].retried,
+                  $sformatf("stop %0d: the first request after the reset was retried with cause %0d", stop,
+                            model.attempts[position].retry_cause));
+            break;
+          end
+        end
       end
     end
   endtask
@@ -1632,8 +2245,12 @@ module lst_tb;
       end
     end
     cycles(1000);
+
+    // Port 2 out of credit keeps retries and resends going through every ring reset.
+    stall_port[2] = 1'b1;
     for (int round = 0; round < 3; round++) begin
       bit [31:0] result;
+      longint retries_before = model.retries;
       fork
         ring_access(1'b1, REG_QUOTA, 32'd24, result);
         begin
@@ -1646,8 +2263,10 @@ module lst_tb;
       expect_register(REG_QUOTA, 24);
       expect_register(REG_RECORDS, 128);
       expect_register(REG_STATUS, 32'h5);
+      check(model.retries - retries_before >= 50, "the stalled port's requests were not retried across the ring reset");
       cycles(300);
     end
+    stall_port[2] = 1'b0;
     drain(20000);
   endtask
 
@@ -1731,7 +2350,7 @@ module lst_tb;
     // Core c joins them with 1 to 3 loads, so every core count differs from its neighbours.
     for (int core = 0; core < CORES; core++) begin
       for (int index = 0; index <= core % 3; index++) begin
-        push(core % STOPS, held[random_range(9)], OP_LOAD, core);
+        push(core / 8, held[random_range(9)], OP_LOAD, core);
       end
     end
     wait_accepted(start + 73, 1000);
