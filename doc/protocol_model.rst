@@ -26,7 +26,7 @@ A stop decides every request that arrives. It either accepts the request into it
 
 The model has two cores at one stop, each with two request ids, and two CXL ports with one line and one bank each. The pool keeps one entry for each port and has no shared entry, so a port holds one accepted request at most, and QUOTA is 1. This is the smallest size at which a retried request, its resend and a younger request of the same core meet while the other core keeps the port's entry taken. QUOTA 2 would need three ids, since with two a core at its quota has no request left to retry. Tickets count modulo 3, one more than a core's ids, just as 6-bit tickets allow 63 requests of a core to a port.
 
-A core sends a new request to either line while it has a free id, and resends a retried request at any time after its retry completion arrives. The stop decides an arriving request in one step, checking hold, quota and space in that order. The bank takes the head of a port's list at any time, which frees the entry, and completes the request later, which lowers the count. The completion reaches the requester in that same step, since a requester may wait as long as it likes before it uses the id again. A hold waits for space from the second space retry of its next ticket. The kept slot of a port then goes to a waiting core at the end of the first decision that starts without an owner, or at any time between decisions, so at most one decision runs in the gap, as in the interface. With two cores, the round-robin reduces to "the other core first".
+A core sends a new request to either line while it has a free id, and resends a retried request at any time after its retry completion arrives. The cores do not keep the interface's rule against new requests to a port while one of their requests there waits for a resend, so the checks also cover a requester that breaks it. The stop decides an arriving request in one step, checking hold, quota and space in that order. The bank takes the head of a port's list at any time, which frees the entry, and completes the request later, which lowers the count. The completion reaches the requester in that same step, since a requester may wait as long as it likes before it uses the id again. A hold waits for space from the second space retry of its next ticket. The kept slot of a port then goes to a waiting core at the end of the first decision that starts without an owner, or at any time between decisions, so at most one decision runs in the gap, as in the interface. With two cores, the round-robin reduces to "the other core first".
 
 A message that its receiver does not expect stops the check with an error: a request whose id the stop still holds, a resend with a ticket that no hold has issued, and a retry completion or a completion for a request that awaits no answer.
 
@@ -234,4 +234,4 @@ What the models leave out
 
 Both models have one set, so the set hash and the per-set match of the wake-ups are not exercised. The message model with two ways and three lines, which has both a full set and reordering, ran once in 382 s without error but is over the five-minute limit, so ``make model`` runs one way and two lines. The pipeline model has two ways and two lines, so it never fills the set and never retries with cause "set". A copy with one way covers that case and ran once without error (see the results above). A copy with three lines, two of them on port 0, also ran once without error. It brings three requests to one line close together on one port, which is where the L1 and L2 compare matters, but it needs 476 s and 9.6 GB. The ready queues hold two headers because with one, admission never lets two lookups of one port sit in L0 and L1 together, and the same-line hazards of the pipeline would not be reached. The bank models also leave out the table clear after reset, the split of the waiter records over two single-port macros and its conflict between the L2 write and the walk engine's read, the header formats, the port unit's own queues, and the B0 stepping's prefetch rule.
 
-The retry model has one stop, two cores, one bank for each port and no shared pool entry. A copy with one shared entry passes (see the results above). A copy with three ids and QUOTA 2, run before the hold waited from the second space retry, had passed 18 million states without error when it was stopped after 12 minutes, so it is not a result. With two cores it cannot show the round-robin over a stop's eight cores, and the copy that hands the kept slot to the lowest waiting core passes as well. A copy with three cores of one id each on one port, which numbers the cores and hands the slot round-robin, passes, and its lowest-first version fails, but it has no same-core order and no quota keep, and eight cores are not checked. The copy that gives up the kept slot on a retry for space also passes, because the round-robin then hands it straight back within one turn, and so does the copy that keeps the slot from the first space retry, which the interface rejects for idle entries, not for a fault. The model leaves out cycle timing (the count's fall one edge after the completion, an entry freed in the decision's own cycle, the retry register and mesh ready), cores that use another stop, resets and a change of INTERLEAVE. These are covered by the testbench's directed runs. The model treats a resend that carries a ticket while no hold is set as an error, where the stop treats it as new, because without a reset it cannot happen.
+The retry model has one stop, two cores, one bank for each port and no shared pool entry. A copy with one shared entry passes (see the results above). A copy with three ids and QUOTA 2 had reached 82 million states without error, with 13 million more still queued, when its 60-minute limit stopped it, so it is not a result. With two cores it cannot show the round-robin over a stop's eight cores, and the copy that hands the kept slot to the lowest waiting core passes as well. A copy with three cores of one id each on one port, which numbers the cores and hands the slot round-robin, passes, and its lowest-first version fails, but it has no same-core order and no quota keep, and eight cores are not checked. The copy that gives up the kept slot on a retry for space also passes, because the round-robin then hands it straight back within one turn, and so does the copy that keeps the slot from the first space retry, which the interface rejects for idle entries, not for a fault. The model leaves out cycle timing (the count's fall one edge after the completion, an entry freed in the decision's own cycle, the retry register and mesh ready), cores that use another stop, resets and a change of INTERLEAVE. These are covered by the testbench's directed runs. The model treats a resend that carries a ticket while no hold is set as an error, where the stop treats it as new, because without a reset it cannot happen.

@@ -65,16 +65,17 @@ module lst_mesh_model
     return model.core_port_open[request.core][port] < 63;
   endfunction
 
-  // Position of the next new request to send, or -1. Holding back a core takes the next request of
-  // another core, among the first 64, and never one that passes an older request of its own core.
+  // Position of the next new request to send, or -1. A core that is held back on one CXL port
+  // sends its next request to another port, or the stop takes another core's, among the first
+  // 1,024. A request never passes an older one of its core to its port, since those may meet on a line.
   function automatic int next_new(int stop);
-    bit [CORES-1:0] seen = '0;
-    for (int position = 0; position < stimulus[stop].size() && position < (hold_back_new ? 64 : 1); position++) begin
-      int core = stimulus[stop][position].core;
-      if (!seen[core] && may_send(stimulus[stop][position])) begin
+    bit [CORES * PORTS - 1:0] seen = '0;
+    for (int position = 0; position < stimulus[stop].size() && position < (hold_back_new ? 1024 : 1); position++) begin
+      int key = {stimulus[stop][position].core, port_of(stimulus[stop][position].line, interleave)};
+      if (!seen[key] && may_send(stimulus[stop][position])) begin
         return position;
       end
-      seen[core] = 1'b1;
+      seen[key] = 1'b1;
     end
     return -1;
   endfunction
