@@ -198,7 +198,7 @@ Each finding below is a test case in ``tests/cases/protocol_cases.rst``.
 
 **The retry-queue compare is needed.** A load to X allocates, and a store to X sets store waiting and retries. Without the compare, a prefetch to X that arrives next finds the READ entry and completes as no-fill ahead of the older store. This is the broken copy that ``make model-selftest`` runs.
 
-The first retry-model finding below and the kept-slot case are directed cases of the testbench (:doc:`testbench`, section Retry cases). The two quota-keep cases have no directed test yet.
+Each retry-model finding below is a directed case of the testbench (:doc:`testbench`, section Retry cases).
 
 **A younger request could pass a retried one of its own core** (retry model). The first version of the model followed the plan, with one hold per core and port that named the oldest retried request by its id and cleared when that request was resent and accepted. Core 1 fills port 0's entry. Core 0 sends A to line X on port 0, which is retried for space and sets the hold, and then B to X, which is retried because of the hold. A is resent and accepted, which clears the hold, and completes. Core 0 now sends C to X, which finds no hold and a free entry and is accepted, ahead of B. The requester cannot prevent this, since it may not have B's retry completion yet and never learns when a resend is accepted. The stop cannot either, because once A is in it knows neither that B exists nor its id. Tickets fix it. A hold counts the retries of its core and port (issued) and the acceptances (next), every retry completion carries the request's ticket, and the resend must return it, so only the oldest waiting request of that core and port can be accepted.
 
