@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "instance": "dut.u_port",
     "plusargs": [
       "+test=workload +seed=1",

@@ -72,7 +72,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=2",

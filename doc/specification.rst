@@ -994,8 +994,8 @@ In the starvation test the port gets one credit every 20 cycles. An entry of
 the stop frees only when the bank that the port unit serves next has a request
 of the stop waiting in its lane, so ``F`` is four credits, 80 cycles, plus
 10 cycles of pipeline, 90 in all. With ``k`` = 5 cores resending within
-``R`` = 40 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 40 + D`` =
-``860 + D`` cycles. A request counts as taken once 20 cycles pass after its
+``R`` = 10 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 10 + D`` =
+``710 + D`` cycles. A request counts as taken once 20 cycles pass after its
 mesh accept without a retry completion, since the retry completion of a
 decision leaves within a few cycles when the stop's bank completions are
 sparse and every completion is taken at once.

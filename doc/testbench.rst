@@ -476,11 +476,12 @@ order in every run.
    * - A retried core starves while others keep its port full (DR-14)
      - ``hotset``
      - Five cores of stop 0 keep port ``p`` full, which gets one M2S credit
-       every 20 cycles. Core 7 is retried for space and resends every 4, 40,
-       150 or 400 cycles. It must be taken within ``860 + D`` cycles of its
-       first retry (:doc:`specification`, section Bounds checked by the
-       testbench).
-     - pass: taken after 47, 133, 463 and 402 cycles (29, 131, 305 and 805 in the four-state simulator)
+       every 20 cycles, and resend their oldest retried request within 10
+       cycles, so that they take every entry that frees. Core 7 is retried
+       for space and resends every 4, 40, 150 or 400 cycles. It must be taken
+       within ``710 + D`` cycles of its first retry (:doc:`specification`,
+       section Bounds checked by the testbench).
+     - pass: taken after 69, 133, 462 and 807 cycles (160, 85, 305 and 805 in the four-state simulator)
    * - A younger request passes a retried one of its core after the oldest
        is taken (retry model, first counterexample)
      - ``badtag_quota``
@@ -506,6 +507,42 @@ order in every run.
        after a core reset as a new request, and the first request of every
        stop after a core reset taken
      - pass
+
+Bad inputs
+----------
+
+Each check that the retry design added to the bench was seen to fail on a
+broken copy. The sed scripts in ``tests/cases`` make those copies, and the
+bench is built from them as in section Running it, with the broken file in
+place of its original.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Bad input
+     - What it breaks
+     - What fails
+   * - ``lst_top_hold_ignored.sed`` on ``rtl/lst_top_stop.v``
+     - a request passes its core's hold
+     - the ticket check in workload and port_stall ("taken while the hold
+       was set")
+   * - ``lst_top_quota_ignored.sed`` on ``rtl/lst_top_stop.v``
+     - the quota no longer stops an accept
+     - the quota window check in workload and port_stall ("accepted with its
+       core at its quota"), and badtag_quota ("core at quota 4 got 12 lines
+       out")
+   * - ``lst_top_kept_slot_ignored.sed`` on ``rtl/lst_top_holds.v``
+     - other cores take the entry kept for a held core
+     - the starvation bound in hotset, for the resend delay of 400
+   * - ``mesh_head_only.sed`` on ``tb/lst_mesh_model.sv``
+     - a stop looks only at the head of its list, so one held core stops it
+     - port_stall's figure under a stall (171 against 373, under 90%)
+
+The lone-port floor failed on an earlier state of the top RTL (200 and 397
+lines per kcycle against 500) that is not kept. The other new checks (the
+fields and order of retry completions, the cross-stop order and the quota
+causes of retries) have no broken copy of their own.
 
 Figures
 -------
@@ -570,7 +607,7 @@ Running it
 The bench builds with Verilator exactly as sign-off builds it, from the
 project's root::
 
-   verilator --binary --timing -j 4 --top-module lst_tb -Mdir build/tb/obj \
+   verilator --binary --timing -Wno-fatal -j 4 --top-module lst_tb -Mdir build/tb/obj \
        rtl/*.v models/*.v -f tb/files.f
    build/tb/obj/Vlst_tb +test=workload +seed=1 +period_ns=1.0
 
@@ -583,8 +620,9 @@ Results
 
 On the top RTL of the retry design (commit dbd080c) every run ends with
 ``BENCH PASS`` in Verilator and in the four-state simulator, one run each at
-the seeds of ``tb/runs.txt``. The twelve Verilator runs take about 25 s
-together on the shared machine under load, port_stall (6 s) the longest. The
+the seeds of ``tb/runs.txt``. The twelve Verilator runs take about 32 s
+together on the shared machine under load, the workload run (12 s) and
+port_stall (6 s) the longest. The
 two simulators order the models' clock-edge work differently, so the random
 traffic and the figures differ a little between them.
 
@@ -598,7 +636,7 @@ traffic and the figures differ a little between them.
      - 12
      - 12
    * - ``lines_per_kcycle``
-     - 1,983
+     - 1,989
      - 1,992
    * - ``random_lines_per_kcycle``
      - 1,946

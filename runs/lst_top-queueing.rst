@@ -182,3 +182,278 @@ delays of 40 to 120 cycles, so one seed's figure says little about a change of a
 The random-line run (``+test=random``, seeds 2 to 5) went from 1,909 to 1,896 on average (lowest 1,885 and
 1,878); it has no limit, and its idle cycles are the stops' head-of-line waits (empty, 35 per thousand).
 All figures come from RTL simulation; the layout was not involved.
+
+Stop pools with retry: idle lookup slots and the workload's length
+------------------------------------------------------------------
+
+The stop pools with retry completions (commit dbd080c) replaced the per-bank stop queues above, so we
+measured the workload again. To see where the lookup slots go, ``tb/lst_idle_tb.sv`` wraps the bench
+and reads every bank's L0 through hierarchical names. Sign-off's bench must not reach into the design,
+so the wrapper stays out of ``tb/files.f`` and runs only from ``make workload-seeds``. In each cycle of
+the window it counts a lookup (new, response or woken retry) or the first cause that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+   * - burst
+     - a response waits for room in the walk queue
+   * - ready
+     - a lane head is held back by its port's ready queue (port-unit credit)
+   * - share
+     - a lane head is held back by its port's retry-queue share or the no-fill queue
+   * - onway
+     - the lanes are empty and a request sits in the channel register in front of the bank
+   * - arbit
+     - the lanes are empty while a stop pool holds a request for the bank whose lane has a credit
+   * - credit
+     - the same, with no lane credit left
+   * - empty
+     - the top holds nothing for the bank
+
+A request counts as held in a pool from two cycles after its mesh acceptance until the cycle before it
+reaches the bank's pins. One that comes back as a retry completion never counts.
+
+On the first bench for the new top every core of the workload sends all its lines to one CXL port
+(core ``8 * stop + index % 8`` and port ``L[1:0]``). After one space retry the core's hold retries
+every later request to that port until the resend is taken, and the mesh model kept sending them.
+Those hold retries took the stop's one decision a cycle and its retry register, so ready fell and the
+banks ran dry. Per thousand bank cycles, 8,000-cycle window, the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lines per kcycle
+     - L0 busy
+     - onway
+     - arbit
+     - empty
+   * - 1
+     - 1,793
+     - 89.68%
+     - 45.1
+     - 24.7
+     - 33.4
+   * - 2
+     - 1,758
+     - 88.00%
+     - 55.3
+     - 31.3
+     - 33.4
+   * - 3
+     - 1,737
+     - 86.91%
+     - 57.0
+     - 35.2
+     - 38.7
+   * - 4
+     - 1,766
+     - 88.27%
+     - 49.3
+     - 29.5
+     - 38.6
+
+The other causes stayed under 0.1 per thousand. In the window of seed 1 each stop sent 1,052 to 3,498
+hold retries against 0 to 76 space retries. The cause was the requester, not the tracker. The
+interface asks a core to hold back new requests to a port while one of its requests there waits for a
+resend, and the mesh model now does so, taking the next new request of another core meanwhile.
+
+With that rule the runs still disagreed by 1.1% over eight seeds, and longer windows helped only
+slowly. Up to 48,000 cycles some seeds ran whole windows without one idle slot (seed 5 read 2,000)
+while the others lost 0.5 to 0.8% of their slots. At 64,000 cycles every seed lost some, and the eight
+agree within 0.35% in Verilator. The run now streams 35,000 lines a stop and measures 64,000 cycles
+after the same 2,500 of warm-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (cycles)
+     - Lowest
+     - Mean
+     - Highest
+     - Spread
+   * - 8,000
+     - 1,975
+     - 1,986.2
+     - 1,997
+     - 1.11%
+   * - 32,000
+     - 1,982
+     - 1,988.1
+     - 2,000
+     - 0.91%
+   * - 48,000
+     - 1,985
+     - 1,990.4
+     - 2,000
+     - 0.75%
+   * - 64,000
+     - 1,983
+     - 1,986.9
+     - 1,990
+     - 0.35%
+
+What is left at 64,000 cycles is the top's supply. Per thousand bank cycles, Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lines per kcycle
+     - L0 busy
+     - burst
+     - ready
+     - onway
+     - arbit
+     - empty
+   * - 1
+     - 1,988
+     - 99.45%
+     - 0.14
+     - 0.05
+     - 3.96
+     - 1.30
+     - 0.05
+   * - 2
+     - 1,989
+     - 99.46%
+     - 0.11
+     - 0.02
+     - 3.59
+     - 1.43
+     - 0.25
+   * - 3
+     - 1,988
+     - 99.43%
+     - 0.07
+     - 0.05
+     - 3.93
+     - 1.41
+     - 0.21
+   * - 4
+     - 1,984
+     - 99.25%
+     - 0.27
+     - 0.06
+     - 5.27
+     - 1.80
+     - 0.14
+   * - 5
+     - 1,983
+     - 99.15%
+     - 0.29
+     - 0.07
+     - 5.89
+     - 2.00
+     - 0.20
+   * - 6
+     - 1,990
+     - 99.54%
+     - 0.07
+     - 0.03
+     - 3.33
+     - 1.07
+     - 0.12
+   * - 7
+     - 1,984
+     - 99.19%
+     - 0.26
+     - 0.10
+     - 5.36
+     - 2.16
+     - 0.18
+   * - 8
+     - 1,989
+     - 99.46%
+     - 0.10
+     - 0.03
+     - 3.86
+     - 1.29
+     - 0.13
+
+Share and credit were 0 in every seed. The banks and the port unit cost less than 0.4 slots per
+thousand, so no change was made there. Most idle slots are onway, where a bank has emptied its
+sixteen lane entries and the crossbar refills them one a cycle, or arbit, where the stop that holds
+the bank's next request offers another bank (one offer a stop a cycle). On a copy of the RTL, pools of
+16 entries gave a mean of 1,992.8 against 1,988.1 at 32,000 cycles and kept the spread at 0.65%, and
+12 entries with three kept a port and none shared lost more (1,980.8), so we propose no pool change.
+
+Figures by seed
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - per-bank stop queues, 8,000 cycles, Verilator
+     - 1,995
+     - 1,996
+     - 1,989
+     - 1,993
+     - 1,997
+     - 1,991
+     - 1,993
+     - 1,989
+   * - stop pools, resends that do not hold back, 8,000 cycles, four-state simulator
+     - 1,793
+     - 1,758
+     - 1,737
+     - 1,766
+     - 
+     - 
+     - 
+     - 
+   * - stop pools, hold-back, 8,000 cycles, Verilator
+     - 1,997
+     - 1,982
+     - 1,989
+     - 1,975
+     - 1,988
+     - 1,980
+     - 1,990
+     - 1,989
+   * - stop pools, hold-back, 64,000 cycles, Verilator
+     - 1,988
+     - 1,989
+     - 1,988
+     - 1,984
+     - 1,983
+     - 1,990
+     - 1,984
+     - 1,989
+   * - the same, four-state simulator (``make workload-seeds``)
+     - 1,992
+     - 1,989
+     - 1,988
+     - 1,999
+     - 1,991
+     - 1,988
+     - 1,987
+     - 1,987
+
+The first row is the committed run on the frozen top. Over seeds 1 to 32 it read 1,952 to 2,016
+(mean 1,991.9) in Verilator and 1,978 to 2,000 (mean 1,992.4) in the four-state simulator. The third
+and fourth rows stream 7,750 and 34,750 lines a stop through a copy of the bench with the window as a
+plusarg. The plain bench's seed 1, which sign-off reads, gives 1,989 at 64,000 cycles.
+
+Not reached or not checked
+--------------------------
+
+The two simulators do not give the same figures for a seed, so the seeds are not the same runs in
+both. In the four-state simulator seed 4 ran the whole 64,000 cycles without an idle slot (1,999), so
+``make workload-seeds`` reads a spread of 0.60% and fails on its 0.5% rule, while every seed there is
+within 0.45% of the mean and above 1,969. We did not find why some runs lock into a pattern without
+idle slots. The workload run now takes 11.4 s of CPU in Verilator, and the twelve runs 32.3 s, on
+the loaded machine. The random-line run was not measured again. The idle causes of the per-bank stop
+queues in the section above came from a different private monitor, so the two sets of columns are not
+the same split. All figures come from RTL simulation.

@@ -6,6 +6,8 @@ module lst_tb;
 
   localparam int RESET_GRACE = 3;
   localparam int CREDIT_TO_HEADER = 4;
+  localparam int WORKLOAD_WINDOW = 64000;
+  localparam int WORKLOAD_LINES = 35000;
   localparam int CLEAR_CYCLES = 64;
   localparam int CORE_UP_CYCLES = 300;
 
@@ -13,9 +15,10 @@ module lst_tb;
   localparam int RECORD_WAKE_CYCLES = 30;
   localparam int RELEASE_WAIT_CYCLES = 500;
   localparam int STARVE_CREDIT_CYCLES = 20;
-  localparam int STARVE_BOUND_CYCLES = 860;
+  localparam int STARVE_BOUND_CYCLES = 710;
   localparam int FREE_STOPS_FLOOR = 750;
   localparam int LONE_PORT_FLOOR = 500;
+  localparam int PORT_CAPACITY = 64 + 4 * (4 + 4 + 4) + 6;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 2.37;
 
@@ -948,14 +951,16 @@ module lst_tb;
 
     for (int stop = 0; stop < STOPS; stop++) begin
       base[stop] = {8'(stop), 12'(random_word()), 20'h00000};
-      for (int index = 0; index < 7000; index++) begin
+      for (int index = 0; index < WORKLOAD_LINES; index++) begin
         push(stop, base[stop] + index, random_opcode(70, 20, 8), 8 * stop + index % 8);
       end
     end
 
-    // The first 1,500 cycles carry no responses and run ahead, and the rate then swings by
-    // about 3% over a few thousand cycles, so the window starts late and runs long.
-    measure("lines_per_kcycle", 2500, 8000, rate);
+    // The first 1,500 cycles carry no responses and run ahead. Over a few thousand cycles the
+    // rate swings by 3% with the split between new lines and responses, and a short window
+    // moves with it, so this one runs until eight seeds agree within 0.5%.
+    watchdog_cycles = WORKLOAD_WINDOW + 30000;
+    measure("lines_per_kcycle", 2500, WORKLOAD_WINDOW, rate);
     drain(20000);
   endtask
 
@@ -1458,6 +1463,42 @@ module lst_tb;
     records_case(300, 4);
     records_case(128, 128);
     ring_write(REG_RECORDS, 128);
+    port_capacity();
+  endtask
+
+  // Requests of a stop to one port that are taken and not yet complete
+  function automatic int taken_requests(int stop, int port);
+    int count = 0;
+    foreach (model.pending[stop][id]) begin
+      request_record record = model.pending[stop][id];
+      count += (!record.waiting_resend && record.port == port && record.accept_cycle + 20 <= cycle) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // A port without credit holds at least what the specification's queues give it: the Req queue of
+  // 64, four entries for each bank in the port unit's input buffer, the bank's ready queue and its
+  // lane, and the 6 pool entries that one port may take at a stop. Stop 0 sends more than that to
+  // each port in turn, spread over the four banks. Once everything has settled every port must
+  // hold the same number, so that one lane or buffer that loses or gains a slot shows.
+  task automatic port_capacity();
+    int first = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      int taken;
+      stall_port[port] = 1'b1;
+      for (int index = 0; index < 200; index++) begin
+        push(0, pick_line(index % 4, random_range(63), port), OP_LOAD, index % 8);
+      end
+      cycles(800);
+      taken = taken_requests(0, port);
+      $display("port %0d without credit holds %0d requests of stop 0", port, taken);
+      first = (port == 0) ? taken : first;
+      check(taken >= PORT_CAPACITY && taken == first,
+            $sformatf("port %0d without credit holds %0d requests of stop 0, port 0 %0d, at least %0d", port, taken,
+                      first, PORT_CAPACITY));
+      stall_port[port] = 1'b0;
+      drain(5000);
+    end
   endtask
 
   // Thirty-two cores on twelve lines of one set in every bank
@@ -1519,15 +1560,18 @@ module lst_tb;
 
     ring_write(REG_QUOTA, 63);
     completion_ready_percent = 100;
-    resend_delay_min = 20;
-    resend_delay_max = 40;
+    resend_in_order = 1'b1;
+    hold_back_new = 1'b1;
+    resend_delay_min = 2;
+    resend_delay_max = 10;
     stall_port[port] = 1'b1;
     for (int index = 0; index < 130; index++) begin
       push(0, pick_line(random_range(3), random_range(63), port), OP_LOAD, 1 + index % 5);
     end
     wait_retried(1, 3000);
 
-    // Credits trickle in, and new requests of the five cores keep about twelve waiting to be sent again.
+    // Credits trickle in, and the five cores always have new requests for the port, each resending
+    // its oldest retried one within 10 cycles, so that they take every entry that frees.
     feeding = 1'b1;
     fork
       while (feeding) begin
@@ -1537,7 +1581,7 @@ module lst_tb;
         cycles(1);
       end
       while (feeding) begin
-        if (stimulus[0].size() == 0 && model.stop_pending(0) - model.stop_taken(0) < 12) begin
+        if (stimulus[0].size() < 20) begin
           push(0, pick_line(random_range(3), random_range(63), port), OP_LOAD, 1 + random_range(4));
         end
         cycles(1);
@@ -1572,6 +1616,8 @@ module lst_tb;
     stall_port[port] = 1'b0;
     resend_delay_min = 2;
     resend_delay_max = 20;
+    resend_in_order = 1'b0;
+    hold_back_new = 1'b0;
     completion_ready_percent = 80;
     drain(20000);
     ring_write(REG_QUOTA, 16);
