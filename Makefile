@@ -42,6 +42,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/b0.mk
 -include tools/b0.mk
+-include tools/workload.mk
 
 # Sign-off checks without a layout, run by CI at every landing. Mutants and
 # coverage cost about four minutes a level: make ci MUTANTS=0 COVERAGE=0 leaves them out.
