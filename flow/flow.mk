@@ -168,3 +168,11 @@ ir-lst_top: $(FLOW_BUILD)/lst_top/final.def $(IR_FEED) $(foreach part,$(PARTITIO
 	done
 	@cat $(IR_OUT)/summary.txt
 .PHONY: feed-lst_top ir-lst_top
+
+# Picture of the top's power grid
+$(FLOW_BUILD)/lst_top/grid.png: $(FLOW_BUILD)/lst_top/final.def flow/lst_top/grid_picture.tcl
+	@echo "lst_top: picture of the grid"
+	@$(call stage_env,lst_top) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lst_top/grid_picture.tcl \
+		> $(FLOW_BUILD)/lst_top/logs/grid.png.log 2>&1 || { tail -20 $(FLOW_BUILD)/lst_top/logs/grid.png.log; exit 1; }
+grid-picture-lst_top: $(FLOW_BUILD)/lst_top/grid.png
+.PHONY: grid-picture-lst_top

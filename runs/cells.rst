@@ -276,10 +276,67 @@ Tried and left
   as they are.
 * The ``scan_en`` trees fell from 324 to 245 buffers (bank) and 451 to 242
   (port unit) with the placement change. A sparser tree was not tried.
-* The top was not changed here. In its final of 11:07, 8,502 of its 9,386
-  repair buffers were already in place after global placement, and 3,320 of
-  its hold buffers sat on scan links between clock leaves. The same two
-  settings are open to it.
+* In the top's final of 11:07, 8,502 of its 9,386 repair buffers were already
+  in place after global placement, and 3,320 of its hold buffers sat on scan
+  links between clock leaves. Its final of 15:14 uses the same two settings
+  (below).
+
+The top's final of 15:14
+------------------------
+
+The top was then built from its new RTL (34,640 synthesized cells, netlist of
+15:09) with both placement settings, its own chains restitched after the tree
+and a final slew closure. By stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Total
+     - Repair buffers
+     - Rebuilt logic
+     - Hold buffers
+     - Clock tree
+     - Port buffers
+     - Spares
+   * - global placement
+     - 35,981
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,341
+   * - placement
+     - 43,041
+     - 5,733
+     - 0
+     - 0
+     - 0
+     - 1,296
+     - 1,341
+   * - clock tree
+     - 50,337
+     - 9,069
+     - 4,134
+     - 920
+     - 1,167
+     - 1,296
+     - 1,341
+   * - final
+     - 53,823
+     - 8,985
+     - 5,012
+     - 4,017
+     - 1,167
+     - 1,296
+     - 1,341
+
+Of the 34,638 synthesized gates, 31,972 are left at the final, and 33 ties
+come on top. The placement's slew repair (5,388 ``load_slew`` buffers) is
+spread over many nets, 461 of them on ``scan_en`` and the rest mostly in the
+stop pools and the decode. Only 365 of the top's 12,127 scan links carry hold
+buffers, and 360 of those join two clock leaves.
 
 Against the specification's estimates
 -------------------------------------
@@ -289,40 +346,47 @@ Against the specification's estimates
 
    * - Level
      - Estimate
-     - Synthesized
-     - Placed, first pass
-     - Placed, now
+     - First pass, synthesized
+     - First pass, placed
+     - Now, synthesized
+     - Now, placed
    * - bank (each of four)
      - 20,000
      - 17,524
      - 22,249
+     - 17,524
      - 20,054
    * - port unit
      - 18,000
      - 23,896
      - 30,480
+     - 23,896
      - 27,481
    * - top
      - 13,000
      - 18,229
      - 38,472
-     - 38,472 (not rebuilt)
+     - 34,640
+     - 53,823
    * - block
      - about 111,000 placed
      - 112,221
      - 157,948
-     - 146,169
+     - 128,632
+     - 161,520
 
-The top's synthesized count is that of its netlist of 10:35, which the final
-of 11:07 was built from.
+The first pass is the finals of 10:40, 10:42 and 11:07, whose top netlist of
+10:35 had 18,229 cells. "Now" is the partitions' finals of 14:20 and 14:24 with
+the top's final of 15:14. The partitions went down by 11,779 placed cells in
+all, and the top's new stop pools added more than that.
 
 Not checked
 -----------
 
 The DRC and LVS checks of sign-off passed on the new GDS of both levels
 (``--only drc,lvs``). The whole sign-off of the rebuilt bank and port unit
-was not run here. The B0 change must be made again on the new routed bank,
-and the top has not yet been timed against the partitions' new views. The bank's pins keep their edge stretches, but the pin placer
-orders some of them differently within a stretch (the ``cfg_record_limit``
-and ``cpl_*`` pins moved by up to 9 um), because the synthesized tie net no
-longer reaches the macros.
+was not run here, and neither was that of the top's final of 15:14. The
+bank's pins keep their edge stretches, but the pin placer orders some of them
+differently within a stretch (the ``cfg_record_limit`` and ``cpl_*`` pins
+moved by up to 9 um), because the synthesized tie net no longer reaches the
+macros.

@@ -1,6 +1,10 @@
 lst_top: static IR drop with the chip's feed
 ============================================
 
+.. image:: img/lst_top-grid.png
+   :alt: the top's 0.288 um M7 straps (vertical) and M6 straps (horizontal) over the partitions
+   :width: 640
+
 The top's sign-off run on the final of 11:07 read 11.0% on VDD and 10.3% on
 VSS against the top's 2% share. It fed each net at 40 points on a 50 um
 grid, which stood for bumps, and the worst nodes were the banks' centres.
@@ -68,7 +72,8 @@ The grid
 
 With the partitions' current spread, the wide straps are far more than the
 top needs. We laid out the frozen netlist with narrower grids, each through
-routing, and ran the check on each:
+routing, on copies between 13:33 and 13:47, and ran the check on each. Route
+WNS and hold are the flow's own figures at the end of the route stage:
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +135,25 @@ straps. The 0.288 um straps at 5.4 um on M6 and 10.8 um on M7 are the
 narrowest that keep the drop under 2% with some margin (0.9% of the rail),
 so the top takes them. That is the grid of the first plan, and it frees
 three quarters of the M6 and seven eighths of the M7 that the wide straps
-took. The chip then feeds each net at 450 (VDD) and 405 (VSS) crossings,
-1.5 mA each on average and 3.5 mA at most.
+took. The chip then feeds each net at 450 (VDD) and 405 (VSS) crossings.
 
 Not checked
 -----------
 
 The narrower grids were judged on copies built from the frozen netlist,
 with the cell power of the 11:07 run (cells that the run did not have took
-their master's mean). The relayout with the new top RTL is checked again by
-``make ir-lst_top`` after its sign-off run. The sign-off check itself was
+their master's mean). On the final of 15:14 (new top RTL, same grid), with
+the cell power of its own power run (16.3 mW), ``make ir-lst_top`` reads::
+
+   VDD  drop      1.081 % (at most 2.0), 7.6 mV at load_u_port_VDD_0 at (62.9640, 10.0050), 450 sources
+   VDD  crossings 450, 703.5 mA in all, 1.56 mA mean, 3.51 mA at most at (436.544, 105.000)
+   VSS  drop      0.973 % (at most 2.0), 6.8 mV at load_u_bank3_VSS_0 at (449.7960, 16.5810), 405 sources
+   VSS  crossings 405, 703.5 mA in all, 1.74 mA mean, 3.17 mA at most at (436.160, 35.000)
+
+The same check on the bad feed of ``tests/cases/lst_top_feed_edges.toml``,
+which keeps only the crossings within 30 um of the west and east edges,
+fails as it must, at 38.3% on VDD and 40.9% on VSS (run on the copy with
+the 0.288 um grid). The sign-off check itself was
 run with the chip's feed only on the wide grid. The partitions are priced
 at their own runs' power, which counts each register file at its Liberty
 clock energy and the specification's 4 mW on top, about 9 mW, so the top's

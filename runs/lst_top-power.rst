@@ -1,146 +1,134 @@
 lst_top: power by group
 =======================
 
-The figures below come from the power check of the top's whole sign-off run
-on the final of 11:07 (workload ``test=workload,seed=1``, 16,402 ns at the
-typical corner, 100% of the pins annotated). The check prices each hardened
-partition with its own run's power, so the top's total is mostly the
-partitions'.
+The power of every level by group, and where the top's 0.49 W goes, stand
+in :doc:`power`. In short, the top's whole sign-off run on the final of
+11:07 read 486.8 mW, of which 476.1 mW are its partitions counted as macros
+(four banks at 97.3 mW and the port unit at 86.9 mW), and nearly all of that
+is the SRAM macros' Liberty clock energy and the specification's 4 mW that
+sign-off adds to each macro. The top's own cells took 10.7 mW, 2.2% of the
+total. This record takes those 10.7 mW apart, and follows them into the
+relayout with the stop entry pools.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Total (mW)
-     - Clock
-     - Sequential
-     - Combinational
-     - Macro
-     - Leakage
-   * - ``lst_bank``, one copy
-     - 97.31
-     - 2.07
-     - 4.18
-     - 1.29
-     - 89.77
-     - 1.31
-   * - ``lst_port``
-     - 86.86
-     - 2.60
-     - 6.26
-     - 1.88
-     - 76.12
-     - 1.06
-   * - ``lst_top``, with its partitions
-     - 486.78
-     - 2.56
-     - 3.46
-     - 4.67
-     - 476.10
-     - 0.09
-
-At the top, the macro group is the four banks (389.2 mW, 80% of the total)
-and the port unit (86.9 mW, 18%). Inside each partition the SRAM macros take
-most of it: their Liberty clock energy (5.4 mW for a register file) and the
-specification's 4 mW that sign-off adds to each, as :doc:`power` sets out
-for every level. The top's own cells take 10.7 mW, 2.2% of the total.
-
-Where the top's own 10.7 mW goes
---------------------------------
-
-We split the top's own cells by kind, using the per-instance table of the
-same run (``power/instances.tsv``). Clock tree cells are those named
-``clkbuf`` and ``clkload``, hold buffers are the ``HB`` cells, port buffers
-are the ``input`` and ``output`` cells, and the spares are the ``spare``
-groups.
+The figures come from the per-instance table (``power/instances.tsv``) of
+two power checks on the workload (``test=workload,seed=1``, typical corner):
+the whole run on the final of 11:07 (16,402 ns), and ``signoff run --only
+power`` on the final of 15:14 (15,757 ns). We class the top's own cells by
+master and name: clock tree cells are named ``clkbuf`` or ``clkload``, hold
+buffers are the ``HB`` cells, port buffers are named ``input`` or
+``output``, and spares are the ``spare`` groups.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
-     - Count
-     - Power (mW)
-     - Share
+     - Count, 11:07
+     - mW, 11:07
+     - Count, 15:14
+     - mW, 15:14
    * - flops
      - 7,524
      - 3.36
-     - 31%
+     - 12,014
+     - 4.95
    * - buffers and inverters outside the clock tree
      - 8,601
      - 3.26
-     - 31%
+     - 12,359
+     - 4.72
    * - clock tree buffers
      - 629
      - 2.49
-     - 23%
-   * - hold buffers
-     - 12,143
-     - 0.64
-     - 6%
+     - 1,167
+     - 4.03
    * - logic gates
      - 7,637
      - 0.53
-     - 5%
+     - 19,590
+     - 1.48
+   * - hold buffers
+     - 12,143
+     - 0.64
+     - 5,909
+     - 0.44
    * - port buffers
      - 865
      - 0.25
-     - 2%
-   * - spare cells
-     - 935
-     - 0.10
-     - 1%
+     - 1,102
+     - 0.38
    * - clock gates
      - 100
      - 0.07
-     - 1%
+     - 308
+     - 0.18
+   * - spare cells
+     - 935
+     - 0.10
+     - 1,341
+     - 0.14
+   * - total
+     - 38,472
+     - 10.68
+     - 53,823
+     - 16.32
 
-Most of the buffers outside the clock tree (8,502 of them) are already in
-the database after the first global placement. Its timing-driven passes
-repair slew and load while the cells are still spread out, and the
-placement keeps those buffers (the log reads ``Timing-driven: repair_design
-delta area: 727.119 um^2 (+20.44%)``). The hold buffers are a third of the
-top's cells, and 3,320 of them sit on scan links between flops of two
-different clock leaves, where the leaves differ by more than the hold time.
+The check's own groups for the top's cells at 15:14 are 4.20 mW clock,
+5.09 mW sequential, 7.03 mW combinational and 0.19 mW leakage.
 
 Waste
 -----
 
-A flop whose clock runs every cycle costs 1.2 to 1.7 uW, while a flop
-behind a closed clock gate costs 0.11 to 0.15 uW. Four groups of data
-registers take a clock in every idle cycle:
+Two kinds of waste showed in the 11:07 report. The first is buffering. Of
+the buffers outside the clock tree, 8,502 were already in the database after
+the first global placement, whose timing passes repair slew and load while
+the cells are still spread out (``Timing-driven: repair_design delta area:
+727.119 um^2 (+20.44%)``). And a third of the top's cells were hold
+buffers, 3,320 of them on scan links between two clock leaves. The relayout
+keeps no buffers from the first global placement and stitches the top's
+chains by clock leaf, so the new top has half the hold buffers of the old
+one with 60% more flops, and 44% more buffers for 90% more synthesized
+cells.
+
+The second is clock into idle registers. A flop whose clock runs every cycle
+cost 1.2 to 1.7 uW in the 11:07 run, and one behind a closed gate 0.11 to
+0.15 uW. The channel registers took a clock in every cycle. The new top RTL
+puts the completion and M2S channel registers behind gates on their
+partition's valid, and the completion heads now load their zeros once when
+they empty:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Flops
-     - Power (mW)
-     - Why they are clocked when idle
+     - mW, 11:07
+     - mW, 15:14
    * - ``g_channel[*].u_channel.m2s_data``
      - 252
      - 0.41
-     - no clock gate, loaded every cycle
+     - 0.22
    * - ``u_completion.g_bank[*].channel_data``
      - 204
      - 0.32
-     - no clock gate, loaded every cycle
+     - 0.17
    * - ``u_request.g_bank[*].channel_data``
      - 308
      - 0.30
-     - no clock gate, loaded every cycle
-   * - ``u_completion.g_stop[*].u_output.head_data``
-     - 196
      - 0.28
-     - the gate of an empty head stays open so that it keeps loading zeros
+   * - ``u_completion.g_stop[*].u_output.head_data``
+     - 196, then 232
+     - 0.28
+     - 0.29
 
-Together they take 1.3 mW, an eighth of the top's own power and 0.3% of
-the total. They are RTL and stand as found. The layout's own share of
-the waste is the buffering above, which the relayout of the top takes on.
+The request channel registers were gated on their send already, which the
+workload asserts about every other cycle. The completion heads move in most
+cycles of the workload, so closing their gate when idle saves little there.
 
 Not checked
 -----------
 
-These figures are for the frozen RTL. The relayout with the new top RTL
-gets its figures from the next whole sign-off run of the top. The clock
-power is the check's own split and counts the clock pins of the flops
-under sequential power.
+The 15:14 run counted the partitions at 0 mW, because their last whole runs
+were on their layouts before the rebuild of 14:20, so its total (16.3 mW) is
+the top's own cells alone. The two runs' workloads differ in length, since
+the bench changed with the RTL, so the per-flop figures compare and the
+totals only roughly.

@@ -1,6 +1,10 @@
 lst_top: clock-gate enable slew and completion port skew
 =========================================================
 
+.. image:: img/lst_top-relayout.png
+   :alt: lst_top routed with the 0.288 um grid: signal wires now cross banks 0 and 1 on M6 and M7
+   :width: 640
+
 Both misses came with the 0.544 um M6 and M7 straps at 2.7 um, which cover
 40% of each layer over the partitions. The top has no other layers there,
 so every net and clock branch that crosses a bank runs on what is left of
@@ -94,6 +98,10 @@ clock-gate ``SE`` pins of the ``scan_en`` tree at 335 ps. The closure
 buffered five nets, the router ended with no violation, and sign-off then
 passed every slew and capacitance item, with setup at +28.4 ps and hold at
 +3.3 ps.
+
+On the final of 15:14, built from the new top RTL with the closure, sign-off
+passed every slew and capacitance item and found no port register of
+``clk`` more than 50 ps from the mean arrival (:doc:`lst_top-relayout`).
 
 Not checked
 -----------

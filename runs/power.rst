@@ -169,8 +169,66 @@ In the top's own combinational group the 9,386 repair buffers take 3.245 mW,
 against 0.771 mW for the synthesized gates, 0.315 mW for the port buffers and
 0.269 mW for the hold buffers.
 
+The top's final of 15:14
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top built from its new RTL went through sign-off's power check in a run
+of its layout checks at 15:23 (``--only``), on the workload of seed 1 with the
+partitions' finals of 14:20 and 14:24 inside. Its own cells draw 15.64 mW,
+against 10.68 mW at the final of 11:07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - clock tree and clock gates
+     - 1,475
+     - 1.841
+     - 2.232
+     - 0.054
+     - 4.127
+   * - sequential
+     - 12,137
+     - 4.629
+     - 0.262
+     - 0.004
+     - 4.894
+   * - combinational
+     - 40,211
+     - 2.282
+     - 4.206
+     - 0.131
+     - 6.619
+   * - total of the top's own cells
+     -
+     - 8.751
+     - 6.700
+     - 0.189
+     - 15.640
+
+The 8,985 repair buffers take 4.041 mW of the combinational group, the logic
+rebuilt by repair 0.716 mW and the synthesized gates 1.191 mW. The flops went
+from 7,524 to 12,014 with the stop pools, which accounts for most of the
+growth in the clock and sequential groups.
+
+In that run the partitions count at 0 mW. Sign-off takes a hardened block's
+power from the block's own whole run, and those runs are on the partitions'
+GDS from before the rebuild, so the run's total of 15.6 mW and its IR drop
+leave the partitions out. With the partitions at the power of their ``--only``
+runs (97.37 mW a bank, 86.70 mW for the port unit), the block comes to
+491.8 mW.
+
 Where the top's 0.49 W goes
 ---------------------------
+
+These shares are those of the first pass (total 486.8 mW). With the rebuilt
+partitions and the top's final of 15:14 (491.8 mW) the top's own cells go from
+2.2% to 3.2%, and every other share moves by half a point or less.
 
 .. list-table::
    :header-rows: 1
