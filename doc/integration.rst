@@ -188,10 +188,9 @@ on top, so the currents are on the high side.
 
 Static IR drop is limited to 3% of the rail at the typical corner, 1.0%
 inside each partition and 2.0% in the top grid, counted from the crossings.
-The slow corner
-times every cell at 0.63 V and the block may take 21 mV (3% of 0.70 V) off
-each rail between a crossing and a cell, so the chip must hold VDD at every
-crossing at least 0.672 V above VSS there. With the chip's own share split
+The slow corner times every cell at 0.63 V and the block may take 21 mV (3%
+of 0.70 V) off each rail between a crossing and a cell, so the chip must
+hold VDD at every crossing at least 0.672 V above VSS there. With the chip's own share split
 evenly between the nets, that is 0.686 V or more on VDD and 14 mV or less
 on VSS at every crossing, 2% of the rail for each net.
 

@@ -77,9 +77,9 @@ took the links between leaves from 10,192 to 1,130 on a trial).
 Sign-off
 --------
 
-Three partial runs of the sign-off command judged this final, each with its
-own output folder: ``--only electrical,slack`` on the trial copy whose
-``final.def`` is byte for byte this one, ``--only power`` on
+Three partial runs of the sign-off command judged the final of 15:14, each
+with its own output folder: ``--only electrical,slack`` on the trial copy
+whose ``final.def`` is byte for byte that one, ``--only power`` on
 ``build/lst_top``, and the layout, deck and timing checks on
 ``build/lst_top``. Their items::
 
@@ -101,13 +101,59 @@ register (+8.1 ps). That register sits behind the stop's input clock gate,
 whose branch lands some 70 ps after the mean arrival at the fast corner, so
 hold repair put five hold buffers (290 ps at the slow corner) on the input
 path, and they take most of its setup slack. The worst hold end is a scan
-link in a stop's pool (+5.4 ps).
+link in a stop's pool (+5.4 ps). The closure of the final of 16:27 takes
+these paths up (next section), and ``--only slack,electrical`` on it reads
+setup +28.9 ps, hold +3.5 ps, and every electrical item passing.
 
 These runs counted the partitions at 0 mW, because their last whole runs
 are on their layouts before the rebuild of 14:20, so the ``ir`` items that
 they passed (0.32% and 0.54% at 15.6 mW) say nothing about the top's grid.
 ``make ir-lst_top`` on this final, with the partitions at their own runs'
 power, reads 1.08% on VDD and 0.97% on VSS (:doc:`lst_top-ir-feed`).
+
+Flat timing of the three levels
+-------------------------------
+
+The project's flat timing check (``make flat-timing``) read this final with
+the partitions of 14:20 and 14:24 and failed at the slow corner::
+
+   func slow: setup WNS -15.8 ps
+
+Twelve input registers of stops 1 and 2 missed, all from ``mesh_req_data``
+or ``mesh_req_valid``. The check takes the input budget from the mean clock
+arrival over every register of ``clk``, the partitions' included (484 ps),
+where the top's own run takes it over the top's registers (475 ps), and it
+reads the router's own SPEF. Every one of these paths carried up to five
+hold cells, because the stop's input registers hang behind the stop's clock
+gate and their branch lands late at the fast corner, and every one still
+had 57 to 80 ps of hold slack at the fast corner in the flat check.
+
+The closure now relieves these paths on the routed database. In up to four
+passes, with the timing updated between them, every path from an input port
+with less than 35 ps of setup slack in the top's own timing gets one hold
+cell made an ``HB1`` (about 36 ps faster at the slow corner, 16 ps at the
+fast one), or loses an ``HB1`` at its register's D pin when another hold
+cell drives that one. On the final this made 122 hold cells faster and took
+out 116, and the router ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, func mode
+     - Final of 15:14
+     - Final of 16:27
+   * - setup WNS at SS
+     - -15.8 ps
+     - +13.7 ps
+   * - hold WNS at FF
+     - +4.6 ps
+     - +4.6 ps
+
+After the closure the stops' input registers keep 18.7 ps of hold or more
+at the fast corner. Both shift-mode runs pass (setup +778 ps at SS, hold
++4.6 ps at FF). The
+final of 16:27 differs from that of 15:14 only in the closure, and its DEF
+is byte for byte that of the copy on which these figures were taken.
 
 Not checked
 -----------
