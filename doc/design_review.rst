@@ -113,8 +113,8 @@ Second review
 
 The fixed plan was reviewed again by reading it, with nothing run. Six more
 cases were worked through, and each one holds for the plan as written. The
-fixes are tested, but the plan's own failures were not simulated. All but one
-case are fixed.
+fixes are tested, but the plan's own failures were not simulated. The one
+case left open then was fixed later by the retry change below.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +132,11 @@ case are fixed.
    * - A CXL port without credit blocks the other ports at the mesh stops.
        The stop queues are per bank and shared by the four ports, so a full
        queue stops the stop.
-     - Holds for the plan as written, and open. A fix needs a per-port stop
-       signal on the mesh port.
-     - port_stall prints how far the stall reaches and does not fail on
-       it
+     - Holds for the plan as written. Fixed by the stops' entry pools and
+       retry completions (DR-12 to DR-14 below), since the mesh has no
+       per-port stop signal.
+     - port_stall, which fails under 90% of the other ports' figure without
+       the stall
    * - Retries for one stalled CXL port fill the shared retry queue and the
        waiter records.
      - Holds for the plan as written. Fixed by four retry slots for each port

@@ -637,10 +637,12 @@ mostly in the multiplexers of the pool read and the hold table:
 The count is within the locked limit of 1.5 x 26,000 cells. At the freeze the
 top's own cells took 4,688 um2 when placed, in the west column of about
 121 x 84 um above the port unit and in the channels, and at the same growth
-the new top needs about 8,300 um2. A trial layout of the synthesis of 14:01
-UTC (34,541 cells) kept the freeze outline of 492.0 x 193.6 um and routed at
-80.7% utilization with +12.4 ps of setup and +11.0 ps of hold slack, so the
-pools fit without the 2% that the die-area goal allows.
+the new top needs about 8,300 um2. The top's final of 15:14 UTC on this RTL
+kept the freeze outline of 492.0 x 193.6 um, with 8,487 um2 of standard cells
+at 80.2% utilization of the core, so the pools fit without the 2% that the
+die-area goal allows. The sign-off command's slack check on that final gave
++8.1 ps of setup and +5.4 ps of hold slack (run records, "lst_top: relayout
+with the stop entry pools").
 
 Timing
 ~~~~~~

@@ -249,12 +249,17 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - a store waiting for the only record, with a load to its line behind it
        (second-review case); ``RECORDS`` 2, 0, 300 and 128: loads merged on a
        held line of one bank and port, then a load to an empty set of the same
-       port and a load for another port
+       port and a load for another port; then each port in turn without
+       credit while stop 0 sends it 200 loads over the four banks
      - the empty-set load waits only when the port's records are used up
        (``RECORDS`` 0 acts as 1, 300 as 256), and goes out when the held
        response frees records, not on a response to its own set; the other
-       port is not held back; ``BANK_RETRIES`` counts the waiting loads
-     - DR-4
+       port is not held back; ``BANK_RETRIES`` counts the waiting loads; a
+       port without credit holds at least the 118 requests that the
+       specification's queues give it (64 in the Req queue, 4 each in the
+       port unit's input buffer, the ready queue and the lane of every bank,
+       6 in the stop's pool) and every port holds the same number (120)
+     - DR-4, DR-12
    * - ``hotset``
      - 3,600 requests from all 32 cores over twelve lines of one set in each
        bank, two M2S credits a port
@@ -535,6 +540,9 @@ place of its original.
    * - ``lst_top_kept_slot_ignored.sed`` on ``rtl/lst_top_holds.v``
      - other cores take the entry kept for a held core
      - the starvation bound in hotset, for the resend delay of 400
+   * - ``lst_top_lane_credit_short.sed`` on ``rtl/lst_top_request.v``
+     - every lane credit that the crossbar uses drops its lowest bit
+     - the port capacity check in records (fewer than 118 held)
    * - ``mesh_head_only.sed`` on ``tb/lst_mesh_model.sv``
      - a stop looks only at the head of its list, so one held core stops it
      - port_stall's figure under a stall (171 against 373, under 90%)
