@@ -1,22 +1,24 @@
 name,figure,value
-lst_bank,bench_lines_per_kcycle,1995
-lst_bank,bench_random_lines_per_kcycle,1878
+lst_bank,bench_lines_per_kcycle,1989
+lst_bank,bench_lone_port_lines_per_kcycle,611
+lst_bank,bench_nostall_other_ports_lines_per_kcycle,374
+lst_bank,bench_random_lines_per_kcycle,1946
 lst_bank,bench_req_to_m2s_cycles,12
-lst_bank,bench_stall_other_lines_per_kcycle,1638
-lst_bank,bench_stall_other_ports_lines_per_kcycle,69
-lst_bank,bench_stride_lines_per_kcycle,1997
-lst_bank,cell_area_um2,3524.12
+lst_bank,bench_stall_other_lines_per_kcycle,1242
+lst_bank,bench_stall_other_ports_lines_per_kcycle,499
+lst_bank,bench_stride_lines_per_kcycle,2001
+lst_bank,cell_area_um2,3412.16
 lst_bank,core_area_um2,12610.7
 lst_bank,die_area_um2,13134.6
 lst_bank,excepted_endpoints,0
 lst_bank,exceptions,2
-lst_bank,hold_slack_ns,0.003279
+lst_bank,hold_slack_ns,0.011432
 lst_bank,period_ns,1
-lst_bank,power_mw,97.3098
-lst_bank,setup_slack_ns,0.058965
+lst_bank,power_mw,97.5734
+lst_bank,setup_slack_ns,0.076306
 lst_bank,synth_cells,17524
-lst_bank,timed_endpoints,24324
-lst_bank,wire_length_um,160236
+lst_bank,timed_endpoints,24318
+lst_bank,wire_length_um,169311
 lst_port,bench_lines_per_kcycle,1995
 lst_port,bench_random_lines_per_kcycle,1878
 lst_port,bench_req_to_m2s_cycles,12
