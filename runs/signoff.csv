@@ -19,24 +19,26 @@ lst_bank,setup_slack_ns,0.076306
 lst_bank,synth_cells,17524
 lst_bank,timed_endpoints,24318
 lst_bank,wire_length_um,169311
-lst_port,bench_lines_per_kcycle,1995
-lst_port,bench_random_lines_per_kcycle,1878
+lst_port,bench_lines_per_kcycle,1989
+lst_port,bench_lone_port_lines_per_kcycle,611
+lst_port,bench_nostall_other_ports_lines_per_kcycle,374
+lst_port,bench_random_lines_per_kcycle,1946
 lst_port,bench_req_to_m2s_cycles,12
-lst_port,bench_stall_other_lines_per_kcycle,1638
-lst_port,bench_stall_other_ports_lines_per_kcycle,69
-lst_port,bench_stride_lines_per_kcycle,1997
-lst_port,cell_area_um2,4778.3
+lst_port,bench_stall_other_lines_per_kcycle,1242
+lst_port,bench_stall_other_ports_lines_per_kcycle,499
+lst_port,bench_stride_lines_per_kcycle,2001
+lst_port,cell_area_um2,4612.25
 lst_port,core_area_um2,12297.6
 lst_port,die_area_um2,12782.6
 lst_port,excepted_endpoints,0
 lst_port,exceptions,2
-lst_port,hold_slack_ns,0.009214
+lst_port,hold_slack_ns,0.009007
 lst_port,period_ns,1
-lst_port,power_mw,86.8584
-lst_port,setup_slack_ns,0.087129
+lst_port,power_mw,86.7151
+lst_port,setup_slack_ns,0.108171
 lst_port,synth_cells,23896
-lst_port,timed_endpoints,34600
-lst_port,wire_length_um,227030
+lst_port,timed_endpoints,34590
+lst_port,wire_length_um,201866
 lst_top,bench_lines_per_kcycle,1995
 lst_top,bench_random_lines_per_kcycle,1878
 lst_top,bench_req_to_m2s_cycles,12
