@@ -156,19 +156,38 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views of the A0 stepping, one folder a level: GDS, netlist, SPEF
-# from the router's extraction, the SDC of each mode, and for the partitions
-# the abstract LEF and the Liberty of each corner.
-HANDOFF := build/handoff/A0
-define handoff_level
-handoff-$(1): $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.odb $(if $(filter $(1),$(PARTITIONS)),$(FLOW_BUILD)/$(1)/views/$(1).lef)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/route.spef $(HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-	$(if $(filter $(1),$(PARTITIONS)),cp $(foreach view,lef slow.lib typical.lib fast.lib,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) $(HANDOFF)/$(1)/)
-.PHONY: handoff-$(1)
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+# Hand-off views of both steppings, one folder a stepping and level: GDS, LEF
+# and Liberty (the partitions, and the top as a block of the chip), the routed
+# netlist, SPEF under each corner's name, the SDC of each mode, and the
+# stepping layer comparison. The kit has one extraction rule file, so the
+# three SPEF files of a level are one extraction.
+HANDOFF := build/handoff
+HANDOFF_VIEWS := lef slow.lib typical.lib fast.lib
+HANDOFF_BUILD_A0 := $(FLOW_BUILD)
+HANDOFF_BUILD_B0 := $(B0_BUILD)
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# The top's own views, as a block of the chip
+$(eval $(call partition_views,lst_top))
+
+# $(call handoff_level,STEPPING,LEVEL)
+define handoff_level
+handoff-$(1)-$(2): $(HANDOFF_BUILD_$(1))/$(2)/final.gds $(HANDOFF_BUILD_$(1))/$(2)/final.v $(HANDOFF_BUILD_$(1))/$(2)/route.spef \
+		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD_$(1))/$(2)/views/$(2).$(view))
+	@rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(HANDOFF_BUILD_$(1))/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(HANDOFF_BUILD_$(1))/$(2)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	for corner in slow typical fast; do cp $(HANDOFF_BUILD_$(1))/$(2)/route.spef $(HANDOFF)/$(1)/$(2)/$(2).$$$$corner.spef; done
+	cp $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD_$(1))/$(2)/views/$(2).$(view)) $(HANDOFF)/$(1)/$(2)/
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(1)/$(2)/
+.PHONY: handoff-$(1)-$(2)
+endef
+$(foreach stepping,A0 B0,$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(stepping),$(level)))))
+
+handoff-stepping-layers:
+	$(MAKE) --no-print-directory stepping-layers
+	@rm -rf $(HANDOFF)/stepping-layers && mkdir -p $(HANDOFF)/stepping-layers
+	cp $(CHECKS_BUILD)/stepping/*.txt $(HANDOFF)/stepping-layers/
+.PHONY: handoff-stepping-layers
+
+handoff: $(foreach stepping,A0 B0,$(foreach level,$(LEVELS),handoff-$(stepping)-$(level))) handoff-stepping-layers
 .PHONY: handoff
