@@ -137,10 +137,18 @@ bench:
 # Every level from scratch to a whole sign-off run, partitions first, one at
 # a time, then the project's own checks
 signoff:
-	@failed=""; for step in $(foreach level,$(LEVELS),signoff-$(level)) checks; do \
+	@failed=""; for step in $(foreach level,$(LEVELS),signoff-$(level)) $(foreach level,$(LEVELS),signoff-b0-$(level)) checks; do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The B0 stepping of each level, judged after the A0 runs that it starts from
+define b0_signoff
+signoff-b0-$(1): b0-sources b0-$(1) b0-synth-$(1)
+	$$(SIGNOFF) run -j $$(SIGNOFF_JOBS) signoff/$(1)_b0.toml $$(SIGNOFF_FLAGS)
+.PHONY: signoff-b0-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call b0_signoff,$(level))))
 
 # CI: about 20 minutes. It places only the bank, so the own checks read placed netlists.
 CI_STEPS := bench four-state design-lst_bank design-lst_port design-lst_top \
