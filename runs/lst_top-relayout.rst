@@ -159,6 +159,9 @@ Not checked
 -----------
 
 DRC and the whole sign-off run were not in hand when this record was
-written. The repair buffers (8,985) were not
-traced to their nets, so how many of them the floorplan's long channel nets
-cause is open.
+written. Of the 7,299 buffers and inverters that repair named on the final of 16:27,
+5,856 stand in the channels (2,784 in the north channel, 2,342 between the
+banks, 730 in the south channel) and 1,443 in the west column, and only 619
+are on a net of a partition pin. Most of them drive the long channel wires
+between the stops in the west column and the banks in the east, which the
+floorplan sets. The floorplan was not changed for them.

@@ -3,9 +3,11 @@ Runs
 
 Layout runs of 21 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
 setup, fast corner for hold, func SDC with 5% derates, placement estimates up to the clock tree stage and
-extracted wires and propagated clocks at route. Ideal clocks at placement mean that a top placed against routed partitions reads
+propagated clocks with the global routes' estimates at route (the route stage reports before the router's
+extraction reaches the timer, which it does only through the SPEF that the stage writes last). Ideal clocks at placement mean that a top placed against routed partitions reads
 their outputs late by the partitions' tree. Overflow is the number of overflowing global-route cells;
-"-" marks a figure that the run did not reach or record.
+"-" marks a figure that the run did not reach or record. Runs marked with sign-off figures give
+the setup and hold slack of a ``signoff run --only slack`` on that database instead of the flow's own.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +386,171 @@ their outputs late by the partitions' tree. Overflow is the number of overflowin
      - 0
      - 5,534
      - 77.0%
+   * - lst_top
+     - M6/M7 0.288 um at 5.4 / 10.8 um, copy (netlist 10:35), :doc:`lst_top-ir-feed`
+     - 13:35
+     - final
+     - +53
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,183
+     - 76.6%
+   * - lst_top
+     - M6/M7 0.288 um at 10.8 / 21.6 um, copy
+     - 13:38
+     - final
+     - +85
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,059
+     - 76.4%
+   * - lst_top
+     - M6/M7 0.288 um at 5.4 / 5.4 um, copy
+     - 13:42
+     - final
+     - +39
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,286
+     - 76.7%
+   * - lst_top
+     - M6/M7 0.544 um at 5.4 / 5.4 um, copy
+     - 13:43
+     - final
+     - +44
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,238
+     - 76.6%
+   * - lst_top
+     - M6/M7 0.288 um at 10.8 / 10.8 um, copy
+     - 13:48
+     - final
+     - +56
+     - 0
+     - +10
+     - 0
+     - 0
+     - 5,052
+     - 76.4%
+   * - lst_top
+     - slew repair after hold repair at route, copy, not kept (:doc:`lst_top-slew-skew`)
+     - 13:55
+     - final
+     - -289
+     - -16,975
+     - -0.4
+     - 0
+     - 0
+     - 5,518
+     - 76.9%
+   * - lst_top
+     - new top RTL (netlist 14:01), 0.288 um grid, copy
+     - 14:11
+     - final
+     - +12
+     - 0
+     - +11
+     - 0
+     - 0
+     - 9,028
+     - 80.7%
+   * - lst_top
+     - as above, scan chains by clock leaf, no buffers kept from global placement, copy
+     - 14:17
+     - final
+     - +13
+     - 0
+     - +10
+     - 0
+     - 0
+     - 8,020
+     - 79.7%
+   * - lst_top
+     - as above with the ring spare group, slew closure and the partitions of 14:20 / 14:24, copy
+     - 14:32
+     - final
+     - +4
+     - 0
+     - +1
+     - 0
+     - 0
+     - 8,614
+     - 80.3%
+   * - lst_bank
+     - rebuild: shared macro ties, scan by clock leaf, no buffers kept from global placement (:doc:`cells`)
+     - 14:20
+     - final
+     - +45
+     - 0
+     - +11
+     - -
+     - 0
+     - 3,412
+     - 53.4%
+   * - lst_port
+     - rebuild, as the bank, hold margin 12 ps (:doc:`cells`)
+     - 14:24
+     - final
+     - +73
+     - 0
+     - +13
+     - -
+     - 0
+     - 4,612
+     - 56.3%
+   * - lst_bank
+     - B0 ECO on the final of 14:20, 26 + 5 spares; sign-off figures
+     - 14:36
+     - eco
+     - +76
+     - 0
+     - +11
+     - -
+     - 0
+     - 3,412
+     - 53.4%
+   * - lst_top
+     - :doc:`relayout with the stop entry pools <lst_top-relayout>` (netlist 15:09, RTL dbd080c)
+     - 15:14
+     - final
+     - +4
+     - 0
+     - +11
+     - 0
+     - 0
+     - 8,487
+     - 80.2%
+   * - lst_top
+     - closure of the mesh input paths on the routed database (:doc:`lst_top-relayout`); sign-off figures
+     - 16:27
+     - final
+     - +29
+     - 0
+     - +3
+     - -
+     - 0
+     - 8,478
+     - 80.1%
+   * - lst_top
+     - B0 ECO on the final of 15:14, 27 spares; sign-off figures
+     - 16:32
+     - eco
+     - +8
+     - 0
+     - +5
+     - -
+     - 0
+     - 8,487
+     - 80.2%
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
