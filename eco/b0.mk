@@ -103,12 +103,13 @@ b0-gates: $(foreach level,$(B0_EDITED),$(B0_BUILD)/$(level)/final.v)
 	done; \
 	exit $$status
 
-b0: b0-lst_bank b0-lst_port b0-lst_top b0-gates
+# Everything that the B0 sign-off configurations read
+b0: b0-sources b0-lst_bank b0-lst_port b0-lst_top $(B0_TOP_VIEWS) b0-synth-lst_bank b0-synth-lst_top b0-gates
 
 # Slack through the touched nets, on the A0 and the B0 database of each
 # edited level, at the slow corner for setup and the fast one for hold
 B0_TIMING_NETS_lst_bank := u_lookup.l1_allocate u_lookup.b0_full u_lookup.b0_prefetch b0_flag_next b0_flag_flag
-B0_TIMING_NETS_lst_top := b0_flag_any b0_flag_any_q b0_flag_first b0_flag_flag b0_flag_status b0_flag_not_read
+B0_TIMING_NETS_lst_top := b0_flag_any b0_flag_crossing4 b0_flag_first b0_flag_flag b0_flag_status b0_flag_not_read
 B0_TIMING_FROM_A0 := build
 B0_TIMING_FROM_B0 := $(B0_BUILD)
 

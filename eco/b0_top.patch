@@ -2,7 +2,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
 
 --- a/rtl/lst_top.v
 +++ b/rtl/lst_top.v
-@@ -189,6 +189,17 @@
+@@ -200,6 +200,17 @@
      .record_limit    (record_limit)
    );
  
@@ -20,7 +20,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
    lst_top_ring u_ring (
      .ring_clk       (ring_clk),
      .ring_rst_n     (ring_node_rst_n),
-@@ -202,7 +213,8 @@
+@@ -213,7 +224,8 @@
      .write_data     (ring_write_data),
      .core_ack       (core_ack),
      .core_read_data (core_read_data),
@@ -30,7 +30,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
    );
  
    // The output register clears only at the next ring clock edge. The reset also gates
-@@ -262,7 +274,7 @@
+@@ -274,7 +286,7 @@
      .s2m_data         (bank_s2m_data[11:0]),
      .s2m_credit       (bank_s2m_credit[0]),
      .spare_in         (4'd0),
@@ -39,7 +39,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
    );
  
    lst_bank u_bank1 (
-@@ -288,7 +300,7 @@
+@@ -300,7 +312,7 @@
      .s2m_data         (bank_s2m_data[23:12]),
      .s2m_credit       (bank_s2m_credit[1]),
      .spare_in         (4'd0),
@@ -48,7 +48,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
    );
  
    lst_bank u_bank2 (
-@@ -314,7 +326,7 @@
+@@ -326,7 +338,7 @@
      .s2m_data         (bank_s2m_data[35:24]),
      .s2m_credit       (bank_s2m_credit[2]),
      .spare_in         (4'd0),
@@ -57,7 +57,7 @@ B0 change of the top: the banks' no-entry flags, their synchronizer and STATUS b
    );
  
    lst_bank u_bank3 (
-@@ -340,7 +352,7 @@
+@@ -352,7 +364,7 @@
      .s2m_data         (bank_s2m_data[47:36]),
      .s2m_credit       (bank_s2m_credit[3]),
      .spare_in         (4'd0),

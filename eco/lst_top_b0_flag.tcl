@@ -65,16 +65,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Takes the free spare of a kind nearest to a point
-proc take {kind point} {
+# Takes the free spare of a kind nearest to a point, or with the shortest
+# longest distance to several points
+proc take {kind args} {
   if {![info exists ::spares($kind)] || [llength $::spares($kind)] == 0} {
     error "b0: no spare $kind left"
   }
-  lassign $point x y
   set best ""
   foreach inst $::spares($kind) {
     lassign [centre $inst] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    set distance 0
+    foreach point $args {
+      lassign $point x y
+      set distance [expr {max($distance, abs($inst_x - $x) + abs($inst_y - $y))}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -122,32 +126,66 @@ foreach entry [lsort -integer -index 0 $banks] {
   lappend flag_points [list $x $y]
 }
 
-# OR of the four, registered in the core domain
+# OR of the four, registered in the core domain. The banks' outputs and the
+# NOR2s are too weak for the 90 um between a pair and the middle, so a
+# majority gate used as a buffer repeats each half on the way.
 set west [midpoint [lindex $flag_points 0] [lindex $flag_points 1]]
 set east [midpoint [lindex $flag_points 2] [lindex $flag_points 3]]
 set middle [midpoint $west $east]
 set none_west [flag_net none_west]
 set none_east [flag_net none_east]
+set west_repeated [flag_net west_repeated]
+set east_repeated [flag_net east_repeated]
 set any [flag_net any]
 set any_flop [take "SDFHx1 clk" $middle]
 set not_any_q [inverted_output $any_flop not_any_q]
-connect [take NOR2x1 $west] [list A [lindex $flags 0] B [lindex $flags 1] Y $none_west]
-connect [take NOR2x1 $east] [list A [lindex $flags 2] B [lindex $flags 3] Y $none_east]
-connect [take NAND2x1 $middle] [list A $none_west B $none_east Y $any]
+set west_nor [take NOR2x1 [lindex $flag_points 0] [lindex $flag_points 1]]
+set east_nor [take NOR2x1 [lindex $flag_points 2] [lindex $flag_points 3]]
+
+# A bank's own output buffer reaches about 50 um within the slew limit, so
+# a flag that has farther to its NOR2 passes a majority gate at the pin first
+foreach bank {0 1 2 3} nor [list $west_nor $west_nor $east_nor $east_nor] {
+  lassign [lindex $flag_points $bank] x y
+  lassign [centre $nor] nor_x nor_y
+  if {abs($nor_x - $x) + abs($nor_y - $y) > 50 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    set repeated [flag_net bank${bank}_repeated]
+    connect [take MAJx2 [lindex $flag_points $bank]] [list A [lindex $flags $bank] B [lindex $flags $bank] Y $repeated]
+    lset flags $bank $repeated
+  }
+}
+connect $west_nor [list A [lindex $flags 0] B [lindex $flags 1] Y $none_west]
+connect $east_nor [list A [lindex $flags 2] B [lindex $flags 3] Y $none_east]
+connect [take MAJx2 [midpoint $west $middle]] [list A $none_west B $none_west Y $west_repeated]
+connect [take MAJx2 [midpoint $east $middle]] [list A $none_east B $none_east Y $east_repeated]
+connect [take NAND2x1 $middle] [list A $west_repeated B $east_repeated Y $any]
 connect $any_flop [list D $any]
 
-# Two ring_clk flops next to the ring node. The inverter between the core
-# flop and the first of them is taken halfway, to split the long wire.
+# Two ring_clk flops next to the ring node. The wire from the core flop to
+# the first of them runs some 300 um along the north channel, and the
+# crossing is held to 1 ns, which x1 inverters miss at the slow corner. So an
+# inverter next to the core flop restores the flag's polarity, and four
+# majority gates spaced along the wire, each with its inputs A and B joined
+# and C on its tie, repeat it with their x2 drive.
 set ring [centre [one_inst {u_ring.packet_body[1]$}]]
 set first_sync [take "SDFHx1 ring_clk" $ring]
 set second_sync [take "SDFHx1 ring_clk" $ring]
 set not_first [inverted_output $first_sync not_first]
 set not_second [inverted_output $second_sync not_second]
-set any_q [flag_net any_q]
 set first [flag_net first]
 set flag [flag_net flag]
-connect [take INVx1 [midpoint [centre $any_flop] [centre $first_sync]]] [list A $not_any_q Y $any_q]
-connect $first_sync [list D $any_q]
+lassign [centre $any_flop] from_x from_y
+lassign [centre $first_sync] to_x to_y
+set stage [flag_net crossing0]
+connect [take INVx1 [centre $any_flop]] [list A $not_any_q Y $stage]
+set repeaters 4
+for {set step 1} {$step <= $repeaters} {incr step} {
+  set fraction [expr {double($step) / ($repeaters + 1)}]
+  set point [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+  set next [flag_net crossing$step]
+  connect [take MAJx2 $point] [list A $stage B $stage Y $next]
+  set stage $next
+}
+connect $first_sync [list D $stage]
 connect [take INVx1 [centre $second_sync]] [list A $not_first Y $first]
 connect $second_sync [list D $first]
 connect [take INVx1 $ring] [list A $not_second Y $flag]

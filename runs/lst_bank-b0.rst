@@ -181,13 +181,18 @@ sign-off slack on the same database:
 
 The worst paths are A0's, since neither change reaches them.
 
+Testbench
+---------
+
+``make b0-bench`` ran the twelve runs of the testbench with
+``eco/b0_tb.patch`` on the B0 RTL, and all passed. Before that patch, the
+testbench failed hotset and core_reset on the B0 RTL, only where its
+reference model still expected A0's prefetch rule.
+
 Not checked
 -----------
 
 The whole sign-off run of ``signoff/lst_bank_b0.toml`` (with the decks, power,
-IR drop, the bench, gate-level simulation, coverage and mutants) is not part
-of this record. The bench on the B0 RTL waits for the B0 testbench patch: the
-committed bench passes 10 of its 12 runs on the B0 RTL, and hotset and
-core_reset fail only where the reference model still expects A0's prefetch
-rule. Only the slow and fast corners were timed by ``make b0-timing``, and the
-typical one only by sign-off.
+IR drop, the bench on netlists, coverage and mutants) is not part of this
+record. Only the slow and fast corners were timed by ``make b0-timing``, and
+the typical one only by sign-off.

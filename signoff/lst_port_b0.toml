@@ -99,10 +99,12 @@ what = "constant_output"
 names = ["cxl_m2s_data[63]", "cxl_m2s_data[127]", "cxl_m2s_data[191]", "cxl_m2s_data[255]"]
 reason = "the upper opcode bit of each M2S header, 0 for both MemRd and MemWr"
 
-# The database is A0's, so nothing may differ from it
+# B0 reuses A0's final database, which sign-off refuses as its own start, so
+# the start is A0's routed database before fill. Fill is all that the final
+# stage adds, so every cell, net, pin and the clock tree must be as routed.
 [frozen]
-start = "build/lst_port/final.def"
-keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+start = "build/lst_port/route.def"
+keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [power]
 mode = "func"

@@ -49,17 +49,20 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# Hardened partitions, with the views that their layouts write
+# Hardened partitions: the B0 bank and the reused port unit, with their B0
+# views and the whole sign-off runs of their B0 configurations
 [[macro]]
 name = "lst_bank"
 lef = "build/b0/lst_bank/views/lst_bank.lef"
 gds = "build/b0/lst_bank/final.gds"
+report = "build/signoff/lst_bank_b0/report.json"
 lib = { slow = "build/b0/lst_bank/views/lst_bank.slow.lib", typical = "build/b0/lst_bank/views/lst_bank.typical.lib", fast = "build/b0/lst_bank/views/lst_bank.fast.lib" }
 
 [[macro]]
 name = "lst_port"
 lef = "build/b0/lst_port/views/lst_port.lef"
 gds = "build/b0/lst_port/final.gds"
+report = "build/signoff/lst_port_b0/report.json"
 lib = { slow = "build/b0/lst_port/views/lst_port.slow.lib", typical = "build/b0/lst_port/views/lst_port.typical.lib", fast = "build/b0/lst_port/views/lst_port.fast.lib" }
 
 # Memories inside the partitions
@@ -122,48 +125,42 @@ reason = "read data, held by the core domain while its acknowledge is up and sam
 [[allow]]
 what = "unread_input"
 names = [
-    "mesh_req_data[73]", "mesh_req_data[74]", "mesh_req_data[75]", "mesh_req_data[76]", "mesh_req_data[77]", "mesh_req_data[78]",
-    "mesh_req_data[79]", "mesh_req_data[80]", "mesh_req_data[81]", "mesh_req_data[82]", "mesh_req_data[83]", "mesh_req_data[84]",
+    "mesh_req_data[80]", "mesh_req_data[81]", "mesh_req_data[82]", "mesh_req_data[83]", "mesh_req_data[84]",
     "mesh_req_data[85]", "mesh_req_data[86]", "mesh_req_data[87]", "mesh_req_data[88]", "mesh_req_data[89]", "mesh_req_data[90]",
     "mesh_req_data[91]", "mesh_req_data[92]", "mesh_req_data[93]", "mesh_req_data[94]", "mesh_req_data[95]", "mesh_req_data[96]",
     "mesh_req_data[97]", "mesh_req_data[98]", "mesh_req_data[99]", "mesh_req_data[100]", "mesh_req_data[101]", "mesh_req_data[102]",
     "mesh_req_data[103]", "mesh_req_data[104]", "mesh_req_data[105]", "mesh_req_data[106]", "mesh_req_data[107]", "mesh_req_data[108]",
-    "mesh_req_data[109]", "mesh_req_data[110]", "mesh_req_data[111]", "mesh_req_data[185]", "mesh_req_data[186]", "mesh_req_data[187]",
-    "mesh_req_data[188]", "mesh_req_data[189]", "mesh_req_data[190]", "mesh_req_data[191]", "mesh_req_data[192]", "mesh_req_data[193]",
+    "mesh_req_data[109]", "mesh_req_data[110]", "mesh_req_data[111]",
+    "mesh_req_data[192]", "mesh_req_data[193]",
     "mesh_req_data[194]", "mesh_req_data[195]", "mesh_req_data[196]", "mesh_req_data[197]", "mesh_req_data[198]", "mesh_req_data[199]",
     "mesh_req_data[200]", "mesh_req_data[201]", "mesh_req_data[202]", "mesh_req_data[203]", "mesh_req_data[204]", "mesh_req_data[205]",
     "mesh_req_data[206]", "mesh_req_data[207]", "mesh_req_data[208]", "mesh_req_data[209]", "mesh_req_data[210]", "mesh_req_data[211]",
     "mesh_req_data[212]", "mesh_req_data[213]", "mesh_req_data[214]", "mesh_req_data[215]", "mesh_req_data[216]", "mesh_req_data[217]",
     "mesh_req_data[218]", "mesh_req_data[219]", "mesh_req_data[220]", "mesh_req_data[221]", "mesh_req_data[222]", "mesh_req_data[223]",
-    "mesh_req_data[297]", "mesh_req_data[298]", "mesh_req_data[299]", "mesh_req_data[300]", "mesh_req_data[301]", "mesh_req_data[302]",
-    "mesh_req_data[303]", "mesh_req_data[304]", "mesh_req_data[305]", "mesh_req_data[306]", "mesh_req_data[307]", "mesh_req_data[308]",
+    "mesh_req_data[304]", "mesh_req_data[305]", "mesh_req_data[306]", "mesh_req_data[307]", "mesh_req_data[308]",
     "mesh_req_data[309]", "mesh_req_data[310]", "mesh_req_data[311]", "mesh_req_data[312]", "mesh_req_data[313]", "mesh_req_data[314]",
     "mesh_req_data[315]", "mesh_req_data[316]", "mesh_req_data[317]", "mesh_req_data[318]", "mesh_req_data[319]", "mesh_req_data[320]",
     "mesh_req_data[321]", "mesh_req_data[322]", "mesh_req_data[323]", "mesh_req_data[324]", "mesh_req_data[325]", "mesh_req_data[326]",
     "mesh_req_data[327]", "mesh_req_data[328]", "mesh_req_data[329]", "mesh_req_data[330]", "mesh_req_data[331]", "mesh_req_data[332]",
-    "mesh_req_data[333]", "mesh_req_data[334]", "mesh_req_data[335]", "mesh_req_data[409]", "mesh_req_data[410]", "mesh_req_data[411]",
-    "mesh_req_data[412]", "mesh_req_data[413]", "mesh_req_data[414]", "mesh_req_data[415]", "mesh_req_data[416]", "mesh_req_data[417]",
+    "mesh_req_data[333]", "mesh_req_data[334]", "mesh_req_data[335]",
+    "mesh_req_data[416]", "mesh_req_data[417]",
     "mesh_req_data[418]", "mesh_req_data[419]", "mesh_req_data[420]", "mesh_req_data[421]", "mesh_req_data[422]", "mesh_req_data[423]",
     "mesh_req_data[424]", "mesh_req_data[425]", "mesh_req_data[426]", "mesh_req_data[427]", "mesh_req_data[428]", "mesh_req_data[429]",
     "mesh_req_data[430]", "mesh_req_data[431]", "mesh_req_data[432]", "mesh_req_data[433]", "mesh_req_data[434]", "mesh_req_data[435]",
     "mesh_req_data[436]", "mesh_req_data[437]", "mesh_req_data[438]", "mesh_req_data[439]", "mesh_req_data[440]", "mesh_req_data[441]",
-    "mesh_req_data[442]", "mesh_req_data[443]", "mesh_req_data[444]", "mesh_req_data[445]", "mesh_req_data[446]", "mesh_req_data[447]",
+    "mesh_req_data[442]", "mesh_req_data[443]", "mesh_req_data[444]", "mesh_req_data[445]", "mesh_req_data[446]", "mesh_req_data[447]"
 ]
 reason = "reserved bits of each mesh request"
 
 [[allow]]
 what = "constant_output"
 names = [
-    "mesh_cpl_data[49]", "mesh_cpl_data[50]", "mesh_cpl_data[51]", "mesh_cpl_data[52]", "mesh_cpl_data[53]", "mesh_cpl_data[54]",
-    "mesh_cpl_data[55]", "mesh_cpl_data[56]", "mesh_cpl_data[57]", "mesh_cpl_data[58]", "mesh_cpl_data[59]", "mesh_cpl_data[60]",
-    "mesh_cpl_data[61]", "mesh_cpl_data[62]", "mesh_cpl_data[63]", "mesh_cpl_data[113]", "mesh_cpl_data[114]", "mesh_cpl_data[115]",
-    "mesh_cpl_data[116]", "mesh_cpl_data[117]", "mesh_cpl_data[118]", "mesh_cpl_data[119]", "mesh_cpl_data[120]", "mesh_cpl_data[121]",
+    "mesh_cpl_data[58]", "mesh_cpl_data[59]", "mesh_cpl_data[60]",
+    "mesh_cpl_data[61]", "mesh_cpl_data[62]", "mesh_cpl_data[63]",
     "mesh_cpl_data[122]", "mesh_cpl_data[123]", "mesh_cpl_data[124]", "mesh_cpl_data[125]", "mesh_cpl_data[126]", "mesh_cpl_data[127]",
-    "mesh_cpl_data[177]", "mesh_cpl_data[178]", "mesh_cpl_data[179]", "mesh_cpl_data[180]", "mesh_cpl_data[181]", "mesh_cpl_data[182]",
-    "mesh_cpl_data[183]", "mesh_cpl_data[184]", "mesh_cpl_data[185]", "mesh_cpl_data[186]", "mesh_cpl_data[187]", "mesh_cpl_data[188]",
-    "mesh_cpl_data[189]", "mesh_cpl_data[190]", "mesh_cpl_data[191]", "mesh_cpl_data[241]", "mesh_cpl_data[242]", "mesh_cpl_data[243]",
-    "mesh_cpl_data[244]", "mesh_cpl_data[245]", "mesh_cpl_data[246]", "mesh_cpl_data[247]", "mesh_cpl_data[248]", "mesh_cpl_data[249]",
-    "mesh_cpl_data[250]", "mesh_cpl_data[251]", "mesh_cpl_data[252]", "mesh_cpl_data[253]", "mesh_cpl_data[254]", "mesh_cpl_data[255]",
+    "mesh_cpl_data[186]", "mesh_cpl_data[187]", "mesh_cpl_data[188]",
+    "mesh_cpl_data[189]", "mesh_cpl_data[190]", "mesh_cpl_data[191]",
+    "mesh_cpl_data[250]", "mesh_cpl_data[251]", "mesh_cpl_data[252]", "mesh_cpl_data[253]", "mesh_cpl_data[254]", "mesh_cpl_data[255]"
 ]
 reason = "reserved bits of each completion header, 0 by the interface"
 
