@@ -7,12 +7,14 @@ B0_LEC_RESET_lst_bank := reset: {rst_n: 0}\nreset_cycles: 3
 B0_LEC_RESET_lst_port :=
 B0_LEC_RESET_lst_top := reset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 3
 
-# Hints from a synthesis, by the netlist that it wrote next to its stages.
-# The bank proves in under a minute without them and took ten times longer
-# with the B0 synthesis' hints.
+# Hints for each job, from the synthesis that wrote the named netlists beside
+# their stages. The bank proves in under a minute without any and took ten
+# times longer with the B0 synthesis' hints. The routed top needs both A0's
+# and B0's: with A0's alone no relation was found in 1,800 s, and with both
+# the proof takes under two minutes.
 B0_LEC_HINTS_lst_bank :=
 B0_LEC_HINTS_lst_port :=
-B0_LEC_HINTS_lst_top := build/lst_top/synth/lst_top.v
+B0_LEC_HINTS_lst_top = build/lst_top/synth/lst_top.v $(B0_BUILD)/lst_top/synth/lst_top.v
 
 define b0_tool_rules
 $(B0_BUILD)/$(1)/synth/inputs.sha256: FORCE $(B0_BUILD)/rtl/patched
@@ -28,8 +30,13 @@ $(B0_BUILD)/$(1)/synth/$(1).v: $(B0_BUILD)/$(1)/synth/inputs.sha256
 
 b0-synth-$(1): $(B0_BUILD)/$(1)/synth/$(1).v
 
-$(B0_BUILD)/$(1)/lec/final.pass: $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/rtl/patched $(B0_LEC_HINTS_$(1)) $(LEC_SCRIPTS) tools/b0.mk
-	$$(call equivalence,$(1),$(B0_BUILD)/$(1)/final.v,$(dir $(B0_LEC_HINTS_$(1)))$(if $(B0_LEC_HINTS_$(1)),stages),$(B0_BUILD)/$(1)/lec/final,scan_out,$$(B0_RTL_$(1)))
+# The hint folders go into one, a folder each, since the job takes one
+$(B0_BUILD)/$(1)/lec/hints: $(B0_LEC_HINTS_$(1))
+	@rm -rf $$@ && mkdir -p $$@
+	@index=0; for netlist in $$^; do cp -r $$$$(dirname $$$$netlist)/stages $$@/$$$$index; index=$$$$((index + 1)); done
+
+$(B0_BUILD)/$(1)/lec/final.pass: $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/rtl/patched $(if $(B0_LEC_HINTS_$(1)),$(B0_BUILD)/$(1)/lec/hints) $(LEC_SCRIPTS) tools/b0.mk
+	$$(call equivalence,$(1),$(B0_BUILD)/$(1)/final.v,$(if $(B0_LEC_HINTS_$(1)),$(B0_BUILD)/$(1)/lec/hints),$(B0_BUILD)/$(1)/lec/final,scan_out,$$(B0_RTL_$(1)))
 	@touch $$@
 
 $(B0_BUILD)/$(1)/lec/final.pass: LEC_EXTRA_$(1) := $(strip $(LEC_EXTRA_$(1))$(if $(LEC_EXTRA_$(1)),$(if $(B0_LEC_RESET_$(1)),\n))$(B0_LEC_RESET_$(1)))
