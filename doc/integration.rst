@@ -250,7 +250,10 @@ on), each file named after its level:
      - the constraints of the func and shift modes
 
 The kit has one extraction rule file for every corner, so the three SPEF
-files of a level hold the same extraction. ``build/handoff/stepping-layers``
+files of a level hold the same extraction. The top's Liberty model leaves out
+the exceptions of its constraints (the 1 ns bounds and hold false paths
+between ``clk`` and ``ring_clk`` and from the reset pins), so paths through
+those pins must be judged by the top's own SDC. ``build/handoff/stepping-layers``
 holds the report of the layer comparison between the steppings.
 
 The chip uses the views of ``lst_top``. Those of the partitions are needed

@@ -987,17 +987,20 @@ its port full, whatever its own resend delay ``D``. Take ``k`` other cores of
 the stop whose holds wait for space and resend within ``R`` cycles, a port
 that frees a stop entry at most every ``F`` cycles, and ``L`` cycles for the
 decision, the retry completion and the stop's other resends ahead of this one
-on the mesh. The kept slot passes round-robin, and each owner keeps it for one
-freed entry and its own resend, so the core is taken within
+on the mesh. A hold waits for space only from the second space retry of its
+next ticket, so the core's own resend comes twice before it joins the
+round-robin of the kept slot. Each owner then keeps the slot for one freed
+entry and its own resend, so the core is taken within
 
-``(k + 1) (F + L) + k R + D`` cycles.
+``(k + 1) (F + L) + k R + 2 D + L`` cycles.
 
 In the starvation test the port gets one credit every 20 cycles. An entry of
 the stop frees only when the bank that the port unit serves next has a request
 of the stop waiting in its lane, so ``F`` is four credits, 80 cycles, plus
 10 cycles of pipeline, 90 in all. With ``k`` = 5 cores resending within
-``R`` = 10 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 10 + D`` =
-``710 + D`` cycles. A request counts as taken once 20 cycles pass after its
+``R`` = 10 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 10 + 2 D + 20``
+= ``730 + 2 D`` cycles. The testbench checks the tighter ``710 + D``, which
+leaves out the first resend (:doc:`testbench`, section Limits of the bench). A request counts as taken once 20 cycles pass after its
 mesh accept without a retry completion, since the retry completion of a
 decision leaves within a few cycles when the stop's bank completions are
 sparse and every completion is taken at once.

@@ -207,12 +207,12 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - Checks, besides the reference model
      - Finding
    * - ``workload``
-     - one uncontended load, then four stops streaming 7,000 distinct
+     - one uncontended load, then four stops streaming 35,000 distinct
        sequential lines each (70% loads, 20% stores, 8% prefetches, 2% opcode
        3), quota 32, responses after 40 to 120 cycles, 5% errors, completions
        taken 90% of cycles
      - ``FIGURE req_to_m2s_cycles`` from the load's mesh accept to its Req;
-       ``FIGURE lines_per_kcycle``, M2S headers over 8,000 cycles after 2,500
+       ``FIGURE lines_per_kcycle``, M2S headers over 64,000 cycles after 2,500
        cycles of warm-up, with every stop still busy. The latency is held to
        its limit. This run gives the activity for power.
      - DR-2
@@ -243,7 +243,14 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        set's release. Then twelve rounds over the banks: in a held full set,
        every port has one to three loads asleep and, to fill its four retry
        entries, stores waiting for reads in other sets; every store goes out
-       on its own DRS
+       on its own DRS. Then, in each bank, 40 held lines released as a burst
+       of responses while twelve loads a port fill the lanes; and, with three
+       port-2 loads asleep in the retry queue, a port-2 load and two port-1
+       loads sent into bursts of 16 to 23 responses: the first sixteen new
+       lines after the burst leave at least three on each port (round-robin
+       over the lanes), and the port-2 load leaves before the second port-1
+       load, since the response lookups in L1 and L2 are no new requests of
+       its port
      - DR-4, DR-5
    * - ``records``
      - a store waiting for the only record, with a load to its line behind it
@@ -295,7 +302,12 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        has 4 requests taken and the other 8 are retried and sent again at
        least 40 times in 600 cycles, another core on stop 1 completes,
        ``CORE_COUNT`` reads 4; under ``QUOTA`` 0 every request is retried again
-       and again, none goes out and ``CORE_COUNT`` reads 0
+       and again, none goes out and ``CORE_COUNT`` reads 0. Then a store on
+       each port waits with no RwD credit, which returns 0 to 10 cycles after
+       its acceptance, and must leave at the later of its acceptance plus 12
+       cycles and the credit's pulse plus 4; then a core reset while the stops
+       take no completions, so that every walk engine waits for credit, after
+       which nothing held before the reset may come out
      - DR-5, DR-13
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
@@ -604,10 +616,11 @@ The two floors are derived in :doc:`specification`, section Bounds checked by
 the testbench, together with the bench's wait limits (30 cycles for a record
 retry, 500 for a released line, and the starvation bound). The throughput
 figures are only printed, and sign-off judges ``lines_per_kcycle`` against
-its goal. We measure
-it late and long because the first 1,500 cycles carry no responses and run
-ahead, and the rate then swings by about 3% over a few thousand cycles (from
-1,914 to 2,044 in 4,000-cycle windows over five seeds).
+its goal. We measure it late and long because the first 1,500 cycles carry
+no responses and run ahead, and some seeds run for tens of thousands of cycles
+without an idle lookup slot while others lose half a percent. Over 64,000
+cycles eight seeds agree within 0.35% in Verilator (run record lst_top: stop
+and completion queue depths, section Stop pools with retry).
 
 Running it
 ----------
@@ -622,6 +635,19 @@ project's root::
 and each line of ``tb/runs.txt`` is one run. The same files also run in the
 four-state simulator (tools/README.rst), which the project uses for the check
 that no control output is unknown after reset.
+
+Idle lookup slots
+-----------------
+
+``tb/lst_idle_tb.sv`` wraps the bench as ``lst_idle_tb`` and reads every
+bank's L0 through hierarchical names, so sign-off does not run it. In each
+cycle of the workload window it counts a lookup, or the first cause of an idle
+slot: a response waiting for room in the walk queue, a lane head held by its
+ready queue or by its retry-queue share, a request one cycle away in the
+channel register, or empty lanes while the top holds a request for the bank,
+with or without a lane credit, or none. ``make workload-seeds`` prints that
+table for seeds 1 to 8 in the simulator and fails when a seed is under 1,969
+lines per kcycle or the seeds spread over more than 0.5% of their mean.
 
 Results
 -------
@@ -671,8 +697,41 @@ requests of a held core and port and resends in any order, the same RTL gave
 requester that stopped a whole core behind one held port let the other
 ports' figure fall to nothing after about 3,000 cycles of a stall.
 
-Sign-off's mutant check, run on the three levels with the bench and the
-RTL frozen before the retry design, gave these counts.
+Sign-off's coverage check on the top with this bench and the retry RTL
+passes at 99.1% of lines (839 of 847) and 99.3% of branches (399 of 402). The
+lines not reached are in the completion queue's credit return and in the ring
+node's paths for a core domain that is not running.
+
+Sign-off's mutant check on the top with this bench and the retry RTL catches
+28 of the 30 mutants drawn over all modules (bar 26) and 18 of the 20 in
+control logic (bar 14). Four survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - a hold of stop 0 that always waits for space
+     - it keeps the port's kept slot for good, so the stop's other cores
+       need two free entries, but the port capacity check in records sends
+       from all eight cores and the holder's own requests take the last
+       entry
+   * - write clock of a port's S2M queue macro inverted
+     - the word is written half a cycle early, which no read sees
+   * - reset of a port's ``cxl_req_credit`` input register removed
+     - the register takes the pin's value in the first cycle, and the
+       controller holds the pin low in reset
+   * - a port's RwD fetches always win the queue read over Req fetches
+     - it changes only which channel's queued header is read first, and the
+       interface states no order or share between Req and RwD of a port
+
+An earlier run of the same check, on the bench before its last changes,
+left two more survivors, a lane credit of the top that loses its lowest bit
+and a port unit input buffer that owes one credit too many. The port capacity
+check in records was added for them and catches both.
+
+The partitions were counted with this bench and the retry RTL.
 
 .. list-table::
    :header-rows: 1
@@ -680,21 +739,46 @@ RTL frozen before the retry design, gave these counts.
    * - Level
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
-   * - ``lst_top``
-     - 28
-     - 17
    * - ``lst_bank``
-     - 27
-     - 18
-   * - ``lst_port``
      - 29
      - 18
+   * - ``lst_port``
+     - 30
+     - 18
 
-The survivors change only timing or fairness (one credit fewer between a bank
-and the port unit, the Req/RwD preference, arbiter pointers, an admission
-count, a retry compare that adds a retry, a path into the RwD fetch slots), or
-nothing that a pin can show (a write clock edge of an S2M queue that no read
-sees, the reset of a credit pin register that is idle in reset).
+Three tasks were added for the partitions' survivors of the first sign-off:
+``lane_turns`` (a response burst fills all four lanes, which must then be
+served in turn), ``admission_turns`` (a port whose retry share has one free
+slot is admitted right after a response burst) and ``credit_turns`` (a store
+that waits for its RwD credit leaves four cycles after the credit's pulse).
+They catch the lane arbiter's pointer bit, the port-2 admission count and the
+port unit's path into the RwD prefetch slots. The other survivors change
+nothing that the pins show or that the specification fixes, bar one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - bank: a new request matches a retry-queue entry that is in the
+       pipeline
+     - it retries once more with cause order and then does what it would
+       have done, a few cycles and one lookup later
+   * - bank: a load ignores the store-waiting flag
+     - a load meets the flag only while the store sits in the retry queue,
+       and the order compare retries the load first
+   * - bank: the walk engine's pending flag loses its reset
+     - the stale flag issues into a walk whose in-flight flop is held in
+       reset and clears itself, so any reset longer than one cycle hides it
+   * - port unit: RwD fetches always win the queue read over Req fetches
+     - the interface states no order or share between Req and RwD of a port
+   * - port unit: an RwD header goes to the prefetch slots while the queue's
+       last word is still being read
+     - a real fault, which loses a store that reaches the port in that
+       cycle. The bench no longer reaches that moment, and a test for it
+       (stores to one port at about the rate that one credit drains them)
+       was written after the bench was frozen and is not in it
 
 Limits of the bench
 -------------------
@@ -709,5 +793,22 @@ space causes of a retry are checked only against the window of cycles that
 the pins allow for its decision, and a pool entry is counted as held until
 the request's completion, so a space retry is judged only when the stop
 holds few requests. Which core has a kept slot is not visible at the pins,
-and is judged only through the starvation bound. Data outputs while their
-valid is low, and ``scan_out``, are not checked.
+and is judged only through the starvation bound and the port capacity check.
+
+The starvation case holds the retried core to ``710 + D`` cycles, while the
+rules give ``730 + 2 D`` (:doc:`specification`, section Bounds checked by the
+testbench), because a hold waits for space only from its second space retry.
+The check is therefore one resend tighter than the design has to be, and a
+correct top could fail it on a seed where the core's first resend lands at the
+worst time. On the retry RTL the largest measured wait is 807 cycles at
+``D`` = 400, against 1,110 checked and 1,530 allowed.
+
+The port capacity check sends from all eight cores of stop 0, so a kept slot
+that one core holds for no reason does not lower the count (its own requests
+take the last entry), and the mutant of a hold that always waits for space
+survives. Sending from cores 0 to 3 and then from cores 4 to 7, with every
+round held to the same count, catches it (119 against 120) and keeps the
+other checks passing. Both changes are ready but came after the bench was
+frozen for the sign-off runs.
+
+Data outputs while their valid is low, and ``scan_out``, are not checked.

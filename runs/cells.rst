@@ -149,8 +149,11 @@ The flow changes were judged on copies first. Both levels were then rebuilt
 from the same netlists and constraints, and their finals of 14:20 (bank) and
 14:24 (port unit) are byte for byte the copies' DEFs. Flow figures are the
 flow's stage reports (slow corner for setup, all corners for hold).
-Sign-off figures come from ``signoff run --only`` on those copies, against the
-whole sign-off runs of the first finals.
+Sign-off setup and hold are those of the whole sign-off runs of the rebuilt
+finals (16:11 for the bank, 16:34 for the port unit, both SIGNOFF PASS), which
+read the same slack as the earlier ``--only`` runs on the copies. Power and IR
+come from the ``--only`` runs, which used the testbench of the first pass, so
+that both columns share a workload.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +219,8 @@ whole sign-off runs of the first finals.
      - 2.14%, 7.5 um
      - 2.06%, 8.2 um
 
-On the copies, sign-off's placement, routing, electrical, slack, clocks,
-power, ir, size, structure, equiv and rtl checks passed for both levels, and
+Before the rebuild, sign-off's placement, routing, electrical, slack, clocks,
+power, ir, size, structure, equiv and rtl checks had passed on the copies, and
 its early checks passed on the rebuilt folders. The scan shift, floorplan and
 spare checks passed on the rebuilt finals, with chains of 1,427 flops in the
 bank and 2,058 and 2,059 in the port unit. The chains are a flop or two
@@ -333,7 +336,8 @@ and a final slew closure. By stage:
      - 1,341
 
 Of the 34,638 synthesized gates, 31,972 are left at the final, and 33 ties
-come on top. The placement's slew repair (5,388 ``load_slew`` buffers) is
+come on top. The final of 16:27 took 116 hold cells off the mesh input paths
+in its closure and has 53,707 cells, 3,901 of them hold buffers. The placement's slew repair (5,388 ``load_slew`` buffers) is
 spread over many nets, 461 of them on ``scan_en`` and the rest mostly in the
 stop pools and the decode. Only 365 of the top's 12,127 scan links carry hold
 buffers, and 360 of those join two clock leaves.
@@ -367,26 +371,24 @@ Against the specification's estimates
      - 18,229
      - 38,472
      - 34,640
-     - 53,823
+     - 53,707
    * - block
      - about 111,000 placed
      - 112,221
      - 157,948
      - 128,632
-     - 161,520
+     - 161,404
 
 The first pass is the finals of 10:40, 10:42 and 11:07, whose top netlist of
 10:35 had 18,229 cells. "Now" is the partitions' finals of 14:20 and 14:24 with
-the top's final of 15:14. The partitions went down by 11,779 placed cells in
+the top's final of 16:27. The partitions went down by 11,779 placed cells in
 all, and the top's new stop pools added more than that.
 
 Not checked
 -----------
 
-The DRC and LVS checks of sign-off passed on the new GDS of both levels
-(``--only drc,lvs``). The whole sign-off of the rebuilt bank and port unit
-was not run here, and neither was that of the top's final of 15:14. The
-bank's pins keep their edge stretches, but the pin placer orders some of them
+The whole sign-off of the top's final was not part of this work.
+The bank's pins keep their edge stretches, but the pin placer orders some of them
 differently within a stretch (the ``cfg_record_limit`` and ``cpl_*`` pins
 moved by up to 9 um), because the synthesized tie net no longer reaches the
 macros.

@@ -333,6 +333,10 @@ and 14:24, on the same workload.
      - 0.541%
      - 0.543%
 
+The whole sign-off runs of the rebuilt levels, on the frozen testbench whose
+workload differs a little, read 97.57 mW for the bank and 86.72 mW for the
+port unit, with IR drops of 0.554% and 0.543%.
+
 The 2,195 cells that left the bank were not a power cost worth naming, since
 the synthesized gates were sized up in their place (0.501 to 0.581 mW). The
 port unit saved 0.16 mW. With the top's own cells at 10.7 mW of 486.8 mW, the
