@@ -1000,10 +1000,23 @@ of the stop waiting in its lane, so ``F`` is four credits, 80 cycles, plus
 10 cycles of pipeline, 90 in all. With ``k`` = 5 cores resending within
 ``R`` = 10 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 10 + 2 D + 20``
 = ``730 + 2 D`` cycles. The testbench checks the tighter ``710 + D``, which
-leaves out the first resend (:doc:`testbench`, section Limits of the bench). A request counts as taken once 20 cycles pass after its
-mesh accept without a retry completion, since the retry completion of a
-decision leaves within a few cycles when the stop's bank completions are
-sparse and every completion is taken at once.
+leaves out the first resend (:doc:`testbench`, section Limits of the bench).
+A request counts as taken once 20 cycles pass after its mesh accept without a
+retry completion, since the retry completion of a decision leaves within a
+few cycles when the stop's bank completions are sparse and every completion
+is taken at once.
+
+Capacity of a port without credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that gets no M2S credit keeps taking requests until every queue on its
+way is full. From one stop, with lines spread over the four banks, that is
+the Req queue of 64, four entries in each bank's lane, ready queue and port
+unit input buffer (48), and the 6 pool entries that one port may take at a
+stop, 118 in all. The retry RTL holds 120 in the records run, two more in
+pipeline registers that these queue sizes leave out. The testbench requires
+at least 118 and the same count on every port, so that one lane or buffer
+with a slot too few or too many shows.
 
 Throughput with stalled ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,8 +1059,8 @@ on the routed A0 database. Each change uses at most 30 spare gates at each
 level, and no cell is added, moved or resized, so B0 keeps A0's outline, pins,
 placement and clock tree, and differs only in metal and via layers. Apart
 from the two changes below, B0 behaves exactly as A0 in every mode and reset.
-The B0 RTL is the A0 RTL with one patch, and each routed B0 netlist is proved
-equivalent to it.
+The B0 RTL is the A0 RTL with a patch for the bank and one for the top, and
+each routed B0 netlist is proved equivalent to it.
 
 Prefetch allocation
 ~~~~~~~~~~~~~~~~~~~

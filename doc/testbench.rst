@@ -262,10 +262,9 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        (``RECORDS`` 0 acts as 1, 300 as 256), and goes out when the held
        response frees records, not on a response to its own set; the other
        port is not held back; ``BANK_RETRIES`` counts the waiting loads; a
-       port without credit holds at least the 118 requests that the
-       specification's queues give it (64 in the Req queue, 4 each in the
-       port unit's input buffer, the ready queue and the lane of every bank,
-       6 in the stop's pool) and every port holds the same number (120)
+       port without credit holds the capacity that :doc:`specification`
+       derives (section Bounds checked by the testbench), and every port
+       holds the same number
      - DR-4, DR-12
    * - ``hotset``
      - 3,600 requests from all 32 cores over twelve lines of one set in each
@@ -654,9 +653,9 @@ Results
 
 On the top RTL of the retry design (commit dbd080c) every run ends with
 ``BENCH PASS`` in Verilator and in the four-state simulator, one run each at
-the seeds of ``tb/runs.txt``. The twelve Verilator runs take about 32 s
+the seeds of ``tb/runs.txt``. The twelve Verilator runs take about 35 s
 together on the shared machine under load, the workload run (12 s) and
-port_stall (6 s) the longest. The
+port_stall (6 s) the longest, close to the 40 s that sign-off allows. The
 two simulators order the models' clock-edge work differently, so the random
 traffic and the figures differ a little between them.
 
@@ -810,5 +809,14 @@ survives. Sending from cores 0 to 3 and then from cores 4 to 7, with every
 round held to the same count, catches it (119 against 120) and keeps the
 other checks passing. Both changes are ready but came after the bench was
 frozen for the sign-off runs.
+
+The workload run streams 35,000 lines a stop for a window that takes about
+33,250 of them on average. A stop can take more than its quarter, and on seed
+15 of the four-state simulator stop 0 ran out at cycle 67,506, before the end
+of the window, so that seed fails. The seeds of ``make workload-seeds`` and of
+sign-off are not affected. A longer stream changes every seed's traffic, so it
+was left for after the sign-off runs. The credit check of ``credit_turns``
+holds a store to four cycles after its credit's pulse, a figure that the
+interface does not state yet.
 
 Data outputs while their valid is low, and ``scan_out``, are not checked.

@@ -453,7 +453,10 @@ The two simulators do not give the same figures for a seed, so the seeds are not
 both. In the four-state simulator seed 4 ran the whole 64,000 cycles without an idle slot (1,999), so
 ``make workload-seeds`` reads a spread of 0.60% and fails on its 0.5% rule, while every seed there is
 within 0.45% of the mean and above 1,969. We did not find why some runs lock into a pattern without
-idle slots. The workload run now takes 11.4 s of CPU in Verilator, and the twelve runs 32.3 s, on
+idle slots. On seed 15 of the four-state simulator stop 0 ran out of its 35,000 lines at cycle 67,506,
+before the window ended, so that seed fails: a stop can take more than its quarter of the lines, and
+the stream needs more margin than half a line a cycle. The bench had been frozen for the sign-off runs
+by then, so the margin was not changed, and seeds 1 to 8 and 16 to 18 are not affected. The workload run now takes 11.4 s of CPU in Verilator, and the twelve runs 32.3 s, on
 the loaded machine. The random-line run was not measured again. The idle causes of the per-bank stop
 queues in the section above came from a different private monitor, so the two sets of columns are not
 the same split. All figures come from RTL simulation.
