@@ -47,6 +47,11 @@ failed checks. The netlists are those of the final stage, and
      - ``stepping-layers``
      - ``build/LEVEL/final.gds`` of A0 and ``build/b0/LEVEL/final.gds``
      - device and local-interconnect layers and cell placement unchanged
+   * - B0 spare gates
+     - ``b0-gates``
+     - ``build/LEVEL/final.v`` of A0 and ``build/b0/LEVEL/final.v``
+     - at most 30 spare gates a change and level, no cell added, removed or
+       changed, and no spare rewired outside the changes
 
 The scan shift, four-state and flat timing checks are asked for in the
 requirements (Requirements of the CXL.mem far-memory load-store tracker,
@@ -252,6 +257,11 @@ scripts and the GDS script that make the larger ones from a copy under
        ``tests/cases/gds_variants.py`` on ``build/lst_bank/final.gds``
      - the metal-only copy passes, and the moved ``INVx2`` fails on 12 layers
        and on the placement
+   * - B0 spare gates
+     - ``make b0-gates-case``, which applies
+       ``tests/cases/b0_spare_outside.sed`` to ``build/b0/lst_bank/final.v``
+     - the spare NAND2 wired to ``clk`` is rejected as rewired outside the
+       changes
 
 Results
 -------

@@ -180,8 +180,8 @@ strap a net every 10.8 um: VDD from x = 4.544 um to 479.744 um and VSS
 
 Each M8 strap must be at least 1.28 um wide, with a via stack down to M7 at
 every crossing with an M7 strap of its own net, filling the overlap of the
-two straps. The currents come from the block's static analysis at 492 mW
-(704 mA a net), with the chip's grid taken as ideal at the crossings. That
+two straps. The currents come from the block's static analysis at 494 mW
+(706 mA a net), with the chip's grid taken as ideal at the crossings. That
 analysis prices the partitions at their own sign-off power, which counts
 each register file at its Liberty clock energy and the specification's 4 mW
 on top, so the currents are on the high side.

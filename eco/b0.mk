@@ -131,3 +131,14 @@ b0-timing: $(foreach level,$(B0_EDITED),$(foreach stepping,A0 B0,$(foreach corne
 		done; \
 	done
 .PHONY: b0-timing
+
+# The gate count on a copy of the B0 bank with one spare wired outside both
+# changes (tests/cases/b0_spare_outside.sed), which it must reject
+b0-gates-case: $(B0_BUILD)/lst_bank/final.v
+	@mkdir -p $(B0_BUILD)/checks/bad
+	@sed -f tests/cases/b0_spare_outside.sed $< > $(B0_BUILD)/checks/bad/lst_bank_spare_outside.v
+	@if cmp -s $< $(B0_BUILD)/checks/bad/lst_bank_spare_outside.v; then echo "FAIL the bad input changed nothing"; exit 1; fi
+	@if tclsh eco/b0_gates.tcl lst_bank build/lst_bank/final.v $(B0_BUILD)/checks/bad/lst_bank_spare_outside.v \
+		$(B0_LIMIT) $(B0_CHANGES_lst_bank); then echo "FAIL the count passed a spare wired outside the changes"; exit 1; fi
+	@echo "pass the count rejects a spare wired outside the changes"
+.PHONY: b0-gates-case

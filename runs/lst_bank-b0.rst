@@ -69,6 +69,11 @@ Spare gates, counted by ``make b0-gates`` from the A0 and B0 netlists::
     lst_bank flag: 5 spare gates, limit 30 (AOI22x1 1, INVx1 2, NAND2x1 1, SDFHx1 1)
     lst_bank: 8 other cells rewired
 
+The count was seen to fail on a bad input: ``make b0-gates-case`` wires one
+unused spare NAND2 of the B0 bank to ``clk`` (``tests/cases/b0_spare_outside.sed``),
+and the count rejects it with ``FAIL lst_bank: spare spare_10_1_NAND2x1
+rewired outside the changes prefetch flag``.
+
 Two of the prefetch change's inverters come from the clusters next to the
 opcode flops, the other 24 gates from the dedicated group, which is now used
 up. The eight other cells are the seven loads of ``u_lookup.l1_allocate``,
@@ -181,6 +186,10 @@ sign-off slack on the same database:
 
 The worst paths are A0's, since neither change reaches them.
 
+The project's scan shift check passes on the B0 bank netlist (4 chains,
+longest 1,427 flops), and so do its SLVT share (9.1%) and spare checks
+(2.17% of the cell area, every flop within 7.9 um of a cluster).
+
 Testbench
 ---------
 
@@ -189,10 +198,14 @@ Testbench
 testbench failed hotset and core_reset on the B0 RTL, only where its
 reference model still expected A0's prefetch rule.
 
+``signoff run signoff/lst_bank_b0.toml --only bench,gatesim`` passed both:
+the twelve runs on the B0 RTL, and on the B0 synthesis and the routed B0
+bank from three random starts and from all ones (24 items). The workload run
+gave 1,989 lines per kcycle and 12 cycles from request to M2S Req.
+
 Not checked
 -----------
 
 The whole sign-off run of ``signoff/lst_bank_b0.toml`` (with the decks, power,
-IR drop, the bench on netlists, coverage and mutants) is not part of this
-record. Only the slow and fast corners were timed by ``make b0-timing``, and
+IR drop, coverage and mutants) is not part of this record. Only the slow and fast corners were timed by ``make b0-timing``, and
 the typical one only by sign-off.

@@ -185,6 +185,13 @@ port unit on their finals of 14:20 and 14:24 and the top on its final of
 At the top that is 151,744 cell instances, the partitions among them, and
 39,367,182 V0 shapes over the whole hierarchy.
 
+The project's own checks pass on the B0 netlists of all three levels, each
+run by make with the B0 files named on its command line: the scan shift
+through all 24 chains of the top (``scan-lst_top``, longest chain 3,997
+flops), the four-state workload run on the netlists, the SLVT share (16.9% at
+the top) and the spare share and reach (2.01% at the top, every flop within
+12.7 um of a cluster).
+
 Testbench
 ---------
 
@@ -203,9 +210,30 @@ final passed frozen, crossings, equiv, rtl, structure and size. The frozen
 check found no change of ports, pins, pin order, outline, placement, base
 layers (fill included) or clock tree against ``build/lst_top/final.def``,
 and the crossings check accepted the new synchronizer under its one entry.
-On the same B0 edit of the 15:14 final, slack and electrical passed with
-setup +8.4 ps and hold +5.4 ps, where A0's copy of that final read +8.1 ps and
-+5.4 ps.
+A second run passed placement, grid, routing, macros, electrical,
+parasitics, slack and corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - A0 (16:27 final)
+     - B0
+   * - worst setup, func, SS
+     - +28.9 ps
+     - +28.8 ps
+   * - worst hold, func, FF
+     - +3.5 ps
+     - +4.5 ps
+   * - the flag crossing under its 1 ns bound, SS
+     -
+     - +129.8 ps (``spare_39_10_SDFHx1`` to ``spare_1_10_SDFHx1``)
+
+Sign-off reads the crossing at +129.8 ps and flat timing at +45.2 ps. We
+have not traced the difference, and take the lower figure as the margin. The A0 figures
+are those of the top's layout checks on the same final. Its clocks, sdc,
+constrained and exceptions checks had not finished when this record was
+written.
 
 Not checked
 -----------

@@ -150,6 +150,11 @@ the cell power of its own power run (16.3 mW), ``make ir-lst_top`` reads::
    VSS  drop      0.973 % (at most 2.0), 6.8 mV at load_u_bank3_VSS_0 at (449.7960, 16.5810), 405 sources
    VSS  crossings 405, 703.5 mA in all, 1.74 mA mean, 3.17 mA at most at (436.160, 35.000)
 
+On the final of 16:27, with the power table of the top's whole sign-off run
+(the top's cells at 17.4 mW, the partitions at their new runs' 477.0 mW), it
+reads 1.079% on VDD and 0.975% on VSS, with the same crossing currents to
+within 0.01 mA.
+
 The same check on the bad feed of ``tests/cases/lst_top_feed_edges.toml``,
 which keeps only the crossings within 30 um of the west and east edges,
 fails as it must, at 38.3% on VDD and 40.9% on VSS (run on the copy with
