@@ -39,22 +39,24 @@ lst_port,setup_slack_ns,0.108171
 lst_port,synth_cells,23896
 lst_port,timed_endpoints,34590
 lst_port,wire_length_um,201866
-lst_top,bench_lines_per_kcycle,1995
-lst_top,bench_random_lines_per_kcycle,1878
+lst_top,bench_lines_per_kcycle,1989
+lst_top,bench_lone_port_lines_per_kcycle,611
+lst_top,bench_nostall_other_ports_lines_per_kcycle,374
+lst_top,bench_random_lines_per_kcycle,1946
 lst_top,bench_req_to_m2s_cycles,12
-lst_top,bench_stall_other_lines_per_kcycle,1638
-lst_top,bench_stall_other_ports_lines_per_kcycle,69
-lst_top,bench_stride_lines_per_kcycle,1997
-lst_top,cell_area_um2,5533.74
+lst_top,bench_stall_other_lines_per_kcycle,1242
+lst_top,bench_stall_other_ports_lines_per_kcycle,499
+lst_top,bench_stride_lines_per_kcycle,2001
+lst_top,cell_area_um2,8477.57
 lst_top,core_area_um2,92312.3
 lst_top,die_area_um2,95255.6
 lst_top,excepted_endpoints,148
 lst_top,exceptions,14
-lst_top,hold_slack_ns,0.00734
+lst_top,hold_slack_ns,0.003532
 lst_top,max_delays_ns,1
 lst_top,period_ns,1
-lst_top,power_mw,486.781
-lst_top,setup_slack_ns,0.038604
-lst_top,synth_cells,18229
-lst_top,timed_endpoints,33264
-lst_top,wire_length_um,487161
+lst_top,power_mw,494.389
+lst_top,setup_slack_ns,0.028885
+lst_top,synth_cells,34640
+lst_top,timed_endpoints,51788
+lst_top,wire_length_um,671118
