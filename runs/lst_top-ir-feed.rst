@@ -47,8 +47,8 @@ database and writes one source per crossing into
    fail drop/VDD: 4.2607 % (at most 2), 29.8 mV at u_bank3 (449.988, 96.78)
    fail drop/VSS: 2.1006 % (at most 2), 14.7 mV at u_port (62.772, 60.229)
 
-The top's own cells were at 0.694 V or better, a drop of 0.8%, and every
-node below that was a partition's centre terminal. The drop left over with
+On that wide grid the top's own cells were at 0.694 V or better, a drop of
+0.8%, and every node below that was a partition's centre terminal. The drop left over with
 the honest feed is the lumped node, not the grid, so the row of this item
 in ``signoff/pending`` starts with ``tool:``.
 
@@ -154,6 +154,17 @@ On the final of 16:27, with the power table of the top's whole sign-off run
 (the top's cells at 17.4 mW, the partitions at their new runs' 477.0 mW), it
 reads 1.079% on VDD and 0.975% on VSS, with the same crossing currents to
 within 0.01 mA.
+
+The top's whole sign-off run on the final of 16:27 read, with the same feed::
+
+   fail drop/VDD: 11.246 % (at most 2), 78.7 mV at u_bank3 (449.988, 96.78)
+   fail drop/VSS: 8.1147 % (at most 2), 56.8 mV at u_bank3 (449.796, 96.778)
+
+With the narrower straps the lumped row now also pulls down the top's own
+cells beside it. The worst of them, in the channel between banks 2 and 3 at
+(408.8, 94.8), reads 0.6706 V there and 0.6963 V in our check, where the
+same current enters along the pins. The sign-off figure is the lumped
+row's, so the pending row keeps its ``tool:`` reason.
 
 The same check on the bad feed of ``tests/cases/lst_top_feed_edges.toml``,
 which keeps only the crossings within 30 um of the west and east edges,

@@ -223,6 +223,12 @@ leave the partitions out. With the partitions at the power of their ``--only``
 runs (97.37 mW a bank, 86.70 mW for the port unit), the block comes to
 491.8 mW.
 
+The top's whole sign-off run of 16:53, on its final of 16:27 and the frozen
+testbench, counts the partitions at their own whole runs (97.57 and
+86.72 mW). The top's own cells draw 17.38 mW there (clock 4.34, sequential
+5.38 and combinational 7.67 mW, of which 4.74 mW in repair buffers), and the
+block comes to 494.4 mW (the IR check's 0.494 W).
+
 Where the top's 0.49 W goes
 ---------------------------
 

@@ -441,6 +441,17 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 5,052
      - 76.4%
+   * - lst_bank
+     - B0 ECO on the final of 10:40, third decode (:doc:`lst_bank-b0`); sign-off figures
+     - 13:50
+     - B0 final
+     - +59
+     - 0
+     - +3
+     - -
+     - 0
+     - 3,524
+     - as A0
    * - lst_top
      - slew repair after hold repair at route, copy, not kept (:doc:`lst_top-slew-skew`)
      - 13:55
@@ -474,22 +485,22 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,020
      - 79.7%
-   * - lst_top
-     - as above with the ring spare group, slew closure and the partitions of 14:20 / 14:24, copy
-     - 14:32
-     - final
-     - +4
-     - 0
-     - +1
-     - 0
-     - 0
-     - 8,614
-     - 80.3%
    * - lst_bank
      - rebuild: shared macro ties, scan by clock leaf, no buffers kept from global placement (:doc:`cells`)
      - 14:20
      - final
      - +45
+     - 0
+     - +11
+     - -
+     - 0
+     - 3,412
+     - 53.4%
+   * - lst_bank
+     - B0 ECO on the final of 14:20 (make b0-lst_bank); sign-off figures
+     - 14:21
+     - B0 final
+     - +76
      - 0
      - +11
      - -
@@ -507,17 +518,17 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 4,612
      - 56.3%
-   * - lst_bank
-     - B0 ECO on the final of 14:20, 26 + 5 spares; sign-off figures
-     - 14:36
-     - eco
-     - +76
+   * - lst_top
+     - as above with the ring spare group, slew closure and the partitions of 14:20 / 14:24, copy
+     - 14:32
+     - final
+     - +4
      - 0
-     - +11
-     - -
+     - +1
      - 0
-     - 3,412
-     - 53.4%
+     - 0
+     - 8,614
+     - 80.3%
    * - lst_top
      - :doc:`relayout with the stop entry pools <lst_top-relayout>` (netlist 15:09, RTL dbd080c)
      - 15:14
@@ -526,6 +537,17 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - +11
      - 0
+     - 0
+     - 8,487
+     - 80.2%
+   * - lst_top
+     - B0 ECO on the final of 15:14 (make b0-lst_top); sign-off figures
+     - 16:17
+     - B0 final
+     - +8
+     - 0
+     - +5
+     - -
      - 0
      - 8,487
      - 80.2%
@@ -541,16 +563,16 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 8,478
      - 80.1%
    * - lst_top
-     - B0 ECO on the final of 15:14, 27 spares; sign-off figures
-     - 16:32
-     - eco
-     - +8
+     - B0 ECO on the final of 16:27 (make b0-lst_top, :doc:`lst_top-b0`); sign-off figures
+     - 16:35
+     - B0 final
+     - +29
      - 0
      - +5
      - -
      - 0
-     - 8,487
-     - 80.2%
+     - 8,478
+     - 80.1%
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
