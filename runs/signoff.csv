@@ -19,6 +19,26 @@ lst_bank,setup_slack_ns,0.076306
 lst_bank,synth_cells,17524
 lst_bank,timed_endpoints,24318
 lst_bank,wire_length_um,169311
+lst_bank_b0,bench_lines_per_kcycle,1989
+lst_bank_b0,bench_lone_port_lines_per_kcycle,611
+lst_bank_b0,bench_nostall_other_ports_lines_per_kcycle,374
+lst_bank_b0,bench_random_lines_per_kcycle,1946
+lst_bank_b0,bench_req_to_m2s_cycles,12
+lst_bank_b0,bench_stall_other_lines_per_kcycle,1242
+lst_bank_b0,bench_stall_other_ports_lines_per_kcycle,499
+lst_bank_b0,bench_stride_lines_per_kcycle,2001
+lst_bank_b0,cell_area_um2,3412.16
+lst_bank_b0,core_area_um2,12610.7
+lst_bank_b0,die_area_um2,13134.6
+lst_bank_b0,excepted_endpoints,0
+lst_bank_b0,exceptions,2
+lst_bank_b0,hold_slack_ns,0.011432
+lst_bank_b0,period_ns,1
+lst_bank_b0,power_mw,97.5798
+lst_bank_b0,setup_slack_ns,0.076305
+lst_bank_b0,synth_cells,17555
+lst_bank_b0,timed_endpoints,24322
+lst_bank_b0,wire_length_um,169619
 lst_port,bench_lines_per_kcycle,1989
 lst_port,bench_lone_port_lines_per_kcycle,611
 lst_port,bench_nostall_other_ports_lines_per_kcycle,374
