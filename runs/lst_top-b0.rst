@@ -202,6 +202,10 @@ bit 1, for example::
 
     ERROR: build/b0/tb/lst_ref_pkg.sv:361: cycle 28372: STATUS 00000005 after a ring reset, expected 7
 
+``signoff run signoff/lst_top_b0.toml --only bench,gatesim`` passed both
+(16 and 24 items): the twelve runs on the B0 RTL, and on the B0 top's
+synthesized and routed netlists from three random starts and from all ones.
+
 Sign-off checks
 ---------------
 
@@ -239,6 +243,5 @@ Not checked
 -----------
 
 The whole sign-off run of ``signoff/lst_top_b0.toml`` is not part of this
-record, nor are the decks, IR drop, power, gate-level simulation, coverage and
-mutants of B0. The port unit's B0 configuration was run for frozen, structure,
+record, nor are the decks, IR drop, power, coverage and mutants of B0. The port unit's B0 configuration was run for frozen, structure,
 equiv and rtl only.

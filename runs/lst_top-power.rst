@@ -129,6 +129,9 @@ Not checked
 
 The 15:14 run counted the partitions at 0 mW, because their last whole runs
 were on their layouts before the rebuild of 14:20, so its total (16.3 mW) is
-the top's own cells alone. The two runs' workloads differ in length, since
+the top's own cells alone. The whole run on the final of 16:27, after the
+partitions' new runs, read 494.4 mW: 477.0 mW of partitions and 17.4 mW of
+the top's own cells (clock 4.34, sequential 5.38, combinational 7.67 and
+leakage 0.19 mW) on its 71,911 ns workload. The two runs' workloads differ in length, since
 the bench changed with the RTL, so the per-flop figures compare and the
 totals only roughly.

@@ -155,11 +155,27 @@ at the fast corner. Both shift-mode runs pass (setup +778 ps at SS, hold
 final of 16:27 differs from that of 15:14 only in the closure, and its DEF
 is byte for byte that of the copy on which these figures were taken.
 
+Whole sign-off run
+------------------
+
+The whole run on the final of 16:27 (started 16:53) ended::
+
+   OPEN  ir           0 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN lst_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=494.39 setup_slack_ns=0.028885 hold_slack_ns=0.003532
+
+The ``ir`` items stand under their ``tool:`` rows (:doc:`lst_top-ir-feed`).
+The port skew of ``clk`` is 45.5, 43.5 and 41.7 ps at SS, TT and FF against
+50 ps, worst at a stop's gated input register
+(``u_request.g_stop[2].u_stop.u_input.skid_data[21]``), so it has little
+margin left.
+
 Not checked
 -----------
 
-DRC and the whole sign-off run were not in hand when this record was
-written. Of the 7,299 buffers and inverters that repair named on the final of 16:27,
+Of the 7,299 buffers and inverters that repair named on the final of 16:27,
 5,856 stand in the channels (2,784 in the north channel, 2,342 between the
 banks, 730 in the south channel) and 1,443 in the west column, and only 619
 are on a net of a partition pin. Most of them drive the long channel wires

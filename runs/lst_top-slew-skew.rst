@@ -99,9 +99,11 @@ buffered five nets, the router ended with no violation, and sign-off then
 passed every slew and capacitance item, with setup at +28.4 ps and hold at
 +3.3 ps.
 
-On the final of 15:14, built from the new top RTL with the closure, sign-off
-passed every slew and capacitance item and found no port register of
-``clk`` more than 50 ps from the mean arrival (:doc:`lst_top-relayout`).
+On the final of 16:27, built from the new top RTL with the closure, the whole
+sign-off run passed every slew and capacitance item and every port register
+of ``clk`` was within 50 ps of the mean arrival (45.5, 43.5 and 41.7 ps at
+SS, TT and FF, :doc:`lst_top-relayout`). The worst are now the stops' input
+registers behind their clock gates, not the completion skid flops.
 
 Not checked
 -----------
