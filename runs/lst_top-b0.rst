@@ -215,7 +215,7 @@ check found no change of ports, pins, pin order, outline, placement, base
 layers (fill included) or clock tree against ``build/lst_top/final.def``,
 and the crossings check accepted the new synchronizer under its one entry.
 A second run passed placement, grid, routing, macros, electrical,
-parasitics, slack and corners:
+parasitics, slack, corners, clocks, sdc, constrained and exceptions:
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +235,7 @@ parasitics, slack and corners:
 
 Sign-off reads the crossing at +129.8 ps and flat timing at +45.2 ps. We
 have not traced the difference, and take the lower figure as the margin. The A0 figures
-are those of the top's layout checks on the same final. Its clocks, sdc,
-constrained and exceptions checks had not finished when this record was
-written.
+are those of the top's layout checks on the same final.
 
 Not checked
 -----------
