@@ -108,7 +108,7 @@ Results
 
 Spare gates, counted by ``make b0-gates``::
 
-    lst_top flag: 23 spare gates, limit 30 (AOI22x1 1, INVx1 5, MAJx2 5, NAND2x1 5, NOR2x1 4, SDFHx1 3)
+    lst_top flag: 27 spare gates, limit 30 (AOI22x1 1, INVx1 5, MAJx2 9, NAND2x1 5, NOR2x1 4, SDFHx1 3)
     lst_top: 4 other cells rewired
 
 Of the four other cells, one is the gate that took ``u_config.read_data[1]``
