@@ -39,9 +39,9 @@ of commit d20ee9c in every run. They ran one at a time, with 8 or 10 cores.
      - +76.3 / +11.4 ps
    * - ``signoff/lst_top_b0.toml``
      - 17:52
-     - see below
-     - not signed off: power and ir stopped
-     - 42 slack items pass
+     - 44 min
+     - SIGNOFF FAIL, 27 passed; power, ir and levels stopped
+     - +28.8 / +4.5 ps
 
 The last lines of each run::
 
@@ -49,6 +49,7 @@ The last lines of each run::
    SIGNOFF PASS lst_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN lst_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS lst_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lst_top_b0 (not signed off): 27 passed; failed: power, ir, levels; not applicable: antenna, rebuilt, faults, record
 
 The top's one open check is the static drop in the check's model of a
 hardened partition (``runs/lst_top-ir-feed.rst``)::
@@ -63,6 +64,12 @@ configuration reads the partitions' B0 sign-off reports for their power::
    ERROR power        0 of 1 items passed, 905 s
         error run: macro.report: there is no file build/signoff/lst_port_b0/report.json
    ERROR ir           0 of 1 items passed, 905 s
+   ERROR levels       0 of 1 items passed, 0 s
+
+Its DRC passed on the B0 GDS::
+
+   PASS  drc          3 of 3 items passed, 2328 s
+        note: the deck ran on 200 of the die's 1000 windows; --seed draws others
 
 That was an error of run order, not of the design: ``make signoff`` runs
 the B0 levels as bank, port unit, top. The port unit's B0 whole run was not

@@ -80,3 +80,23 @@ lst_top,setup_slack_ns,0.028885
 lst_top,synth_cells,34640
 lst_top,timed_endpoints,51788
 lst_top,wire_length_um,671118
+lst_top_b0,bench_lines_per_kcycle,1989
+lst_top_b0,bench_lone_port_lines_per_kcycle,611
+lst_top_b0,bench_nostall_other_ports_lines_per_kcycle,374
+lst_top_b0,bench_random_lines_per_kcycle,1946
+lst_top_b0,bench_req_to_m2s_cycles,12
+lst_top_b0,bench_stall_other_lines_per_kcycle,1242
+lst_top_b0,bench_stall_other_ports_lines_per_kcycle,499
+lst_top_b0,bench_stride_lines_per_kcycle,2001
+lst_top_b0,cell_area_um2,8477.57
+lst_top_b0,core_area_um2,92312.3
+lst_top_b0,die_area_um2,95255.6
+lst_top_b0,excepted_endpoints,152
+lst_top_b0,exceptions,14
+lst_top_b0,hold_slack_ns,0.004542
+lst_top_b0,max_delays_ns,1
+lst_top_b0,period_ns,1
+lst_top_b0,setup_slack_ns,0.028825
+lst_top_b0,synth_cells,34690
+lst_top_b0,timed_endpoints,51794
+lst_top_b0,wire_length_um,672138
