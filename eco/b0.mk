@@ -4,6 +4,9 @@ B0_BUILD := build/b0
 B0_PATCHES := $(sort $(wildcard eco/b0_*.patch))
 $(foreach level,$(LEVELS),$(eval B0_RTL_$(level) := $(patsubst rtl/%,$(B0_BUILD)/rtl/%,$(RTL_$(level)))))
 B0_LIMIT := 30
+
+# The edits reroute with two threads, as the B0 finals were made
+B0_THREADS := 2
 .PHONY: b0-sources b0-bench b0-gates b0
 
 # Sources: copies of rtl/ and tb/ with every B0 patch applied, and design
@@ -45,7 +48,7 @@ define b0_level
 $(B0_BUILD)/$(1)/final.odb $(B0_BUILD)/$(1)/final.def $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/$(1)/route.spef &: build/$(1)/final.odb eco/$(1)_b0.tcl $(B0_EDITS_$(1)) $(FLOW_LIBRARY) $(if $(filter lst_top,$(1)),$(foreach part,$(PARTITIONS),$(B0_BUILD)/$(part)/views/$(part).lef))
 	@mkdir -p $(B0_BUILD)/$(1)/logs
 	@echo "$(1): B0 edits on the A0 final"
-	@$$(call stage_env,$(1)) FLOW_BUILD=$(B0_BUILD) NETLIST=build/$(1)/final.v RESERVE_SDC= A0_BUILD=build \
+	@$$(call stage_env,$(1)) FLOW_BUILD=$(B0_BUILD) NETLIST=build/$(1)/final.v RESERVE_SDC= A0_BUILD=build PNR_THREADS=$(B0_THREADS) \
 		$$(PNR) eco/$(1)_b0.tcl > $(B0_BUILD)/$(1)/logs/eco.log 2>&1 \
 		|| { tail -20 $(B0_BUILD)/$(1)/logs/eco.log; exit 1; }
 	@grep -h "Number of violations" $(B0_BUILD)/$(1)/logs/eco.log | tail -1

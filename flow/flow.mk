@@ -39,9 +39,15 @@ LEVEL_SCRIPT_cts := clock.tcl
 RESERVE_LEVELS := lst_bank
 RESERVE_SDC_lst_bank ?= constraints/lst_bank.reserve.sdc
 
+# Threads of each level's layout, as the finals were built. Detailed routing
+# can differ with the thread count, so a rebuild keeps these.
+LAYOUT_THREADS_lst_bank := 4
+LAYOUT_THREADS_lst_port := 4
+LAYOUT_THREADS_lst_top := 8
+
 # $(call stage_env,LEVEL)
 stage_env = LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RESERVE_SDC=$(RESERVE_SDC_$(1)) \
-	FLOW_BUILD=$(FLOW_BUILD) PNR_THREADS=$(PNR_THREADS)
+	FLOW_BUILD=$(FLOW_BUILD) PNR_THREADS=$(LAYOUT_THREADS_$(1))
 
 # $(call run_layout,LEVEL,STAGE[,CORNER]): a failing stage shows the end of its log
 define run_layout
