@@ -40,16 +40,17 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # Workload run in four states, which fails on any control output unknown after reset
 FOUR_STATE_RUN ?= +test=workload +seed=1
 FOUR_STATE_FORBIDDEN := "unknown control output" "unknown at ring edge"
+FOUR_STATE_BENCH ?= tb/files.f
 
 # A changed copy of an RTL file replaces the file of the same name
 FOUR_STATE_SWAP ?=
 FOUR_STATE_RTL = $(filter-out $(addprefix rtl/,$(notdir $(FOUR_STATE_SWAP))),$(RTL)) $(FOUR_STATE_SWAP)
 four-state:
-	$(call simulate,$(FOUR_STATE_RTL) $(wildcard models/*.v) -f tb/files.f $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/rtl/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
+	$(call simulate,$(FOUR_STATE_RTL) $(wildcard models/*.v) -f $(FOUR_STATE_BENCH) $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/rtl/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
 
 FOUR_STATE_NETLISTS ?= $(foreach level,lst_top lst_bank lst_port,build/$(level)/$(CHECK_STAGE).v)
 four-state-netlist: $(CHECKS_BUILD)/cells/models.f $(FOUR_STATE_NETLISTS)
-	$(call simulate,-nospecify $(FOUR_STATE_NETLISTS) $(NETLIST_MODELS) -f $(CHECKS_BUILD)/cells/models.f -f tb/files.f $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/netlist/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
+	$(call simulate,-nospecify $(FOUR_STATE_NETLISTS) $(NETLIST_MODELS) -f $(CHECKS_BUILD)/cells/models.f -f $(FOUR_STATE_BENCH) $(FOUR_STATE_RUN),$(BENCH_TOP),$(CHECKS_BUILD)/four_state/netlist/workload.log,"BENCH PASS",$(FOUR_STATE_FORBIDDEN))
 
 # Flat timing of the top with its partitions, each mode at both corners, one
 # session a corner
