@@ -137,7 +137,7 @@ bench:
 # Every level from scratch to a whole sign-off run, partitions first, one at
 # a time, then the project's own checks
 signoff:
-	@failed=""; for step in $(foreach level,$(LEVELS),signoff-$(level)) $(foreach level,$(LEVELS),signoff-b0-$(level)) checks; do \
+	@failed=""; for step in $(foreach level,$(LEVELS),signoff-$(level)) $(foreach level,$(LEVELS),signoff-b0-$(level)) checks checks-b0; do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -107,3 +107,30 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same checks on B0: its patched sources and bench, and its routed
+# netlists and layouts. Cell classes and the layer comparison are left out,
+# since B0 adds, removes and moves no cell and stepping-layers already reads
+# both steppings.
+B0_CHECK_LAYOUT = $(B0_BUILD)
+CHECK_STEPS_B0 := four-state m2s-latency slvt spares $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist flat-timing
+B0_CHECK_VARS = CHECKS_BUILD=$(CHECKS_BUILD)/b0 \
+	FOUR_STATE_RTL="$(B0_RTL_lst_top)" FOUR_STATE_BENCH=$(B0_CHECK_LAYOUT)/tb/files.f \
+	FOUR_STATE_NETLISTS="$(foreach level,lst_top lst_bank lst_port,$(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
+	SLVT_NETLISTS="$(foreach level,$(LEVELS),$(level) $(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
+	SPARE_DEFS="$(foreach level,$(LEVELS),$(level) $(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).def)" \
+	SCAN_NETLISTS_lst_bank=$(B0_CHECK_LAYOUT)/lst_bank/$(CHECK_STAGE).v \
+	SCAN_NETLISTS_lst_port=$(B0_CHECK_LAYOUT)/lst_port/$(CHECK_STAGE).v \
+	SCAN_NETLISTS_lst_top="$(foreach level,lst_top lst_bank lst_port,$(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
+	FLAT_BUILD=$(B0_CHECK_LAYOUT)
+
+checks-b0: b0
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS_B0); do \
+		echo "== B0 $$step"; \
+		if $(MAKE) --no-print-directory $$step $(B0_CHECK_VARS); then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== B0 $$step FAILED"; fi; \
+	done; \
+	echo "B0: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+.PHONY: checks-b0
