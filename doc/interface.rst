@@ -228,7 +228,10 @@ M2S header
 
 One header a cycle a port, on ``cxl_req_valid[p]`` (MemRd) or
 ``cxl_rwd_valid[p]`` (MemWr). The tracker sends a Req only while it holds a
-Req credit of that port and an RwD only with an RwD credit.
+Req credit of that port and an RwD only with an RwD credit. A header that
+waits only for its credit is sent four cycles after the credit arrives: with
+the pulse on ``cxl_req_credit[p]`` or ``cxl_rwd_credit[p]`` in cycle n, its
+valid is high in cycle n + 4.
 
 .. list-table::
    :header-rows: 1

@@ -999,8 +999,7 @@ the stop frees only when the bank that the port unit serves next has a request
 of the stop waiting in its lane, so ``F`` is four credits, 80 cycles, plus
 10 cycles of pipeline, 90 in all. With ``k`` = 5 cores resending within
 ``R`` = 10 cycles and ``L`` = 20, the bound is ``6 x 110 + 5 x 10 + 2 D + 20``
-= ``730 + 2 D`` cycles. The testbench checks the tighter ``710 + D``, which
-leaves out the first resend (:doc:`testbench`, section Limits of the bench).
+= ``730 + 2 D`` cycles, which is the bound that the testbench checks.
 A request counts as taken once 20 cycles pass after its mesh accept without a
 retry completion, since the retry completion of a decision leaves within a
 few cycles when the stop's bank completions are sparse and every completion
@@ -1014,9 +1013,11 @@ way is full. From one stop, with lines spread over the four banks, that is
 the Req queue of 64, four entries in each bank's lane, ready queue and port
 unit input buffer (48), and the 6 pool entries that one port may take at a
 stop, 118 in all. The retry RTL holds 120 in the records run, two more in
-pipeline registers that these queue sizes leave out. The testbench requires
-at least 118 and the same count on every port, so that one lane or buffer
-with a slot too few or too many shows.
+pipeline registers that these queue sizes leave out. The testbench fills each
+port twice, from cores 0 to 3 of the stop and then from cores 4 to 7, and
+requires at least 118 and the same count in every round. A lane or buffer with
+a slot too few or too many shows there, and so does a slot kept for a core
+that sends nothing, because the other cores then need two free entries.
 
 Throughput with stalled ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

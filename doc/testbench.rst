@@ -207,10 +207,11 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
      - Checks, besides the reference model
      - Finding
    * - ``workload``
-     - one uncontended load, then four stops streaming 35,000 distinct
+     - one uncontended load, then four stops streaming 40,000 distinct
        sequential lines each (70% loads, 20% stores, 8% prefetches, 2% opcode
        3), quota 32, responses after 40 to 120 cycles, 5% errors, completions
-       taken 90% of cycles
+       taken 90% of cycles; what a stop has not sent when the window ends is
+       dropped
      - ``FIGURE req_to_m2s_cycles`` from the load's mesh accept to its Req;
        ``FIGURE lines_per_kcycle``, M2S headers over 64,000 cycles after 2,500
        cycles of warm-up, with every stop still busy. The latency is held to
@@ -257,14 +258,15 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        (second-review case); ``RECORDS`` 2, 0, 300 and 128: loads merged on a
        held line of one bank and port, then a load to an empty set of the same
        port and a load for another port; then each port in turn without
-       credit while stop 0 sends it 200 loads over the four banks
+       credit while stop 0 sends it 200 loads over the four banks, first
+       from cores 0 to 3 and then from cores 4 to 7
      - the empty-set load waits only when the port's records are used up
        (``RECORDS`` 0 acts as 1, 300 as 256), and goes out when the held
        response frees records, not on a response to its own set; the other
        port is not held back; ``BANK_RETRIES`` counts the waiting loads; a
        port without credit holds the capacity that :doc:`specification`
-       derives (section Bounds checked by the testbench), and every port
-       holds the same number
+       derives (section Bounds checked by the testbench), and all eight
+       rounds hold the same number
      - DR-4, DR-12
    * - ``hotset``
      - 3,600 requests from all 32 cores over twelve lines of one set in each
@@ -296,7 +298,11 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        are sent (a set that the traffic never uses, way 8 to 15, or a
        transaction of the other kind); then ``QUOTA`` 4 with twelve held loads
        of one core on stop 0; then ``QUOTA`` 0; then the quota and ticket
-       cases (section Retry cases)
+       cases (section Retry cases); at the end, stores of stop 0 to one port
+       at a time, 24 for each gap of 3 to 9 cycles (plus 0 to 2), about the
+       rate at which the port's single RwD credit drains them; then 160 loads
+       to bank 2 from all stops while no stop takes completions for 1,500
+       cycles
      - the tags are dropped without effect and their credits return; stop 0
        has 4 requests taken and the other 8 are retried and sent again at
        least 40 times in 600 cycles, another core on stop 1 completes,
@@ -304,9 +310,13 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        and again, none goes out and ``CORE_COUNT`` reads 0. Then a store on
        each port waits with no RwD credit, which returns 0 to 10 cycles after
        its acceptance, and must leave at the later of its acceptance plus 12
-       cycles and the credit's pulse plus 4; then a core reset while the stops
+       cycles and the credit's pulse plus 4 (:doc:`interface`, section M2S
+       header); then a core reset while the stops
        take no completions, so that every walk engine waits for credit, after
-       which nothing held before the reset may come out
+       which nothing held before the reset may come out. Every store sent at
+       the credit's rate must complete, including one that reaches the port in the
+       cycle in which the RwD queue's last word is read, and every load to
+       bank 2 must complete once the stops take completions again
      - DR-5, DR-13
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
@@ -495,7 +505,7 @@ order in every run.
        every 20 cycles, and resend their oldest retried request within 10
        cycles, so that they take every entry that frees. Core 7 is retried
        for space and resends every 4, 40, 150 or 400 cycles. It must be taken
-       within ``710 + D`` cycles of its first retry (:doc:`specification`,
+       within ``730 + 2 D`` cycles of its first retry (:doc:`specification`,
        section Bounds checked by the testbench).
      - pass: taken after 69, 133, 462 and 807 cycles (160, 85, 305 and 805 in the four-state simulator)
    * - A younger request passes a retried one of its core after the oldest
@@ -557,6 +567,33 @@ place of its original.
    * - ``mesh_head_only.sed`` on ``tb/lst_mesh_model.sv``
      - a stop looks only at the head of its list, so one held core stops it
      - port_stall's figure under a stall (171 against 373, under 90%)
+   * - ``lst_top_hold_space_stuck.sed`` on ``rtl/lst_top_holds.v`` and
+       ``lst_top_hold_space_stuck_stop.sed`` on ``rtl/lst_top_stop.v``
+     - hold 14 of stop 0 (core 3, port 2) always waits for space, so port
+       2 keeps its slot for a core that sends nothing
+     - the port capacity check in records ("port 2 without credit holds 119
+       requests of cores 4 to 7, the first round 120")
+   * - ``lst_port_rwd_pending_ignored.sed`` on ``rtl/lst_port_m2s.v`` and
+       ``lst_port_rwd_pending_port.sed`` on ``rtl/lst_port.v``
+     - on port 0, an RwD header takes the prefetch slots while the queue's
+       last word is still being read
+     - the drain after port 0's stores at the end of badtag_quota ("traffic
+       did not drain in 5000 cycles, 1 requests outstanding" at cycle
+       35,131)
+   * - ``lst_port_response_credit_inverted.sed`` on
+       ``rtl/lst_port_response.v`` and ``lst_port_response_credit_bank.sed``
+       on ``rtl/lst_port.v``
+     - bank 2's response arbiter counts its bank credits down on the wrong
+       condition, so the bank can be sent more responses than it has slots
+     - the drain after the loads to bank 2 at the end of badtag_quota, with
+       54 requests outstanding (64 in the four-state simulator)
+
+The hold and RwD rows were run in Verilator only, the response credit row in
+both simulators. Each pair of scripts breaks one instance, as sign-off's
+mutant does. The same RwD change on all four ports
+is caught earlier, in the first drain of badtag_quota. With the kept-slot
+copy the core with a resend delay of 400 is still not taken after the 1,530
+cycles that the looser starvation bound allows.
 
 The lone-port floor failed on an earlier state of the top RTL (200 and 397
 lines per kcycle against 500) that is not kept. The other new checks (the
@@ -617,9 +654,35 @@ retry, 500 for a released line, and the starvation bound). The throughput
 figures are only printed, and sign-off judges ``lines_per_kcycle`` against
 its goal. We measure it late and long because the first 1,500 cycles carry
 no responses and run ahead, and some seeds run for tens of thousands of cycles
-without an idle lookup slot while others lose half a percent. Over 64,000
-cycles eight seeds agree within 0.35% in Verilator (run record lst_top: stop
-and completion queue depths, section Stop pools with retry).
+without an idle lookup slot while others lose half a percent. With streams of
+40,000 lines a stop, seeds 1 to 8 give the figures below over the 64,000
+cycles. The spread is the range over the mean, and neither simulator meets
+the 0.5% that ``make workload-seeds`` asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds 1 to 8
+     - Lowest
+     - Mean
+     - Highest
+     - Spread
+   * - Verilator
+     - 1,987
+     - 1,991.4
+     - 2,000
+     - 0.65%
+   * - four-state simulator (``make workload-seeds``)
+     - 1,986
+     - 1,989.9
+     - 1,998
+     - 0.60%
+
+With the earlier streams of 35,000 lines the four-state simulator gave 1,987
+to 1,999 (0.60%) and Verilator agreed within 0.35% (run record lst_top: stop
+and completion queue depths, section Stop pools with retry). Seeds 1 to 24
+pass the workload run in both simulators, so no stop runs out of lines
+before the window ends, which the run checks for every stop.
 
 Running it
 ----------
@@ -651,13 +714,16 @@ lines per kcycle or the seeds spread over more than 0.5% of their mean.
 Results
 -------
 
-On the top RTL of the retry design (commit dbd080c) every run ends with
-``BENCH PASS`` in Verilator and in the four-state simulator, one run each at
-the seeds of ``tb/runs.txt``. The twelve Verilator runs take about 35 s
-together on the shared machine under load, the workload run (12 s) and
-port_stall (6 s) the longest, close to the 40 s that sign-off allows. The
-two simulators order the models' clock-edge work differently, so the random
-traffic and the figures differ a little between them.
+On the top RTL of the retry design (commit dbd080c), which is the A0 RTL,
+every run ends with ``BENCH PASS`` in Verilator and in the four-state
+simulator, one run each at the seeds of ``tb/runs.txt``. Sign-off's bench
+check passes with it (16 of 16 items). Run four at a time on the shared
+machine, the twelve Verilator runs took 24 s together, the workload run (8 s)
+and port_stall (5 s) the longest. Under heavier load an earlier state of the
+bench took 35 s, close to the 40 s that sign-off allows. The two simulators
+order the models' clock-edge work differently, so the random traffic and the
+figures differ a little between them. On the B0 RTL, with the B0 patch of the
+bench applied, every run also passes in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +735,7 @@ traffic and the figures differ a little between them.
      - 12
      - 12
    * - ``lines_per_kcycle``
-     - 1,989
+     - 2,000
      - 1,992
    * - ``random_lines_per_kcycle``
      - 1,946
@@ -701,9 +767,9 @@ passes at 99.1% of lines (839 of 847) and 99.3% of branches (399 of 402). The
 lines not reached are in the completion queue's credit return and in the ring
 node's paths for a core domain that is not running.
 
-Sign-off's mutant check on the top with this bench and the retry RTL catches
-28 of the 30 mutants drawn over all modules (bar 26) and 18 of the 20 in
-control logic (bar 14). Four survive:
+Sign-off's mutant check on the top with this bench and the A0 RTL catches
+29 of the 30 mutants drawn over all modules (bar 26) and 18 of the 20 in
+control logic (bar 14). Three survive:
 
 .. list-table::
    :header-rows: 1
@@ -711,11 +777,6 @@ control logic (bar 14). Four survive:
 
    * - Mutant
      - Why no run catches it
-   * - a hold of stop 0 that always waits for space
-     - it keeps the port's kept slot for good, so the stop's other cores
-       need two free entries, but the port capacity check in records sends
-       from all eight cores and the holder's own requests take the last
-       entry
    * - write clock of a port's S2M queue macro inverted
      - the word is written half a cycle early, which no read sees
    * - reset of a port's ``cxl_req_credit`` input register removed
@@ -725,12 +786,19 @@ control logic (bar 14). Four survive:
      - it changes only which channel's queued header is read first, and the
        interface states no order or share between Req and RwD of a port
 
-An earlier run of the same check, on the bench before its last changes,
-left two more survivors, a lane credit of the top that loses its lowest bit
-and a port unit input buffer that owes one credit too many. The port capacity
-check in records was added for them and catches both.
+A hold of stop 0 that always waits for space (hold 14, space wait stuck at
+1) survived the bench before its last change, because the port capacity check
+then sent from all eight cores at once and the holder's own requests took the
+last entry. Now the records run catches it, in the mutant check above and on
+the broken copy of section Bad inputs (119 requests held against 120). An
+earlier run of the same check left two more survivors, a lane credit of the
+top that loses its lowest bit and a port unit input buffer that owes one
+credit too many. The port capacity check in records was added for them and
+catches both.
 
-The partitions were counted with this bench and the retry RTL.
+The port unit was counted again with this bench and the A0 RTL. The bank's
+figures are from the bench before its last change and were not counted
+again.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +811,7 @@ The partitions were counted with this bench and the retry RTL.
      - 18
    * - ``lst_port``
      - 30
-     - 18
+     - 19
 
 Three tasks were added for the partitions' survivors of the first sign-off:
 ``lane_turns`` (a response burst fills all four lanes, which must then be
@@ -752,7 +820,7 @@ slot is admitted right after a response burst) and ``credit_turns`` (a store
 that waits for its RwD credit leaves four cycles after the credit's pulse).
 They catch the lane arbiter's pointer bit, the port-2 admission count and the
 port unit's path into the RwD prefetch slots. The other survivors change
-nothing that the pins show or that the specification fixes, bar one:
+nothing that the pins show or that the specification fixes:
 
 .. list-table::
    :header-rows: 1
@@ -772,12 +840,21 @@ nothing that the pins show or that the specification fixes, bar one:
        reset and clears itself, so any reset longer than one cycle hides it
    * - port unit: RwD fetches always win the queue read over Req fetches
      - the interface states no order or share between Req and RwD of a port
-   * - port unit: an RwD header goes to the prefetch slots while the queue's
-       last word is still being read
-     - a real fault, which loses a store that reaches the port in that
-       cycle. The bench no longer reaches that moment, and a test for it
-       (stores to one port at about the rate that one credit drains them)
-       was written after the bench was frozen and is not in it
+Bank 2's response arbiter counting its bank credits down on the wrong
+condition can send the bank more responses than it has slots. The workload
+run on seed 1 caught it with streams of 35,000 lines, and no longer did with
+40,000 (also with the unsent tail kept), so the catch depended on the
+traffic. The loads to bank 2 at the end of badtag_quota now back its
+responses up on purpose, and catch it in the mutant check above and on the
+broken copy of section Bad inputs.
+
+One port unit mutant that survived the bench before its last change, an RwD
+header that goes to the prefetch slots while the queue's last word is still
+being read on port 0, is now caught by badtag_quota on seed 9, in the mutant
+check above and on the broken copy of section Bad inputs. It loses a store
+that reaches the port in that cycle, and the stores at the end of the run,
+sent at about the rate that the port's single RwD credit drains them, reach
+that moment.
 
 Limits of the bench
 -------------------
@@ -794,29 +871,21 @@ the request's completion, so a space retry is judged only when the stop
 holds few requests. Which core has a kept slot is not visible at the pins,
 and is judged only through the starvation bound and the port capacity check.
 
-The starvation case holds the retried core to ``710 + D`` cycles, while the
-rules give ``730 + 2 D`` (:doc:`specification`, section Bounds checked by the
-testbench), because a hold waits for space only from its second space retry.
-The check is therefore one resend tighter than the design has to be, and a
-correct top could fail it on a seed where the core's first resend lands at the
-worst time. On the retry RTL the largest measured wait is 807 cycles at
-``D`` = 400, against 1,110 checked and 1,530 allowed.
+The starvation bound is loose. On the A0 RTL the largest measured wait is
+807 cycles at ``D`` = 400, against 1,530 allowed, so a kept slot that works
+but lets the core in late would pass.
 
-The port capacity check sends from all eight cores of stop 0, so a kept slot
-that one core holds for no reason does not lower the count (its own requests
-take the last entry), and the mutant of a hold that always waits for space
-survives. Sending from cores 0 to 3 and then from cores 4 to 7, with every
-round held to the same count, catches it (119 against 120) and keeps the
-other checks passing. Both changes are ready but came after the bench was
-frozen for the sign-off runs.
+The port capacity check finds a kept slot held for no reason only where the
+holder is outside the round's four cores, and only on stop 0.
 
-The workload run streams 35,000 lines a stop for a window that takes about
-33,250 of them on average. A stop can take more than its quarter, and on seed
-15 of the four-state simulator stop 0 ran out at cycle 67,506, before the end
-of the window, so that seed fails. The seeds of ``make workload-seeds`` and of
-sign-off are not affected. A longer stream changes every seed's traffic, so it
-was left for after the sign-off runs. The credit check of ``credit_turns``
-holds a store to four cycles after its credit's pulse, a figure that the
-interface does not state yet.
+The RwD refill and the response backlog at the end of badtag_quota see a
+lost store or response only through the drain that follows, so the failure is
+a time-out after 5,000 cycles and does not name the request. The backlog
+is built in bank 2 only. Both catch their mutants on seed 9, which is the
+seed that sign-off runs, and were not tried on other seeds.
+
+The workload figures of seeds 1 to 8 spread over 0.60% in the four-state
+simulator and 0.65% in Verilator, above the 0.5% that ``make workload-seeds``
+requires, so that target fails.
 
 Data outputs while their valid is low, and ``scan_out``, are not checked.

@@ -15,10 +15,10 @@ index 5d5220b..6be6cf6 100644
  
      // Earliest transaction that a load or a filled prefetch may have been served by
 diff --git a/tb/lst_tb.sv b/tb/lst_tb.sv
-index 0c45cbb..eaa7dd8 100644
+index ea1e926..79360c3 100644
 --- a/tb/lst_tb.sv
 +++ b/tb/lst_tb.sv
-@@ -924,6 +924,119 @@ module lst_tb;
+@@ -955,6 +955,119 @@ module lst_tb;
      drain(3000);
    endtask
  
@@ -138,7 +138,7 @@ index 0c45cbb..eaa7dd8 100644
    // Runs
    task automatic run_workload();
      bit [39:0] base[STOPS];
-@@ -1321,6 +1434,11 @@ module lst_tb;
+@@ -1357,6 +1470,11 @@ module lst_tb;
        lane_turns(bank);
        admission_turns(bank);
      end
@@ -150,7 +150,7 @@ index 0c45cbb..eaa7dd8 100644
    endtask
  
    // Every port fills its share of the retry queue with loads asleep in a held full set and with
-@@ -1936,6 +2054,9 @@ module lst_tb;
+@@ -2011,6 +2129,9 @@ module lst_tb;
  
      // A store that waits for its credit, and a core reset with the walk engines stalled
      credit_turns();
@@ -158,5 +158,5 @@ index 0c45cbb..eaa7dd8 100644
 +    // B0 no-entry flag
 +    b0_orphan_flag();
      walk_reset();
-   endtask
  
+     // Stores that keep one RwD credit busy

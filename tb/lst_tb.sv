@@ -7,7 +7,7 @@ module lst_tb;
   localparam int RESET_GRACE = 3;
   localparam int CREDIT_TO_HEADER = 4;
   localparam int WORKLOAD_WINDOW = 64000;
-  localparam int WORKLOAD_LINES = 35000;
+  localparam int WORKLOAD_LINES = 40000;
   localparam int CLEAR_CYCLES = 64;
   localparam int CORE_UP_CYCLES = 300;
 
@@ -15,7 +15,7 @@ module lst_tb;
   localparam int RECORD_WAKE_CYCLES = 30;
   localparam int RELEASE_WAIT_CYCLES = 500;
   localparam int STARVE_CREDIT_CYCLES = 20;
-  localparam int STARVE_BOUND_CYCLES = 710;
+  localparam int STARVE_BOUND_CYCLES = 730;
   localparam int FREE_STOPS_FLOOR = 750;
   localparam int LONE_PORT_FLOOR = 500;
   localparam int PORT_CAPACITY = 64 + 4 * (4 + 4 + 4) + 6;
@@ -869,8 +869,8 @@ module lst_tb;
   endtask
 
   // A store whose port holds no RwD credit waits in the port unit until the controller returns
-  // one. It must leave 12 cycles after its acceptance or on the fifth cycle after the credit's
-  // pulse, whichever is later. Each port takes credits 0 to 10 cycles after the store is accepted,
+  // one. It must leave 12 cycles after its acceptance or four cycles after the credit's pulse, as
+  // the interface states for a header that waits only for its credit, whichever is later. Each port takes credits 0 to 10 cycles after the store is accepted,
   // so the credit meets the header on every stage of its way.
   task automatic credit_turns();
     for (int port = 0; port < PORTS; port++) begin
@@ -900,6 +900,36 @@ module lst_tb;
         drain(2000);
       end
     end
+  endtask
+
+  // Stores to one port arrive about as fast as its single RwD credit lets them leave, so the RwD
+  // queue empties and fills again many times. A store that reaches the port while the queue's last
+  // word is being read must wait behind it.
+  task automatic rwd_refill();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int gap = 3; gap <= 9; gap++) begin
+        for (int index = 0; index < 24; index++) begin
+          push(0, pick_line(random_range(3), random_range(63), port), OP_STORE, index % 8);
+          cycles(gap + random_range(2));
+        end
+      end
+      drain(5000);
+    end
+  endtask
+
+  // No stop takes completions, so bank 2's walk engine stops and the DRS of its loads back up
+  // through the response slots into the port unit's S2M queues. Every response must still
+  // reach the bank once the stops take completions again.
+  task automatic response_backlog(int bank);
+    completion_ready_percent = 0;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 40; index++) begin
+        push(stop, pick_line(bank, random_range(63), -1), OP_LOAD, 8 * stop + index % 8);
+      end
+    end
+    cycles(1500);
+    completion_ready_percent = 100;
+    drain(5000);
   endtask
 
   // A core reset while every walk engine waits for completion credit. Nothing the engines held
@@ -958,9 +988,14 @@ module lst_tb;
 
     // The first 1,500 cycles carry no responses and run ahead. Over a few thousand cycles the
     // rate swings by 3% with the split between new lines and responses, and a short window
-    // moves with it, so this one runs until eight seeds agree within 0.5%.
+    // moves with it, so this one is 64,000 cycles long.
     watchdog_cycles = WORKLOAD_WINDOW + 30000;
     measure("lines_per_kcycle", 2500, WORKLOAD_WINDOW, rate);
+
+    // The stream outlasts the window on every seed. Its unsent tail is dropped to keep the run short.
+    for (int stop = 0; stop < STOPS; stop++) begin
+      stimulus[stop].delete();
+    end
     drain(20000);
   endtask
 
@@ -1479,25 +1514,28 @@ module lst_tb;
   // A port without credit holds at least what the specification's queues give it: the Req queue of
   // 64, four entries for each bank in the port unit's input buffer, the bank's ready queue and its
   // lane, and the 6 pool entries that one port may take at a stop. Stop 0 sends more than that to
-  // each port in turn, spread over the four banks. Once everything has settled every port must
-  // hold the same number, so that one lane or buffer that loses or gains a slot shows.
+  // each port in turn, spread over the four banks, from cores 0 to 3 and then from cores 4 to 7.
+  // Once everything has settled every round must hold the same number, so that one lane or buffer
+  // that loses or gains a slot shows, and so does a kept slot that another core holds for no reason.
   task automatic port_capacity();
-    int first = 0;
+    int first = -1;
     for (int port = 0; port < PORTS; port++) begin
-      int taken;
-      stall_port[port] = 1'b1;
-      for (int index = 0; index < 200; index++) begin
-        push(0, pick_line(index % 4, random_range(63), port), OP_LOAD, index % 8);
+      for (int group = 0; group < 2; group++) begin
+        int taken;
+        stall_port[port] = 1'b1;
+        for (int index = 0; index < 200; index++) begin
+          push(0, pick_line(index % 4, random_range(63), port), OP_LOAD, 4 * group + index % 4);
+        end
+        cycles(800);
+        taken = taken_requests(0, port);
+        $display("port %0d without credit holds %0d requests of cores %0d to %0d", port, taken, 4 * group, 4 * group + 3);
+        first = (first < 0) ? taken : first;
+        check(taken >= PORT_CAPACITY && taken == first,
+              $sformatf("port %0d without credit holds %0d requests of cores %0d to %0d, the first round %0d, at least %0d",
+                        port, taken, 4 * group, 4 * group + 3, first, PORT_CAPACITY));
+        stall_port[port] = 1'b0;
+        drain(5000);
       end
-      cycles(800);
-      taken = taken_requests(0, port);
-      $display("port %0d without credit holds %0d requests of stop 0", port, taken);
-      first = (port == 0) ? taken : first;
-      check(taken >= PORT_CAPACITY && taken == first,
-            $sformatf("port %0d without credit holds %0d requests of stop 0, port 0 %0d, at least %0d", port, taken,
-                      first, PORT_CAPACITY));
-      stall_port[port] = 1'b0;
-      drain(5000);
     end
   endtask
 
@@ -1551,8 +1589,8 @@ module lst_tb;
   endfunction
 
   // One core of stop 0 is retried for space while five others keep the stop's entries of port p
-  // full, and the port gets one M2S credit every 20 cycles. Whatever its resend delay, the core
-  // must be taken within the bound that the specification derives for this case.
+  // full, and the port gets one M2S credit every 20 cycles. Whatever its resend delay D, the kept
+  // slot must let it in within STARVE_BOUND_CYCLES + 2 D cycles of its first retry.
   task automatic starvation();
     int port = random_range(3);
     int victim = 7;
@@ -1592,7 +1630,7 @@ module lst_tb;
       bit [39:0] line = pick_line(random_range(3), random_range(63), port);
       longint first_retry;
       int waited = 0;
-      longint bound = STARVE_BOUND_CYCLES + delays[round];
+      longint bound = STARVE_BOUND_CYCLES + 2 * delays[round];
 
       for (int index = 0; index < 100; index++) begin
         resend_script[victim].push_back(delays[round]);
@@ -1974,6 +2012,12 @@ module lst_tb;
     // A store that waits for its credit, and a core reset with the walk engines stalled
     credit_turns();
     walk_reset();
+
+    // Stores that keep one RwD credit busy
+    rwd_refill();
+
+    // Responses that pile up in front of bank 2
+    response_backlog(2);
   endtask
 
   // First presentation of a line's request that was retried, or -1
