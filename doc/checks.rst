@@ -53,6 +53,14 @@ failed checks. The netlists are those of the final stage, and
      - at most 30 spare gates a change and level, no cell added, removed or
        changed, and no spare rewired outside the changes
 
+``make checks-b0`` runs the same checks on B0: the four-state run and the
+request latency on the patched RTL with the patched testbench, and the SLVT
+share, spares, scan shift, four-state netlist run and flat timing on the
+routed B0 netlists, layouts and SPEF under ``build/b0/``. Cell classes and the
+stepping comparison are not repeated there, because B0 adds, removes and moves
+no cell and the comparison already reads both steppings. ``make signoff`` runs
+``checks`` and then ``checks-b0``.
+
 The scan shift, four-state and flat timing checks are asked for in the
 requirements (Requirements of the CXL.mem far-memory load-store tracker,
 section Verification and sign-off), and so is the comparison of the steppings'
