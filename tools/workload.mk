@@ -2,6 +2,7 @@
 
 WORKLOAD_SEEDS ?= 1 2 3 4 5 6 7 8
 WORKLOAD_BUILD ?= build/workload
+WORKLOAD_ARGS ?=
 IDLE_BENCH = $(RTL) $(wildcard models/*.v) -f tb/files.f tb/lst_idle_tb.sv
 .PHONY: workload-seeds workload-seeds-case
 
@@ -11,7 +12,7 @@ workload-seeds:
 	@status=0; \
 	for seed in $(WORKLOAD_SEEDS); do \
 		$(SIM) sim --threads 1 --build-threads $(SIM_THREADS) --seed $(SIM_SEED) --top lst_idle_tb $(IDLE_BENCH) \
-			+test=workload +seed=$$seed > $(WORKLOAD_BUILD)/seed$$seed.log 2>&1 || status=1; \
+			+test=workload +seed=$$seed $(WORKLOAD_ARGS) > $(WORKLOAD_BUILD)/seed$$seed.log 2>&1 || status=1; \
 	done; \
 	tclsh tb/idle_table.tcl $(foreach seed,$(WORKLOAD_SEEDS),$(WORKLOAD_BUILD)/seed$(seed).log) && test $$status -eq 0
 
