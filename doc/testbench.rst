@@ -711,6 +711,13 @@ with or without a lane credit, or none. ``make workload-seeds`` prints that
 table for seeds 1 to 8 in the simulator and fails when a seed is under 1,969
 lines per kcycle or the seeds spread over more than 0.5% of their mean.
 
+The workload run takes ``+workload_lines`` (40,000 lines a stop by default)
+and ``+workload_window`` (64,000 cycles by default), and ``WORKLOAD_ARGS``
+passes them to ``make workload-seeds``. A longer window needs streams of at
+least half a line a cycle for every stop, or the run fails because a stop ran
+out of requests. With ``+idle_slice=16000`` the idle bench also prints the
+figure and every bank's counts for each 16,000-cycle slice of the window.
+
 Results
 -------
 
@@ -886,6 +893,9 @@ seed that sign-off runs, and were not tried on other seeds.
 
 The workload figures of seeds 1 to 8 spread over 0.60% in the four-state
 simulator and 0.65% in Verilator, above the 0.5% that ``make workload-seeds``
-requires, so that target fails.
+requires, so that target fails. Longer windows do not bring them together,
+because some seeds hold a state without idle lookup slots for 100,000 cycles
+and more while others lose about 0.5% where stops share a bank lane (run
+record Workload figure over seeds and window lengths).
 
 Data outputs while their valid is low, and ``scan_out``, are not checked.

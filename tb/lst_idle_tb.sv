@@ -75,6 +75,20 @@ module lst_idle_tb;
   longint stalls[STOPS];
   longint retries[STOPS][3];
 
+  // The same counts and the lines sent in each slice of the window, with +idle_slice=CYCLES
+  localparam int SLICES = 256;
+  int slice_cycles = 0;
+  longint slice_slots[SLICES][4][KINDS];
+  longint slice_lines[SLICES + 1];
+
+  initial begin
+    void'($value$plusargs("idle_slice=%d", slice_cycles));
+  end
+
+  function automatic int slice_of(longint position);
+    return (slice_cycles > 0) ? int'(position / slice_cycles) : 0;
+  endfunction
+
   function automatic bit [22:0] key_of(bit [1:0] stop, bit [4:0] core, bit [15:0] id);
     return {stop, core, id};
   endfunction
@@ -102,6 +116,22 @@ module lst_idle_tb;
     end
     if (!bench.measuring && window_start >= 0 && window_end < 0) begin
       window_end = cycle;
+      if (slice_cycles > 0) begin
+        slice_lines[slice_of(window_end - window_start - 1) + 1] = model.m2s_reads + model.m2s_writes;
+      end
+    end
+
+    // Lines at the start of each slice
+    if (slice_cycles > 0 && window_start >= 0 && window_end < 0) begin
+      longint position;
+
+      position = cycle - window_start;
+      if (slice_of(position) >= SLICES) begin
+        $fatal(1, "more than %0d slices of %0d cycles in the window", SLICES, slice_cycles);
+      end
+      if (position % slice_cycles == 0) begin
+        slice_lines[slice_of(position)] = model.m2s_reads + model.m2s_writes;
+      end
     end
 
     // What L0 did, or why it stood idle
@@ -130,6 +160,7 @@ module lst_idle_tb;
         idle_credit[bank].push_back(credit_lanes);
         if (probe[bank].table_ready && kind != EMPTY) begin
           slots[bank][kind]++;
+          slice_slots[slice_of(cycle - window_start)][bank][kind]++;
         end
       end
     end
@@ -194,9 +225,13 @@ module lst_idle_tb;
           held_lanes[lane] = held[lane] > 0;
         end
         if (idle_open[bank][position]) begin
-          if ((held_lanes & idle_credit[bank][position]) != 4'd0) slots[bank][ARBITRATION]++;
-          else if (held_lanes != 4'd0) slots[bank][LANE_CREDIT]++;
-          else slots[bank][EMPTY]++;
+          slot_t kind;
+
+          if ((held_lanes & idle_credit[bank][position]) != 4'd0) kind = ARBITRATION;
+          else if (held_lanes != 4'd0) kind = LANE_CREDIT;
+          else kind = EMPTY;
+          slots[bank][kind]++;
+          slice_slots[slice_of(position)][bank][kind]++;
         end
       end
     end
@@ -210,6 +245,30 @@ module lst_idle_tb;
       end
       $display("%s", line);
     end
+
+    // Slices, each with its figure and every bank's counts
+    if (slice_cycles > 0 && window_end > window_start) begin
+      for (int slice = 0; slice <= slice_of(window_end - window_start - 1); slice++) begin
+        longint first;
+        longint length;
+
+        first = slice * slice_cycles;
+        length = (window_end - window_start - first < slice_cycles) ? window_end - window_start - first : slice_cycles;
+
+        $display("SLICE %0d from %0d cycles %0d lines_per_kcycle %0.1f", slice, first, length,
+                 1000.0 * (slice_lines[slice + 1] - slice_lines[slice]) / length);
+        for (int bank = 0; bank < 4; bank++) begin
+          string line;
+
+          line = $sformatf("SLICE %0d bank %0d", slice, bank);
+          for (int kind = 0; kind < KINDS; kind++) begin
+            line = {line, $sformatf(" %s %0d", SLOT_NAMES[kind], slice_slots[slice][bank][kind])};
+          end
+          $display("%s", line);
+        end
+      end
+    end
+
     for (int stop = 0; stop < STOPS; stop++) begin
       $display("STOP %0d stalled %0d retried space %0d quota %0d hold %0d", stop, stalls[stop],
                retries[stop][CAUSE_SPACE], retries[stop][CAUSE_QUOTA], retries[stop][CAUSE_HOLD]);

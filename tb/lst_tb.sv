@@ -6,8 +6,6 @@ module lst_tb;
 
   localparam int RESET_GRACE = 3;
   localparam int CREDIT_TO_HEADER = 4;
-  localparam int WORKLOAD_WINDOW = 64000;
-  localparam int WORKLOAD_LINES = 40000;
   localparam int CLEAR_CYCLES = 64;
   localparam int CORE_UP_CYCLES = 300;
 
@@ -26,6 +24,8 @@ module lst_tb;
   int seed = 1;
   real period_ns = 1.0;
   longint watchdog_cycles = 60000;
+  int workload_window = 64000;
+  int workload_lines = 40000;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -979,18 +979,23 @@ module lst_tb;
     check(latency <= 13, $sformatf("request to M2S took %0d cycles, the limit is 13", latency));
     drain(2000);
 
+    // Stream length and window, which +workload_lines and +workload_window can lengthen
+    void'($value$plusargs("workload_lines=%d", workload_lines));
+    void'($value$plusargs("workload_window=%d", workload_window));
+    check(workload_lines > 0 && workload_lines <= 1 << 20 && workload_window > 0,
+          $sformatf("workload of %0d lines a stop over %0d cycles is out of range", workload_lines, workload_window));
     for (int stop = 0; stop < STOPS; stop++) begin
       base[stop] = {8'(stop), 12'(random_word()), 20'h00000};
-      for (int index = 0; index < WORKLOAD_LINES; index++) begin
+      for (int index = 0; index < workload_lines; index++) begin
         push(stop, base[stop] + index, random_opcode(70, 20, 8), 8 * stop + index % 8);
       end
     end
 
     // The first 1,500 cycles carry no responses and run ahead. Over a few thousand cycles the
     // rate swings by 3% with the split between new lines and responses, and a short window
-    // moves with it, so this one is 64,000 cycles long.
-    watchdog_cycles = WORKLOAD_WINDOW + 30000;
-    measure("lines_per_kcycle", 2500, WORKLOAD_WINDOW, rate);
+    // moves with it, so this one is 64,000 cycles long by default.
+    watchdog_cycles = workload_window + 30000;
+    measure("lines_per_kcycle", 2500, workload_window, rate);
 
     // The stream outlasts the window on every seed. Its unsent tail is dropped to keep the run short.
     for (int stop = 0; stop < STOPS; stop++) begin
