@@ -251,7 +251,11 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        lines after the burst leave at least three on each port (round-robin
        over the lanes), and the port-2 load leaves before the second port-1
        load, since the response lookups in L1 and L2 are no new requests of
-       its port
+       its port. Last, in each bank, four loads of one port asleep in a full
+       set fill the port's retry share, while a load to another held set and
+       a load to the youngest sleeper's line wait in the lane; four responses
+       wake the sleepers, and the second lane load must join the read of its
+       line within 500 cycles while the other set stays held
      - DR-4, DR-5
    * - ``records``
      - a store waiting for the only record, with a load to its line behind it
@@ -302,7 +306,9 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        at a time, 24 for each gap of 3 to 9 cycles (plus 0 to 2), about the
        rate at which the port's single RwD credit drains them; then 160 loads
        to bank 2 from all stops while no stop takes completions for 1,500
-       cycles
+       cycles; then 120 loads merged on one held line of bank 1 and port 3,
+       whose walk stops for want of completion credit with most of the list
+       to go, and a core reset of 45 cycles
      - the tags are dropped without effect and their credits return; stop 0
        has 4 requests taken and the other 8 are retried and sent again at
        least 40 times in 600 cycles, another core on stop 1 completes,
@@ -316,7 +322,9 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        which nothing held before the reset may come out. Every store sent at
        the credit's rate must complete, including one that reaches the port in the
        cycle in which the RwD queue's last word is read, and every load to
-       bank 2 must complete once the stops take completions again
+       bank 2 must complete once the stops take completions again. Nothing of
+       the long list may come out after the last reset, and new loads of bank
+       1 and port 3 must complete
      - DR-5, DR-13
    * - ``core_reset``
      - twice: four held lines and random traffic, then ``rst_n`` low for 45 to 75
@@ -587,10 +595,25 @@ place of its original.
        condition, so the bank can be sent more responses than it has slots
      - the drain after the loads to bank 2 at the end of badtag_quota, with
        54 requests outstanding (64 in the four-state simulator)
+   * - ``lst_bank_woken_match.sed`` on ``rtl/lst_bank_retry.v``
+     - a new request also matches every retry-queue entry whose lookup is in
+       the pipeline, so when that entry leaves, the request waits for
+       whatever takes its slot next
+     - freed_slot at the end of fullset ("bank 0 port 2: second load waited
+       for the held set", 1 of 2 loads complete after 500 cycles; all four
+       banks in the four-state simulator)
+   * - ``lst_bank_walk_reset_lost.sed`` on ``rtl/lst_bank_records.v``
+     - the walk engine's inflight and pending flags lose their reset, so a
+       walk goes on through a core reset
+     - the long walk at the end of badtag_quota ("stop 2: completion for id
+       1214, which is not outstanding", after the reset); in the four-state
+       simulator the flags start unknown, and the first drain of the run
+       fails at cycle 24,612
 
-The hold and RwD rows were run in Verilator only, the response credit row in
-both simulators. Each pair of scripts breaks one instance, as sign-off's
-mutant does. The same RwD change on all four ports
+The hold and RwD rows were run in Verilator only, the response credit row and
+the two bank rows in both simulators. Each pair of scripts breaks one
+instance, as sign-off's mutant does, while the two bank scripts break every
+entry and every bank. The same RwD change on all four ports
 is caught earlier, in the first drain of badtag_quota. With the kept-slot
 copy the core with a resend delay of 400 is still not taken after the 1,530
 cycles that the looser starvation bound allows.
@@ -803,9 +826,8 @@ top that loses its lowest bit and a port unit input buffer that owes one
 credit too many. The port capacity check in records was added for them and
 catches both.
 
-The port unit was counted again with this bench and the A0 RTL. The bank's
-figures are from the bench before its last change and were not counted
-again.
+Both partitions were counted again with this bench and the A0 RTL, and the
+counts did not change.
 
 .. list-table::
    :header-rows: 1
@@ -826,8 +848,24 @@ served in turn), ``admission_turns`` (a port whose retry share has one free
 slot is admitted right after a response burst) and ``credit_turns`` (a store
 that waits for its RwD credit leaves four cycles after the credit's pulse).
 They catch the lane arbiter's pointer bit, the port-2 admission count and the
-port unit's path into the RwD prefetch slots. The other survivors change
-nothing that the pins show or that the specification fixes:
+port unit's path into the RwD prefetch slots.
+
+Two more cases were written for later survivors. They catch broader
+versions of those mutants, on the broken copies of section Bad inputs, but
+not the single bits that sign-off draws. ``freed_slot`` (end of fullset)
+covers a new request that matches a retry-queue entry in the pipeline. The
+match is kept in the request's same-line bits, so when the woken entry leaves
+and a load of another line takes its slot before the new request is queued,
+the new request waits behind that unrelated line. The case lines up the woken
+retry, the unrelated load and the second load in three consecutive L0
+cycles, which depends on four responses reaching the bank in consecutive
+cycles. ``long_walk_reset`` (end of badtag_quota) covers a walk engine whose
+flags lose their reset. With the inflight and pending flags both unreset, the
+engine follows its list through the reset, one record a cycle, and a list
+longer than the reset sends completions of abandoned requests after it.
+
+Four survivors remain. Each changes nothing at the pins within the rules of
+the interface, or only timing that no stated bound covers:
 
 .. list-table::
    :header-rows: 1
@@ -835,18 +873,33 @@ nothing that the pins show or that the specification fixes:
 
    * - Mutant
      - Why no run catches it
-   * - bank: a new request matches a retry-queue entry that is in the
-       pipeline
-     - it retries once more with cause order and then does what it would
-       have done, a few cycles and one lookup later
+   * - bank: a new request matches retry-queue entry 15 while its lookup is
+       in the pipeline
+     - the request retries once more with cause order and does the same a
+       few cycles and one lookup later, which no stated bound covers. The
+       hazard of ``freed_slot`` cannot arise in entry 15, because a request
+       takes the lowest free entry of its port, and the unrelated load could
+       take entry 15 only while entries 12 to 14 are full, when it is not
+       admitted.
    * - bank: a load ignores the store-waiting flag
-     - a load meets the flag only while the store sits in the retry queue,
-       and the order compare retries the load first
-   * - bank: the walk engine's pending flag loses its reset
-     - the stale flag issues into a walk whose in-flight flop is held in
-       reset and clears itself, so any reset longer than one cycle hides it
+     - the flag is set only by a store that then retries, and every younger
+       request to the line meets that store in the retry queue or in L1 and
+       L2 and retries with cause order, so no load ever finds the flag. In
+       all twelve runs the M2S headers, completions and mesh accepts are the
+       same, cycle for cycle, with and without the mutant (Verilator).
+   * - bank: the walk engine's pending flag alone loses its reset
+     - the stale flag issues one read into a walk whose inflight flag is held
+       in reset, and then clears, so a reset of the four ``ring_clk`` cycles
+       that the interface requires hides it
    * - port unit: RwD fetches always win the queue read over Req fetches
-     - the interface states no order or share between Req and RwD of a port
+       (port 3)
+     - both channels want the queue read in the same cycle only while one of
+       them refills its prefetch slots, and a header then moves by a cycle.
+       The interface states no order or share between Req and RwD of a port,
+       and the four-cycle rule covers only a header that waits for nothing
+       but its credit. In all twelve runs the M2S headers, completions and
+       mesh accepts are the same with and without it (Verilator).
+
 Bank 2's response arbiter counting its bank credits down on the wrong
 condition can send the bank more responses than it has slots. The workload
 run on seed 1 caught it with streams of 35,000 lines, and no longer did with

@@ -955,6 +955,38 @@ module lst_tb;
     drain(3000);
   endtask
 
+  // 120 loads merge on one held line, and its DRS arrives while no stop takes completions, so
+  // the bank's walk engine stops with most of the list still to go, more records than the reset
+  // that follows has cycles. Nothing of the list may come out after the reset, and the port's
+  // records must all be free again, so loads of the same bank and port complete.
+  task automatic long_walk_reset(int bank, int port);
+    bit [39:0] line = pick_line(bank, random_range(63), port);
+    longint accepted_before = model.accepted;
+
+    hold_line[line] = 1'b1;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 30; index++) begin
+        push(stop, line, OP_LOAD, 8 * stop + index % 8);
+      end
+    end
+    wait_accepted(accepted_before + 120, 3000);
+    cycles(100);
+    completion_ready_percent = 0;
+    hold_line.delete();
+    cycles(response_delay_max + 100);
+    core_reset(45);
+    completion_ready_percent = 100;
+    wait_ready();
+    configure(32'h20, 16, 128);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      stimulus[stop].delete();
+      for (int index = 0; index < 8; index++) begin
+        push(stop, pick_line(bank, random_range(63), port), OP_LOAD, 8 * stop + index);
+      end
+    end
+    drain(3000);
+  endtask
+
   // Runs
   task automatic run_workload();
     bit [39:0] base[STOPS];
@@ -1362,6 +1394,67 @@ module lst_tb;
       lane_turns(bank);
       admission_turns(bank);
     end
+
+    // A woken retry leaves its slot to a request of another line
+    for (int bank = 0; bank < 4; bank++) begin
+      freed_slot(bank, (bank + 2) % PORTS);
+    end
+  endtask
+
+  // Port p's four retry slots hold three older loads and then the woken load, all asleep in one
+  // full set, with the woken load in the first slot. Two loads wait in the lane meanwhile, since
+  // the share is full: one to another full set, which stays held, and a second one to the woken
+  // line. Four responses to the set, one on each port, wake the four retries, which L0 takes in
+  // age order, and then the two loads. The first load takes the slot that the woken load has
+  // just left. The second must join the woken line's read and not wait for the held set.
+  task automatic freed_slot(int bank, int port);
+    int woken_set = random_range(63);
+    int held_set = (woken_set + 23) % 64;
+    bit [39:0] woken_ways[WAYS];
+    bit [39:0] held_ways[WAYS];
+    bit [39:0] placeholder = pick_line(bank, held_set, port);
+    bit [39:0] older[3];
+    bit [39:0] woken = pick_line(bank, woken_set, port);
+    bit [39:0] asleep = pick_line(bank, held_set, port);
+
+    // Two held lines of every port in the woken set
+    for (int way = 0; way < WAYS; way++) begin
+      woken_ways[way] = pick_line(bank, woken_set, way % PORTS);
+      hold_line[woken_ways[way]] = 1'b1;
+      push(way % STOPS, woken_ways[way], OP_LOAD, 24 + way);
+    end
+    foreach (woken_ways[way]) begin
+      wait_transactions(woken_ways[way], 1, 1000);
+    end
+    fill_set(bank, held_set, held_ways);
+
+    // The placeholder keeps the first slot until the three older loads sleep behind it
+    hold_line[placeholder] = 1'b1;
+    push(0, placeholder, OP_LOAD, 1);
+    cycles(100);
+    foreach (older[index]) begin
+      older[index] = pick_line(bank, woken_set, port);
+      push(0, older[index], OP_LOAD, 2 + index);
+    end
+    cycles(100);
+    hold_line.delete(held_ways[0]);
+    wait_transactions(placeholder, 1, RELEASE_WAIT_CYCLES);
+    push(0, woken, OP_LOAD, 5);
+    cycles(100);
+    expect_register(REG_BANK_RETRIES + bank, 4);
+
+    push(1, asleep, OP_LOAD, 9);
+    push(1, woken, OP_LOAD, 10);
+    cycles(50);
+    for (int way = 0; way < PORTS; way++) begin
+      hold_line.delete(woken_ways[way]);
+    end
+    wait_completed(woken, 2, RELEASE_WAIT_CYCLES,
+                   $sformatf("bank %0d port %0d: second load waited for the held set", bank, port));
+    check(model.transaction_count(woken) == 1, "second load to the woken line did not join its read");
+    check(model.transaction_count(asleep) == 0, "load to a held full set went out");
+    hold_line.delete();
+    drain(5000);
   endtask
 
   // Every port fills its share of the retry queue with loads asleep in a held full set and with
@@ -2023,6 +2116,9 @@ module lst_tb;
 
     // Responses that pile up in front of bank 2
     response_backlog(2);
+
+    // A core reset in the middle of a long walk
+    long_walk_reset(1, 3);
   endtask
 
   // First presentation of a line's request that was retried, or -1
