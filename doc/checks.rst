@@ -274,11 +274,11 @@ scripts and the GDS script that make the larger ones from a copy under
 Results
 -------
 
-These figures come from one consistent set of routed levels
-(``build/LEVEL/final.v``, ``final.def`` and ``route.spef`` of the same runs)
-and from the RTL that they were built from. Every check passed but the
-stepping comparison, which cannot run until B0 exists. CI runs the scan check
-of the placed bank and the four-state run of the RTL.
+These figures come from the release run of 21 December 2026
+(``runs/release-1.0.rst``): ``make checks`` on the A0 finals and ``make
+checks-b0`` on the B0 finals of one clean build, each level's netlist, DEF and
+SPEF from the same runs. Every check passed, 11 of 11 and 9 of 9. CI runs the
+scan check of the placed bank and the four-state run of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -290,60 +290,84 @@ of the placed bank and the four-state run of the RTL.
      - Farthest flop
      - Chain lengths
    * - ``lst_bank``
-     - 22,249
-     - 1,181 (5.3%)
-     - 2.22%, 55 clusters
-     - 7.7 um
-     - 1,427, then 1,428 three times
+     - 20,054
+     - 1,829 (9.1%)
+     - 2.17%, 52 clusters
+     - 7.9 um
+     - 1,427 each
    * - ``lst_port``
-     - 30,480
-     - 707 (2.3%)
-     - 2.14%, 73 clusters
-     - 7.5 um
-     - 2,060 each
+     - 27,481
+     - 1,088 (4.0%)
+     - 2.06%, 68 clusters
+     - 8.2 um
+     - 2,058, then 2,059 three times
    * - ``lst_top``
-     - 34,906
-     - 1,841 (5.3%)
-     - 2.19%, 81 clusters
-     - 13.4 um
-     - the partitions' 20, then 2,486, 2,487, 2,487 and 135 on ``ring_clk``
+     - 53,707
+     - 9,083 (16.9%)
+     - 2.01%, 122 clusters
+     - 12.7 um
+     - the partitions' 20, then 3,996, 3,997, 3,997 and 137 on ``ring_clk``
 
-At the top, 78 spare flops are clocked by ``clk`` and 3 by ``ring_clk``.
+At the top, 118 spare flops are clocked by ``clk`` and 5 by ``ring_clk``.
 Every chain shifted at its traced length with no mismatch. The workload run
 passed in four states on the RTL and on the routed netlists, with no unknown
-control output, and both gave a request latency of 12 cycles.
+control output, and gave a request latency of 12 cycles. B0 gives the same
+cells, SLVT share, spares and chains, since its changes add, remove and move
+no cell, and its four-state runs pass with the same latency.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
+   * - Stepping, mode, corner
      - Setup WNS
      - Hold WNS
      - ``clk`` insertion
      - ``clk`` skew
-   * - ``func``, SS
-     - +26.4 ps
-     - +29.4 ps
-     - 467.9 ps
-     - 56.9 ps
-   * - ``func``, FF
-     - +231.6 ps
-     - +7.9 ps
-     - 317.5 ps
-     - 45.8 ps
-   * - ``shift``, SS
-     - +690.5 ps
-     - +29.4 ps
-     - 467.9 ps
-     - 56.9 ps
-   * - ``shift``, FF
-     - +849.1 ps
-     - +7.9 ps
-     - 317.5 ps
-     - 45.8 ps
+   * - A0 ``func``, SS
+     - +13.7 ps
+     - +37.3 ps
+     - 516.8 ps
+     - 64.5 ps
+   * - A0 ``func``, FF
+     - +217.9 ps
+     - +4.6 ps
+     - 341.3 ps
+     - 54.6 ps
+   * - A0 ``shift``, SS
+     - +778.2 ps
+     - +37.3 ps
+     - 516.8 ps
+     - 64.5 ps
+   * - A0 ``shift``, FF
+     - +897.5 ps
+     - +4.6 ps
+     - 341.3 ps
+     - 54.6 ps
+   * - B0 ``func``, SS
+     - +13.4 ps
+     - +37.3 ps
+     - 518.9 ps
+     - 66.5 ps
+   * - B0 ``func``, FF
+     - +217.6 ps
+     - +0.3 ps
+     - 342.0 ps
+     - 55.2 ps
+   * - B0 ``shift``, SS
+     - +45.2 ps
+     - +37.3 ps
+     - 518.9 ps
+     - 66.5 ps
+   * - B0 ``shift``, FF
+     - +553.7 ps
+     - +0.3 ps
+     - 342.0 ps
+     - 55.2 ps
 
-The flat timing covers 38,548 flops on ``clk`` and 141 on ``ring_clk``, whose
-insertion is 127.2 ps and skew 5.8 ps at SS.
+The flat timing covers 43,061 flops on ``clk`` and 143 on ``ring_clk``, whose
+insertion is 107.7 ps and skew 2.7 ps at SS. The stepping comparison found
+the 33 device and local-interconnect layers and the cell placement equal at
+every level.
 
 Earlier sets of the same layout pass failed some of these checks, and the
 flow or the constraints were changed for each. The flat timing found setup misses of up to

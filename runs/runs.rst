@@ -573,6 +573,72 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,478
      - 80.1%
+   * - lst_bank
+     - release 1.0, clean build of commit 9dd19a1 (:doc:`release-1.0`); sign-off figures
+     - 20:13
+     - final
+     - +76
+     - 0
+     - +11
+     - -
+     - 0
+     - 3,412
+     - 53.4%
+   * - lst_port
+     - release 1.0, clean build (:doc:`release-1.0`); sign-off figures
+     - 20:27
+     - final
+     - +108
+     - 0
+     - +9
+     - -
+     - 0
+     - 4,612
+     - 56.3%
+   * - lst_top
+     - release 1.0, clean build (:doc:`release-1.0`); sign-off figures
+     - 20:43
+     - final
+     - +29
+     - 0
+     - +4
+     - -
+     - 0
+     - 8,478
+     - 80.1%
+   * - lst_bank
+     - release 1.0, B0 ECO on the clean build (:doc:`release-1.0`); sign-off figures
+     - 21:12
+     - B0 final
+     - +76
+     - 0
+     - +11
+     - -
+     - 0
+     - 3,412
+     - 53.4%
+   * - lst_port
+     - release 1.0, B0 (the A0 database) (:doc:`release-1.0`); sign-off figures
+     - 21:23
+     - B0 final
+     - +108
+     - 0
+     - +9
+     - -
+     - 0
+     - 4,612
+     - 56.3%
+   * - lst_top
+     - release 1.0, B0 ECO on the clean build (:doc:`release-1.0`); sign-off figures
+     - 21:34
+     - B0 final
+     - +29
+     - 0
+     - +5
+     - -
+     - 0
+     - 8,478
+     - 80.1%
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's

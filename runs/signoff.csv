@@ -1,5 +1,5 @@
 name,figure,value
-lst_bank,bench_lines_per_kcycle,1989
+lst_bank,bench_lines_per_kcycle,2000
 lst_bank,bench_lone_port_lines_per_kcycle,611
 lst_bank,bench_nostall_other_ports_lines_per_kcycle,374
 lst_bank,bench_random_lines_per_kcycle,1946
@@ -14,12 +14,12 @@ lst_bank,excepted_endpoints,0
 lst_bank,exceptions,2
 lst_bank,hold_slack_ns,0.011432
 lst_bank,period_ns,1
-lst_bank,power_mw,97.5734
+lst_bank,power_mw,97.4556
 lst_bank,setup_slack_ns,0.076306
 lst_bank,synth_cells,17524
 lst_bank,timed_endpoints,24318
 lst_bank,wire_length_um,169311
-lst_bank_b0,bench_lines_per_kcycle,1989
+lst_bank_b0,bench_lines_per_kcycle,2000
 lst_bank_b0,bench_lone_port_lines_per_kcycle,611
 lst_bank_b0,bench_nostall_other_ports_lines_per_kcycle,374
 lst_bank_b0,bench_random_lines_per_kcycle,1946
@@ -34,12 +34,12 @@ lst_bank_b0,excepted_endpoints,0
 lst_bank_b0,exceptions,2
 lst_bank_b0,hold_slack_ns,0.011432
 lst_bank_b0,period_ns,1
-lst_bank_b0,power_mw,97.5798
+lst_bank_b0,power_mw,97.4621
 lst_bank_b0,setup_slack_ns,0.076305
 lst_bank_b0,synth_cells,17555
 lst_bank_b0,timed_endpoints,24322
 lst_bank_b0,wire_length_um,169619
-lst_port,bench_lines_per_kcycle,1989
+lst_port,bench_lines_per_kcycle,2000
 lst_port,bench_lone_port_lines_per_kcycle,611
 lst_port,bench_nostall_other_ports_lines_per_kcycle,374
 lst_port,bench_random_lines_per_kcycle,1946
@@ -54,12 +54,32 @@ lst_port,excepted_endpoints,0
 lst_port,exceptions,2
 lst_port,hold_slack_ns,0.009007
 lst_port,period_ns,1
-lst_port,power_mw,86.7151
+lst_port,power_mw,86.6301
 lst_port,setup_slack_ns,0.108171
 lst_port,synth_cells,23896
 lst_port,timed_endpoints,34590
 lst_port,wire_length_um,201866
-lst_top,bench_lines_per_kcycle,1989
+lst_port_b0,bench_lines_per_kcycle,2000
+lst_port_b0,bench_lone_port_lines_per_kcycle,611
+lst_port_b0,bench_nostall_other_ports_lines_per_kcycle,374
+lst_port_b0,bench_random_lines_per_kcycle,1946
+lst_port_b0,bench_req_to_m2s_cycles,12
+lst_port_b0,bench_stall_other_lines_per_kcycle,1242
+lst_port_b0,bench_stall_other_ports_lines_per_kcycle,499
+lst_port_b0,bench_stride_lines_per_kcycle,2001
+lst_port_b0,cell_area_um2,4612.25
+lst_port_b0,core_area_um2,12297.6
+lst_port_b0,die_area_um2,12782.6
+lst_port_b0,excepted_endpoints,0
+lst_port_b0,exceptions,2
+lst_port_b0,hold_slack_ns,0.009007
+lst_port_b0,period_ns,1
+lst_port_b0,power_mw,86.6301
+lst_port_b0,setup_slack_ns,0.108171
+lst_port_b0,synth_cells,23896
+lst_port_b0,timed_endpoints,34590
+lst_port_b0,wire_length_um,201866
+lst_top,bench_lines_per_kcycle,2000
 lst_top,bench_lone_port_lines_per_kcycle,611
 lst_top,bench_nostall_other_ports_lines_per_kcycle,374
 lst_top,bench_random_lines_per_kcycle,1946
@@ -75,12 +95,12 @@ lst_top,exceptions,14
 lst_top,hold_slack_ns,0.003532
 lst_top,max_delays_ns,1
 lst_top,period_ns,1
-lst_top,power_mw,494.389
+lst_top,power_mw,493.68
 lst_top,setup_slack_ns,0.028885
 lst_top,synth_cells,34640
 lst_top,timed_endpoints,51788
 lst_top,wire_length_um,671118
-lst_top_b0,bench_lines_per_kcycle,1989
+lst_top_b0,bench_lines_per_kcycle,2000
 lst_top_b0,bench_lone_port_lines_per_kcycle,611
 lst_top_b0,bench_nostall_other_ports_lines_per_kcycle,374
 lst_top_b0,bench_random_lines_per_kcycle,1946
@@ -96,6 +116,7 @@ lst_top_b0,exceptions,14
 lst_top_b0,hold_slack_ns,0.004542
 lst_top_b0,max_delays_ns,1
 lst_top_b0,period_ns,1
+lst_top_b0,power_mw,493.71
 lst_top_b0,setup_slack_ns,0.028825
 lst_top_b0,synth_cells,34690
 lst_top_b0,timed_endpoints,51794
