@@ -77,3 +77,5 @@ made before the landing, so neither is repeated here.
 
 Not run: ``make signoff`` from a clean checkout, the port unit's B0 whole
 run, and a repeat of the B0 top's.
+
+All three were run later, in the release run (``runs/release-1.0.rst``).
