@@ -251,11 +251,16 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        lines after the burst leave at least three on each port (round-robin
        over the lanes), and the port-2 load leaves before the second port-1
        load, since the response lookups in L1 and L2 are no new requests of
-       its port. Last, in each bank, four loads of one port asleep in a full
+       its port. Then, in each bank, four loads of one port asleep in a full
        set fill the port's retry share, while a load to another held set and
        a load to the youngest sleeper's line wait in the lane; four responses
        wake the sleepers, and the second lane load must join the read of its
-       line within 500 cycles while the other set stays held
+       line within 500 cycles while the other set stays held. Last, in each
+       bank, two port-0 loads asleep in a held full set and a store waiting
+       for a held read fill port 0's first three retry entries, and a
+       prefetch to the store's line follows from the store's stop: it must
+       wait in the fourth entry (``BANK_RETRIES`` 4) and complete no-fill
+       only after the read's DRS
      - DR-4, DR-5
    * - ``records``
      - a store waiting for the only record, with a load to its line behind it
@@ -602,6 +607,12 @@ place of its original.
      - freed_slot at the end of fullset ("bank 0 port 2: second load waited
        for the held set", 1 of 2 loads complete after 500 cycles; all four
        banks in the four-state simulator)
+   * - ``lst_bank_retry_compare_bit.sed`` on ``rtl/lst_bank_retry.v``
+     - retry-queue entry 2 compares line bit 25 inverted, so a new request
+       misses the port-0 request held there
+     - third_slot_order at the end of fullset ("bank 0: prefetch passed the
+       store in port 0's third retry slot"; all four banks in the four-state
+       simulator)
    * - ``lst_bank_walk_reset_lost.sed`` on ``rtl/lst_bank_records.v``
      - the walk engine's inflight and pending flags lose their reset, so a
        walk goes on through a core reset
@@ -611,10 +622,12 @@ place of its original.
        fails at cycle 24,612
 
 The hold and RwD rows were run in Verilator only, the response credit row and
-the two bank rows in both simulators. Each pair of scripts breaks one
-instance, as sign-off's mutant does, while the two bank scripts break every
-entry and every bank. The same RwD change on all four ports
-is caught earlier, in the first drain of badtag_quota. With the kept-slot
+the three bank rows in both simulators, and the compare-bit row on the A0 and
+the B0 RTL. Each pair of scripts breaks one instance, as sign-off's mutant
+does. The bank scripts change the bank module, so every bank is broken, and
+the woken-match and walk-reset scripts also break every entry. The same RwD
+change on all four ports is caught earlier, in the first drain of
+badtag_quota. With the kept-slot
 copy the core with a resend delay of 400 is still not taken after the 1,530
 cycles that the looser starvation bound allows.
 
@@ -863,6 +876,22 @@ cycles. ``long_walk_reset`` (end of badtag_quota) covers a walk engine whose
 flags lose their reset. With the inflight and pending flags both unreset, the
 engine follows its list through the reset, one record a cycle, and a list
 longer than the reset sends completions of abandoned requests after it.
+
+``third_slot_order`` (end of fullset) was added for a survivor of the B0
+bank's mutant check, in which retry-queue entry 2 compares line bit 25
+inverted. On the A0 RTL hotset catches the same mutant, where a load
+completes ahead of an older store of its stop, but the B0 traffic of that
+run never reaches that moment. Entry 2 is the third entry of port 0, so the
+case first puts two port-0 loads to sleep in a full set. We use a prefetch
+as the younger request because, with the store waiting behind a read, a load
+or a store that misses the compare still finds the store-waiting flag and
+retries, and the age order then keeps it behind the store. A prefetch that
+misses it finds the read in flight and completes no-fill at once, ahead of
+the store. The case catches the single bit on the broken copy of section Bad
+inputs, in both simulators and on both steppings, and sign-off's check of
+the B0 bank now catches it in fullset. That check then counts 29 of 30 over
+all modules and 18 of 20 in control logic, as on A0, and its survivors are
+the three bank mutants below.
 
 Four survivors remain. Each changes nothing at the pins within the rules of
 the interface, or only timing that no stated bound covers:

@@ -1399,6 +1399,11 @@ module lst_tb;
     for (int bank = 0; bank < 4; bank++) begin
       freed_slot(bank, (bank + 2) % PORTS);
     end
+
+    // A prefetch behind a store in port 0's third retry slot
+    for (int bank = 0; bank < 4; bank++) begin
+      third_slot_order(bank);
+    end
   endtask
 
   // Port p's four retry slots hold three older loads and then the woken load, all asleep in one
@@ -1455,6 +1460,61 @@ module lst_tb;
     check(model.transaction_count(asleep) == 0, "load to a held full set went out");
     hold_line.delete();
     drain(5000);
+  endtask
+
+  // Two loads of port 0 sleep in a held full set and take the port's first two retry slots, so a
+  // store that waits for a held read of port 0 takes the third. A prefetch from the store's stop
+  // to its line must queue behind it, and complete no-fill only once the read's DRS has let the
+  // store allocate.
+  task automatic third_slot_order(int bank);
+    int set = random_range(63);
+    bit [39:0] ways[WAYS];
+    bit [39:0] asleep[2];
+    bit [39:0] line = pick_line(bank, (set + 17) % 64, 0);
+    request_record prefetch;
+    longint read_done;
+
+    fill_set(bank, set, ways);
+    foreach (asleep[index]) begin
+      asleep[index] = pick_line(bank, set, 0);
+      push(0, asleep[index], OP_LOAD, index);
+    end
+    hold_line[line] = 1'b1;
+    push(1, line, OP_LOAD, 2);
+    wait_transactions(line, 1, RELEASE_WAIT_CYCLES);
+    cycles(50);
+    push(2, line, OP_STORE, 3);
+    cycles(50);
+    expect_register(REG_BANK_RETRIES + bank, 3);
+
+    push(2, line, OP_PREFETCH, 4);
+    cycles(80);
+    prefetch = request_of(line, OP_PREFETCH, 0);
+    if (prefetch == null) begin
+      fail($sformatf("bank %0d: prefetch to line %h was not taken", bank, line));
+      hold_line.delete();
+      drain(3000);
+      return;
+    end
+    check(prefetch.complete_cycle < 0, $sformatf("bank %0d: prefetch passed the store in port 0's third retry slot", bank));
+    expect_register(REG_BANK_RETRIES + bank, 4);
+
+    hold_line.delete(line);
+    while (model.lines[line].transactions[0].response_cycle < 0) begin
+      @(posedge clk);
+    end
+    read_done = model.lines[line].transactions[0].response_cycle;
+    hold_line[line] = 1'b1;
+    wait_transactions(line, 2, RELEASE_WAIT_CYCLES);
+    wait_completed(line, 2, RELEASE_WAIT_CYCLES, "load and prefetch did not complete while the write was held");
+    check(prefetch.nofill && prefetch.complete_cycle > read_done,
+          $sformatf("bank %0d: prefetch behind the third retry slot completed at %0d (no-fill %0d), the DRS at %0d",
+                    bank, prefetch.complete_cycle, prefetch.nofill, read_done));
+    foreach (asleep[index]) begin
+      check(model.transaction_count(asleep[index]) == 0, "load to a held full set went out");
+    end
+    hold_line.delete();
+    drain(3000);
   endtask
 
   // Every port fills its share of the retry queue with loads asleep in a held full set and with
