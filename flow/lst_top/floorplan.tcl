@@ -95,13 +95,74 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $grid_width -spacing $grid_spacing -pitch $grid_m6_pitch -offset $grid_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $grid_width -spacing $grid_spacing -pitch $grid_m7_pitch -offset $grid_m7_offset
+
+# Extra M7 straps where the partitions draw their current
+# The macros take nine tenths of the partitions' power, in a column at each
+# edge of a bank and in a row across the port unit. A band covers a bank's
+# macro column and its halo, and the channels keep the regular straps for
+# the wires that run through them. The port unit's band spans the west
+# column, at half the density since the top's own logic above it routes on
+# M7. Each band adds straps between the regular ones at its shifts, with
+# both nets of a strap pair inside the band.
+set pair_width [expr {2 * $grid_width + $grid_spacing}]
+set bands {}
+foreach bank $banks {
+  set bank_left [expr {[microns [[$bank getBBox] xMin]] + $partition_halo}]
+  set bank_right [expr {[microns [[$bank getBBox] xMax]] - $partition_halo}]
+  lappend bands [list $bank_left [expr {$bank_left + $grid_band_reach}]]
+  lappend bands [list [expr {$bank_right - $grid_band_reach}] $bank_right]
+}
+set bands [lmap band $bands {list {*}$band $grid_band_shifts}]
+if {$grid_port_shifts ne ""} {
+  lappend bands [list $core_left [expr {$port_right - $partition_halo}] $grid_port_shifts]
+}
+foreach band $bands {
+  lassign $band left right shifts
+  foreach shift $shifts {
+    set offset [expr {$grid_m7_offset + $shift}]
+    while {$core_left + $offset < $left} {
+      set offset [expr {$offset + $grid_m7_pitch}]
+    }
+    set count [expr {int(floor(($right - $pair_width - $core_left - $offset) / $grid_m7_pitch)) + 1}]
+    if {$count > 0} {
+      add_pdn_stripe -grid core -layer M7 -width $grid_width -spacing $grid_spacing -pitch $grid_m7_pitch \
+        -offset $offset -number_of_straps $count
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $grid_cut_pitch
 
-define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M6}
+# M6 over the partitions' macro rows at a finer pitch
+# Each M6 strap drops onto every M5 pin that it crosses through one via,
+# which limits the current a via, so the rows of a partition's macros get
+# more M6 straps, between the regular ones at the given shifts. Elsewhere
+# over the partitions the top keeps its M6 for the wires that cross them.
+# The regular straps are in line with the top's own.
+foreach partition $partitions {
+  set inst [lindex [instances_of $partition] 0]
+  set inst_bottom [microns [[$inst getBBox] yMin]]
+  set offset [expr {fmod($core_bottom + $grid_m6_offset - $inst_bottom, $grid_m6_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $grid_m6_pitch}]
+  }
+  define_pdn_grid -name $partition -macro -cells $partition -voltage_domains CORE
+  add_pdn_stripe -grid $partition -layer M6 -width $grid_width -spacing $grid_spacing -pitch $grid_m6_pitch -offset $offset
+  lassign [dict get $grid_macro_rows $partition] row_bottom row_top shifts
+  foreach shift $shifts {
+    set dense_offset [expr {fmod($offset + $shift, $grid_m6_pitch)}]
+    while {$dense_offset < $row_bottom} {
+      set dense_offset [expr {$dense_offset + $grid_m6_pitch}]
+    }
+    set dense_count [expr {int(floor(($row_top - $dense_offset) / $grid_m6_pitch)) + 1}]
+    add_pdn_stripe -grid $partition -layer M6 -width $grid_width -spacing $grid_spacing -pitch $grid_m6_pitch \
+      -offset $dense_offset -number_of_straps $dense_count
+  }
+  add_pdn_connect -grid $partition -layers {M5 M6}
+  add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch $grid_cut_pitch
+}
 pdngen
 
 # Pins

@@ -34,9 +34,15 @@ set pin_edges {
 set pin_spots {{clk left 0.0} {ring_clk left 0.0} {rst_n left 0.0} {ring_rst_n left 0.0}}
 
 # Power grid
-# The chip lands an M8 strap a net every 20 um on the M7 straps. With the
-# partitions' current drawn along their M5 pins, 0.288 um straps at these
-# pitches keep the static drop near 1.1%, under the top's 2%.
+# The chip lands an M8 strap a net every 20 um on the M7 straps. The
+# regular straps are 0.288 um at these pitches. Where the partitions' macros
+# draw their current, bands add M7 straps (a bank's macro column of 8.36 um
+# with its halo, and the west column over the port unit's queue macros) and
+# the macro rows add M6 straps, at the given shifts from the regular ones.
+# The corrected drop analysis sized them (runs/lst_top-ir-bound.rst). The
+# M7 offset keeps every strap over 1 um from the partitions' east and west
+# edges, where the top's M6 straps meet those of the partitions' grids and
+# a strap above the joint would get two overlapping via arrays.
 set pin_layers {M7}
 set grid_cut_pitch {0.34 0.08}
 set grid_width 0.288
@@ -44,7 +50,15 @@ set grid_spacing 0.096
 set grid_m6_pitch 5.4
 set grid_m6_offset 0.513
 set grid_m7_pitch 10.8
-set grid_m7_offset 2.0
+set grid_m7_offset 5.2
+set grid_band_reach 10.8
+set grid_band_shifts {2.7 5.4 8.1}
+set grid_port_shifts {5.4}
+
+# Rows of the partitions' macros from their own origin (the bank's tag
+# macros and the port unit's queue macros) and the shifts of their extra
+# M6 straps
+set grid_macro_rows {lst_bank {0 114 {2.7}} lst_port {70 105 {1.35 2.7 4.05}}}
 
 # Routing
 set signal_layers M2-M7
