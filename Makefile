@@ -45,7 +45,7 @@ include tools/tools.mk
 -include tools/workload.mk
 
 # Sign-off checks without a layout, run by CI at every landing. Mutants and
-# coverage cost about four minutes a level: make ci MUTANTS=0 COVERAGE=0 leaves them out.
+# coverage take most of a level's time: make ci MUTANTS=0 COVERAGE=0 leaves them out.
 MUTANTS ?= 1
 COVERAGE ?= 1
 DESIGN_CHECKS := lock,design,bench$(if $(filter 1,$(COVERAGE)),$(comma)coverage)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
@@ -150,19 +150,62 @@ signoff-b0-$(1): b0-sources b0-$(1) b0-synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call b0_signoff,$(level))))
 
-# CI: about 20 minutes. It places only the bank, so the own checks read placed netlists.
-CI_STEPS := bench four-state design-lst_bank design-lst_port design-lst_top \
-	place-lst_bank lec-lst_bank-place check-lst_bank scan-lst_bank \
-	early-lst_bank early-lst_port early-lst_top
+# CI runs its steps in two lanes side by side, each step of a lane after the
+# one before, each into build/ci/STEP.log. The summary counts every step
+# whatever the others gave. Only the bank is placed, so the own checks read
+# placed netlists.
+CI_BUILD := build/ci
+CI_LANES := design bank
+CI_STEPS_design := design-lst_top design-lst_port
+CI_STEPS_bank := place-lst_bank lec-lst_bank-place check-lst_bank scan-lst_bank early-lst_bank \
+	bench four-state early-lst_port early-lst_top design-lst_bank
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
+
+# Threads of each lane, 15 cores in all. A sign-off run counts each simulator
+# build as four of its cores, and starts another job only while it uses fewer
+# than its -j. With 9 the three builds of a level (bench, coverage, mutants)
+# start together, and with 6 two of them do. These builds take most of a
+# level's time, because each spends minutes on one large file.
+CI_THREADS_design := SIGNOFF_JOBS=9
+CI_THREADS_bank := SIGNOFF_JOBS=6 SYNTH_THREADS=4 LEC_THREADS=4 CHECK_THREADS=4 SIM_THREADS=4
+
+# Lines of a step's log that CI prints when the step ends
+CI_VERDICT := ^(PASS|FAIL|OPEN|N/A|SIGNOFF|pass)[[:space:]]|^[[:space:]]+note:
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@start=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory ci-lane-$(lane) & ) wait; \
+	passed=0; failed=0; \
+	echo "== summary"; \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step CHECK_STAGE=place; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+		status=; seconds=; \
+		read -r status seconds 2> /dev/null < $(CI_BUILD)/$$step.status; \
+		if [ "$$status" = 0 ]; then passed=$$((passed + 1)); verdict=pass; \
+		else failed=$$((failed + 1)); verdict=FAIL; fi; \
+		printf '%-4s  %-20s %5s s\n' $$verdict $$step "$${seconds:-?}"; \
 	done; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# One lane alone, as make ci-lane-bank. A step without verdict lines shows
+# the end of its log instead. Each step's lines go out in one piece, so that
+# the lanes don't mix them.
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@mkdir -p $(CI_BUILD)
+	@for step in $(CI_STEPS_$*); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step CHECK_STAGE=place $(CI_THREADS_$*) > $(CI_BUILD)/$$step.log 2>&1; \
+		status=$$?; \
+		echo "$$status $$(( $$(date +%s) - start ))" > $(CI_BUILD)/$$step.status; \
+		if [ $$status -eq 0 ]; then lines=3; echo "== $$step passed"; \
+		else lines=15; echo "== $$step FAILED, see $(CI_BUILD)/$$step.log"; fi > $(CI_BUILD)/$$step.verdict; \
+		grep -E '$(CI_VERDICT)' $(CI_BUILD)/$$step.log >> $(CI_BUILD)/$$step.verdict \
+			|| tail -n $$lines $(CI_BUILD)/$$step.log >> $(CI_BUILD)/$$step.verdict; \
+		cat $(CI_BUILD)/$$step.verdict; \
+	done
+.PHONY: $(addprefix ci-lane-,$(CI_LANES))
 
 # Hand-off views of both steppings, one folder a stepping and level: GDS, LEF
 # and Liberty (the partitions, and the top as a block of the chip), the routed
