@@ -233,3 +233,70 @@ shown by a concrete case.
        current of each crossing and the lowest voltage that the chip must
        hold there, which is the chip's own share.
      - the top's whole sign-off with the new feed
+
+Review of the top's drop analysis
+---------------------------------
+
+Release 1.0 left the top's static drop open, with sign-off at 11.2% and the
+project's own analysis at 1.08%. A plan to cut each partition's supply pins
+into short pieces, so that sign-off would draw the current along them, was
+reviewed against the analysis script, the run records and the check. The
+plan was dropped, and the own analysis was corrected and sizes the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Sign-off ties every pin shape of an instance to one node. A bank's
+       pins cut into 5.4 um pieces become some 840 pieces 2 mOhm apart,
+       where the metal between two neighbours is about 21 Ohm, so the bank's
+       current enters wherever the top's grid is stiffest and the figure is
+       a mean, not the worst point.
+     - high
+     - The split abstract is dropped. The check's item stays open with a
+       reason that names both faults of its partition model.
+     - the pending rows of the top's drop
+   * - DR-18
+     - The own analysis left the partitions' supply terminals connected at
+       0 W, which ties the 27 straps of a bank together at their centre
+       nodes, and with one partition's pins split its loads would vanish and
+       the analysis would pass.
+     - high
+     - The partitions leave the supply nets and their pins stay as wire.
+       The analysis fails when a partition gets no load, when its loads
+       differ from its run's power by more than 0.5%, or when the crossings
+       do not deliver the whole load.
+     - ``make ir-lst_top-cases``; the before and after record on the
+       release's top
+   * - DR-19
+     - The macros take 89.8 of a bank's 97.3 mW, in columns on its west and
+       east edges, so the band between two banks carries far more than the
+       even spread along the pins gives, and 1.08% is not a bound.
+     - high
+     - Each partition draws at every node of its M5 pins the current of its
+       own sign-off analysis, scaled to its run's power. The top's grid is
+       strengthened where that map puts the current.
+     - the corrected analysis on the release's top and on the new grid;
+       the top's whole sign-off of both steppings
+   * - DR-20
+     - The top's LEF draws each M7 supply strap as one shape, so a chip
+       analysis that attaches current as sign-off does reads about 8.6% at
+       the top's terminal and crossing currents up to 5.2 mA against the
+       3.5 mA of the integration notes.
+     - high
+     - The integration notes give the current of every crossing from the
+       corrected analysis, as a generated file, and say that the LEF pins
+       are not a current model.
+     - the crossing table from the corrected analysis
+   * - DR-21
+     - Pin pieces cut at the M6 pitch fall under the M6 straps at every
+       crossing or at none, and the grid generator keeps partial vias.
+     - low
+     - None needed, since the split abstract is dropped.
+     - none

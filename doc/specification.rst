@@ -8,8 +8,12 @@ socket's four x8 CXL ports, and returns a 64-bit completion header to every
 requester once the S2M response for its line is back. Line data never passes
 through the tracker, since it stays in the CXL controllers.
 
-The block is built in ASAP7 for a 1.0 GHz core clock. It holds about 111,000
-placed cells and 48 SRAM macros in three levels:
+The block is built in ASAP7 for a 1.0 GHz core clock. It was first
+estimated at about 111,000 placed cells, and it holds 48 SRAM macros in three
+levels. The planned size after RTL freeze is the synthesized and placed cell
+count of the release 1.0 run (runs/release-1.0.rst), with standard cells that
+carry logic counted, and taps, filler and decap cells left out
+(runs/cells.rst):
 
 .. list-table::
    :header-rows: 1
@@ -17,26 +21,49 @@ placed cells and 48 SRAM macros in three levels:
    * - Level
      - Instances
      - Contains
-     - Cells (estimate)
+     - Cells, first estimate
+     - Cells after RTL freeze, synthesized / placed
      - Macros
    * - ``lst_top``
      - the block itself
      - mesh ports, interleave decode, quota, bank hash, request and completion
        crossbars, channel registers, ring node, configuration, resets, spares
      - 13,000
+     - 34,640 / 53,707
      - none
    * - ``lst_bank``
      - ``u_bank0`` to ``u_bank3``, all R0
      - line table, lookup pipeline, retry queue, waiter records, walk engine,
        ready queues
      - 20,000 each
+     - 17,524 / 20,054 each
      - 8 ``fakeregfile_64x64``, 2 ``fakeram_256x64``
    * - ``lst_port``
      - ``u_port``
      - M2S header queues and credits, S2M header queues and routing to the
        banks
      - 18,000
+     - 23,896 / 27,481
      - 8 ``fakeregfile_128x64``
+
+The frozen design places 161,404 cells against the first 111,000, and three
+things account for the difference:
+
+* The top's stop entry pools took it from 18,200 to 34,640 synthesized
+  cells. Each stop keeps a queue for every bank and CXL port, with retry
+  completions, a hold register for each core and port and a slot kept for
+  the oldest held request, so that a port out of credit stalls no other
+  (Design review, DR-12 to DR-15). Placement then adds about 19,000 cells,
+  mostly repair and hold buffers on the long wires between the west column
+  and the channels, and logic rebuilt by repair.
+* The port unit's queue logic (credit counters, bypass, the paired S2M
+  halves and the round-robin over banks) synthesizes to 23,896 cells, a
+  third above its estimate.
+* The way count moves only the banks, through their tag macros and tag
+  compare. The banks are within their estimate at 8 ways, and no accepted
+  way count brings the top or the port unit to theirs.
+
+The cell ceilings of the sign-off limits are unchanged.
 
 The ports, field formats and registers, and what a requester sees, are
 fixed in :doc:`interface` and are not repeated here.
