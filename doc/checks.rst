@@ -47,6 +47,13 @@ failed checks. The netlists are those of the final stage, and
      - ``stepping-layers``
      - ``build/LEVEL/final.gds`` of A0 and ``build/b0/LEVEL/final.gds``
      - device and local-interconnect layers and cell placement unchanged
+   * - static drop of the top
+     - ``ir-lst_top``, ``ir-lst_top_b0``
+     - ``build/lst_top/final.def``, the chip's feed points, the power table
+       of the top's sign-off run and the drop analyses and power of the
+       partitions' runs
+     - 2% of the rail on each net, at the partitions' pins and the top's
+       cells
    * - B0 spare gates
      - ``b0-gates``
      - ``build/LEVEL/final.v`` of A0 and ``build/b0/LEVEL/final.v``
@@ -211,6 +218,28 @@ bank made by ``tests/cases/gds_variants.py``: one with new M2 and M3 wires
 and a V2, which must pass, and one with a single cell moved by four sites,
 which must fail.
 
+Static drop of the top
+----------------------
+
+Sign-off's drop check hangs each hardened partition's whole current on one
+row through the partition's centre and ties that row's nodes together, so
+its figure at the top is not a bound, and ``signoff/pending`` keeps its item
+open as a fault of the check. ``flow/lst_top/ir.tcl`` stands in. It solves
+each supply net of the top's final DEF with the kit's sheet and via
+resistances, fed at the crossings of the chip's M8 straps in
+``signoff/lst_top.feed.toml``. Every top cell draws its power from the power
+table of the top's sign-off run. The partitions leave the supply nets and
+their M5 pins stay in them as wire, and each partition draws, at every node
+of its pins, the current that its own sign-off analysis delivers there (the
+current of each M4-M5 via in its ``ir/NET.current.csv``), scaled to its
+run's power. The check fails when a node lies on no pin, when a partition's
+loads on a net add up to more than 0.5% away from its run's power or to
+nothing, when the crossings deliver more than 0.5% less or more than the
+load, or when the worst node of the partitions' pins or of the top's cells
+drops more than the top's 2%. It writes ``summary.txt`` and the current of
+every crossing under ``build/lst_top/ir/``. ``make ir-lst_top_b0`` runs it on
+the B0 top with the B0 runs.
+
 Bad inputs
 ----------
 
@@ -265,6 +294,11 @@ scripts and the GDS script that make the larger ones from a copy under
        ``tests/cases/gds_variants.py`` on ``build/lst_bank/final.gds``
      - the metal-only copy passes, and the moved ``INVx2`` fails on 12 layers
        and on the placement
+   * - static drop of the top
+     - ``make ir-lst_top-cases``, which cuts the port unit's current files
+       with ``tests/cases/lst_top_ir_port_loads_dropped.sed``
+     - the port unit's VDD loads add up to 43.9 mW against its run's
+       86.6 mW, and the analysis stops
    * - B0 spare gates
      - ``make b0-gates-case``, which applies
        ``tests/cases/b0_spare_outside.sed`` to ``build/b0/lst_bank/final.v``
