@@ -149,8 +149,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 # The chip's feed points on the top's M7 straps, for sign-off and the check
 # below, written from the routed database and committed with it
-FEED_DB ?= $(FLOW_BUILD)/lst_top/route.odb
-signoff/lst_top.feed.toml: $(FEED_DB) flow/lst_top/feed.tcl
+signoff/lst_top.feed.toml: $(FLOW_BUILD)/lst_top/route.odb flow/lst_top/feed.tcl
 	@echo "lst_top: feed points"
 	@FEED_DB=$< FEED_OUT=$@ $(PNR) flow/lst_top/feed.tcl > $(FLOW_BUILD)/lst_top/logs/feed.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/lst_top/logs/feed.log; exit 1; }
@@ -166,19 +165,19 @@ IR_SIGNOFF ?= build/signoff
 IR_POWER ?= $(IR_SIGNOFF)/lst_top/power/instances.tsv
 IR_RUN_lst_bank ?= $(IR_SIGNOFF)/lst_bank
 IR_RUN_lst_port ?= $(IR_SIGNOFF)/lst_port
-IR_DEF ?= $(FLOW_BUILD)/lst_top/final.def
-IR_OUT ?= $(FLOW_BUILD)/lst_top/ir
+IR_BUILD ?= $(FLOW_BUILD)
+IR_DEF ?= $(IR_BUILD)/lst_top/final.def
+IR_OUT ?= $(IR_BUILD)/lst_top/ir
 IR_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/lst_top.limits.toml)
-ir-lst_top: $(IR_DEF) $(IR_FEED) $(foreach part,$(PARTITIONS),$(FLOW_BUILD)/$(part)/views/$(part).lef)
+ir-lst_top: $(IR_DEF) $(IR_FEED) $(foreach part,$(PARTITIONS),$(IR_BUILD)/$(part)/views/$(part).lef)
 	@test -n "$(IR_LIMIT)" || { echo "no ir_drop_pct in signoff/lst_top.limits.toml"; exit 1; }
 	@mkdir -p $(IR_OUT)
 	@IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_FEED=$(IR_FEED) IR_OUT=$(IR_OUT) IR_LIMIT_PCT=$(IR_LIMIT) \
-		$(foreach part,$(PARTITIONS),IR_LEF_$(part)=$(FLOW_BUILD)/$(part)/views/$(part).lef IR_RUN_$(part)=$(IR_RUN_$(part))) \
+		$(foreach part,$(PARTITIONS),IR_LEF_$(part)=$(IR_BUILD)/$(part)/views/$(part).lef IR_RUN_$(part)=$(IR_RUN_$(part))) \
 		$(PNR) flow/lst_top/ir.tcl > $(IR_OUT)/ir.log 2>&1 || { tail -8 $(IR_OUT)/ir.log; exit 1; }
 	@cat $(IR_OUT)/summary.txt
 ir-lst_top_b0:
-	@$(MAKE) --no-print-directory ir-lst_top FLOW_BUILD=$(B0_BUILD) FEED_DB=$(FLOW_BUILD)/lst_top/route.odb \
-		IR_POWER=$(IR_SIGNOFF)/lst_top_b0/power/instances.tsv \
+	@$(MAKE) --no-print-directory ir-lst_top IR_BUILD=$(B0_BUILD) IR_POWER=$(IR_SIGNOFF)/lst_top_b0/power/instances.tsv \
 		IR_RUN_lst_bank=$(IR_SIGNOFF)/lst_bank_b0 IR_RUN_lst_port=$(IR_SIGNOFF)/lst_port_b0
 
 # The current of every crossing, for the integration notes, from the last
