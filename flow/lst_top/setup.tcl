@@ -83,8 +83,10 @@ set extra_spare_groups {
   spare_ring u_ring.* {SDFHx1 SDFHx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 INVx1 INVx1} R ring_clk
 }
 # Some 1,200 port buffers and the hold buffers of the CXL inputs come after
-# the spare clusters, so the top grows more than the partitions
-set spare_growth 1.3
+# the spare clusters, so the top grows more than the partitions. From global
+# placement to the final the cell area grew 1.35 times in release 1.0 and
+# 1.36 times on the grid of release 1.1.
+set spare_growth 1.45
 
 # Clock tree
 set hold_margin 10
