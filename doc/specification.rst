@@ -11,7 +11,7 @@ through the tracker, since it stays in the CXL controllers.
 The block is built in ASAP7 for a 1.0 GHz core clock. It was first
 estimated at about 111,000 placed cells, and it holds 48 SRAM macros in three
 levels. The planned size after RTL freeze is the synthesized and placed cell
-count of the release 1.0 run (runs/release-1.0.rst), with standard cells that
+count of the release 1.1 run (runs/release-1.1.rst), with standard cells that
 carry logic counted, and taps, filler and decap cells left out
 (runs/cells.rst):
 
@@ -29,7 +29,7 @@ carry logic counted, and taps, filler and decap cells left out
      - mesh ports, interleave decode, quota, bank hash, request and completion
        crossbars, channel registers, ring node, configuration, resets, spares
      - 13,000
-     - 34,640 / 53,707
+     - 34,640 / 55,915
      - none
    * - ``lst_bank``
      - ``u_bank0`` to ``u_bank3``, all R0
@@ -46,16 +46,16 @@ carry logic counted, and taps, filler and decap cells left out
      - 23,896 / 27,481
      - 8 ``fakeregfile_128x64``
 
-The frozen design places 161,404 cells against the first 111,000, and three
+The frozen design places 163,612 cells against the first 111,000, and three
 things account for the difference:
 
 * The top's stop entry pools took it from 18,200 to 34,640 synthesized
   cells. Each stop keeps a queue for every bank and CXL port, with retry
   completions, a hold register for each core and port and a slot kept for
   the oldest held request, so that a port out of credit stalls no other
-  (Design review, DR-12 to DR-15). Placement then adds about 19,000 cells,
+  (Design review, DR-12 to DR-15). Placement then adds about 21,000 cells,
   mostly repair and hold buffers on the long wires between the west column
-  and the channels, and logic rebuilt by repair.
+  and the channels, logic rebuilt by repair, and spare cells.
 * The port unit's queue logic (credit counters, bypass, the paired S2M
   halves and the round-robin over banks) synthesizes to 23,896 cells, a
   third above its estimate.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Layout runs of 21 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
+Layout runs of 21 and 22 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
 setup, fast corner for hold, func SDC with 5% derates, placement estimates up to the clock tree stage and
 propagated clocks with the global routes' estimates at route (the route stage reports before the router's
 extraction reaches the timer, which it does only through the SPEF that the stage writes last). Ideal clocks at placement mean that a top placed against routed partitions reads
@@ -639,6 +639,83 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,478
      - 80.1%
+   * - lst_top
+     - grid trial A (:doc:`lst_top-ir-bound`), 22 Dec
+     - -
+     - route, stopped
+     - -42
+     - -
+     - -
+     - 491
+     - 21,544
+     - -
+     - -
+   * - lst_top
+     - grid trial B, 22 Dec
+     - -
+     - final
+     - -183
+     - -38,774
+     - +9
+     - -
+     - 360
+     - 8,621
+     - 80.3%
+   * - lst_top
+     - grid trial C, 22 Dec
+     - -
+     - final
+     - -118
+     - -10,393
+     - +10
+     - -
+     - 360
+     - 8,296
+     - 80.0%
+   * - lst_top
+     - grid trial D, 22 Dec
+     - -
+     - final
+     - +5
+     - 0
+     - +11
+     - -
+     - 0
+     - 8,645
+     - 80.3%
+   * - lst_top
+     - grid trial E, 22 Dec
+     - -
+     - final
+     - -73
+     - -
+     - +10
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - grid trial F, 22 Dec
+     - -
+     - final
+     - +3
+     - 0
+     - +12
+     - -
+     - 180
+     - 8,542
+     - 80.2%
+   * - lst_top
+     - grid trial G, 22 Dec
+     - 03:06
+     - final
+     - +2
+     - 0
+     - +12
+     - -
+     - 0
+     - 8,556
+     - 80.2%
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
