@@ -158,9 +158,12 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, and its supply pins are its M7
-straps. They run north to south over the whole core, 0.288 um wide, one
-strap a net every 10.8 um: VDD from x = 4.544 um to 479.744 um and VSS
-0.384 um west of each VDD strap. The chip feeds them from its own M8 grid:
+straps. They run north to south over the whole core, 0.288 um wide. A pair
+(VSS, then VDD 0.384 um east of it) repeats every 10.8 um from x = 7.36 um,
+and more pairs lie between them where the partitions' macros draw their
+current: every 2.7 um over the banks' macro columns and every 5.4 um over the
+west column, above the port unit's queue macros. The chip feeds them from its
+own M8 grid:
 
 .. list-table::
    :header-rows: 1
@@ -171,28 +174,40 @@ strap a net every 10.8 um: VDD from x = 4.544 um to 479.744 um and VSS
      - Current a crossing (mean, most)
    * - VDD
      - 5 + 20k um, k = 0 to 9
-     - 450
-     - 1.6 mA, 3.5 mA
+     - 790
+     - 0.89 mA, 3.89 mA
    * - VSS
      - 15 + 20k um, k = 0 to 8
-     - 405
-     - 1.7 mA, 3.2 mA
+     - 711
+     - 0.99 mA, 4.54 mA
 
 Each M8 strap must be at least 1.28 um wide, with a via stack down to M7 at
 every crossing with an M7 strap of its own net, filling the overlap of the
-two straps. The currents come from the block's static analysis at 494 mW
-(706 mA a net), with the chip's grid taken as ideal at the crossings. That
-analysis prices the partitions at their own sign-off power, which counts
-each register file at its Liberty clock energy and the specification's 4 mW
-on top, so the currents are on the high side.
+two straps. ``doc/lst_top.crossings.csv`` gives the place and current of
+every crossing. It is written by ``make crossings-lst_top`` from the block's
+static drop analysis (``make ir-lst_top``), which takes the chip's grid as
+ideal at the crossings, prices every cell of the top at its power in the
+top's sign-off workload, and draws each partition's current at the nodes of
+its supply pins where the partition's own analysis puts it (the release 1.1
+run, ``runs/release-1.1.rst``, 706 mA a net).
+The partitions are priced at their own sign-off power, which counts each
+register file at its Liberty clock energy and the specification's 4 mW on
+top, so the currents are on the high side.
+
+The block's LEF draws each M7 supply strap as one pin shape over the whole
+core height. Those pins show where the chip can land its vias. They are not a
+current model: an analysis that hangs the block's current on its pins, or on
+the centre of each pin, misplaces it, since about nine tenths of it is drawn
+by the macro columns at the banks' edges and the port unit's queue macros.
+Use the crossing currents of the table file instead.
 
 Static IR drop is limited to 3% of the rail at the typical corner, 1.0%
 inside each partition and 2.0% in the top grid, counted from the crossings.
 The slow corner times every cell at 0.63 V and the block may take 21 mV (3%
 of 0.70 V) off each rail between a crossing and a cell, so the chip must
-hold VDD at every crossing at least 0.672 V above VSS there. With the chip's own share split
-evenly between the nets, that is 0.686 V or more on VDD and 14 mV or less
-on VSS at every crossing, 2% of the rail for each net.
+hold VDD at every crossing at least 0.672 V above VSS there. With the chip's
+own share split evenly between the nets, that is 0.686 V or more on VDD and
+14 mV or less on VSS at every crossing, 2% of the rail for each net.
 
 Scan
 ----
