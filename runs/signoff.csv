@@ -87,19 +87,19 @@ lst_top,bench_req_to_m2s_cycles,12
 lst_top,bench_stall_other_lines_per_kcycle,1242
 lst_top,bench_stall_other_ports_lines_per_kcycle,499
 lst_top,bench_stride_lines_per_kcycle,2001
-lst_top,cell_area_um2,8477.57
+lst_top,cell_area_um2,8653.35
 lst_top,core_area_um2,92312.3
 lst_top,die_area_um2,95255.6
 lst_top,excepted_endpoints,148
 lst_top,exceptions,14
-lst_top,hold_slack_ns,0.003532
+lst_top,hold_slack_ns,0.008365
 lst_top,max_delays_ns,1
 lst_top,period_ns,1
-lst_top,power_mw,493.68
-lst_top,setup_slack_ns,0.028885
+lst_top,power_mw,494.09
+lst_top,setup_slack_ns,0.026861
 lst_top,synth_cells,34640
-lst_top,timed_endpoints,51788
-lst_top,wire_length_um,671118
+lst_top,timed_endpoints,51830
+lst_top,wire_length_um,666213
 lst_top_b0,bench_lines_per_kcycle,2000
 lst_top_b0,bench_lone_port_lines_per_kcycle,611
 lst_top_b0,bench_nostall_other_ports_lines_per_kcycle,374
