@@ -308,7 +308,18 @@ scripts and the GDS script that make the larger ones from a copy under
 Results
 -------
 
-These figures come from the release run of 21 December 2026
+Release 1.1 (``runs/release-1.1.rst``, commit a6a7082, 22 December 2026):
+``make checks`` passed 11 of 12 and ``make checks-b0`` 9 of 10. Both failed
+flat timing on hold at FF, -1.9 ps (TNS -9.0 ps) on A0 and -2.4 ps (TNS
+-17.9 ps) on B0, from port 0's CXL inputs into the port unit's input flops
+(open as ``flat_timing_hold``). Flat ``func`` at SS: setup +3.4 ps (B0 +3.1
+ps), ``clk`` insertion 508.1 ps and skew 61.2 ps over 43,083 flops. The top
+then had 55,915 placed cells, SLVT 16.1%, spares 2.31% in 143 clusters with
+the farthest flop 11.2 um, and the top's drop analysis read 1.345% (VDD) and
+1.367% (VSS) at the partitions' pins and 0.636% and 0.621% at its own cells.
+The partitions' figures equal those below.
+
+The figures below come from the release run of 21 December 2026
 (``runs/release-1.0.rst``): ``make checks`` on the A0 finals and ``make
 checks-b0`` on the B0 finals of one clean build, each level's netlist, DEF and
 SPEF from the same runs. Every check passed, 11 of 11 and 9 of 9. CI runs the
