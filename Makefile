@@ -222,12 +222,12 @@ $(eval $(call partition_views,lst_top))
 
 # $(call handoff_level,STEPPING,LEVEL)
 define handoff_level
-handoff-$(1)-$(2): $(HANDOFF_BUILD_$(1))/$(2)/final.gds $(HANDOFF_BUILD_$(1))/$(2)/final.v $(HANDOFF_BUILD_$(1))/$(2)/route.spef \
+handoff-$(1)-$(2): $(HANDOFF_BUILD_$(1))/$(2)/final.gds $(HANDOFF_BUILD_$(1))/$(2)/final.v $(HANDOFF_BUILD_$(1))/$(2)/final.spef \
 		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD_$(1))/$(2)/views/$(2).$(view))
 	@rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2)
 	cp $(HANDOFF_BUILD_$(1))/$(2)/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(HANDOFF_BUILD_$(1))/$(2)/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
-	for corner in slow typical fast; do cp $(HANDOFF_BUILD_$(1))/$(2)/route.spef $(HANDOFF)/$(1)/$(2)/$(2).$$$$corner.spef; done
+	for corner in slow typical fast; do cp $(HANDOFF_BUILD_$(1))/$(2)/final.spef $(HANDOFF)/$(1)/$(2)/$(2).$$$$corner.spef; done
 	cp $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD_$(1))/$(2)/views/$(2).$(view)) $(HANDOFF)/$(1)/$(2)/
 	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(HANDOFF)/$(1)/$(2)/
 .PHONY: handoff-$(1)-$(2)

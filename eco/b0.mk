@@ -45,7 +45,7 @@ B0_CHANGES_lst_top := flag
 B0_EDITED := lst_bank lst_top
 
 define b0_level
-$(B0_BUILD)/$(1)/final.odb $(B0_BUILD)/$(1)/final.def $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/$(1)/route.spef &: build/$(1)/final.odb eco/$(1)_b0.tcl $(B0_EDITS_$(1)) $(FLOW_LIBRARY) $(if $(filter lst_top,$(1)),$(foreach part,$(PARTITIONS),$(B0_BUILD)/$(part)/views/$(part).lef))
+$(B0_BUILD)/$(1)/final.odb $(B0_BUILD)/$(1)/final.def $(B0_BUILD)/$(1)/final.v $(B0_BUILD)/$(1)/final.spef &: build/$(1)/final.odb eco/$(1)_b0.tcl $(B0_EDITS_$(1)) $(FLOW_LIBRARY) $(if $(filter lst_top,$(1)),$(foreach part,$(PARTITIONS),$(B0_BUILD)/$(part)/views/$(part).lef))
 	@mkdir -p $(B0_BUILD)/$(1)/logs
 	@echo "$(1): B0 edits on the A0 final"
 	@$$(call stage_env,$(1)) FLOW_BUILD=$(B0_BUILD) NETLIST=build/$(1)/final.v RESERVE_SDC= A0_BUILD=build PNR_THREADS=$(B0_THREADS) \
@@ -59,7 +59,7 @@ endef
 $(foreach level,$(B0_EDITED),$(eval $(call b0_level,$(level))))
 
 # The port unit is reused unchanged, so its B0 files are copies of A0's
-B0_PORT_FILES := final.odb final.def final.v final.gds route.spef \
+B0_PORT_FILES := final.odb final.def final.v final.gds final.spef \
 	$(foreach view,lef slow.lib typical.lib fast.lib constants,views/lst_port.$(view))
 $(foreach file,$(B0_PORT_FILES),$(B0_BUILD)/lst_port/$(file)): $(B0_BUILD)/lst_port/%: build/lst_port/%
 	@mkdir -p $(dir $@)

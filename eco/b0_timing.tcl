@@ -7,7 +7,7 @@ set ::env(RESERVE_SDC) ""
 read_timing_views
 read_db $::env(TIMING_DB)
 read_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires [file rootname $::env(TIMING_OUT)].spef
 
 set report [open $::env(TIMING_OUT) w]
 puts $report [format "%-8s %-10s %-40s %s" corner check through slack_ps]

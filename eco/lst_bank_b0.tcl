@@ -28,6 +28,5 @@ foreach flavour [netlist_flavours] {
 }
 write_verilog -remove_cells [concat [list $tap_master] $fill] $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $build_dir/final.spef
 report_stage eco
-write_spef $build_dir/route.spef

@@ -67,7 +67,7 @@ define layout_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)
 	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),$(2)))
 
-$(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def $(if $(filter place final,$(2)),$(FLOW_BUILD)/$(1)/$(2).v) &: $(FLOW_BUILD)/$(1)/stamps/$(2).sha256
+$(FLOW_BUILD)/$(1)/$(2).odb $(FLOW_BUILD)/$(1)/$(2).def $(if $(filter place final,$(2)),$(FLOW_BUILD)/$(1)/$(2).v) $(if $(filter final,$(2)),$(FLOW_BUILD)/$(1)/final.spef) &: $(FLOW_BUILD)/$(1)/stamps/$(2).sha256
 	$$(call run_layout,$(1),$(2))
 
 $(FLOW_BUILD)/$(1)/stamps/$(2).png.sha256: FORCE $(FLOW_BUILD)/$(1)/$(2).def

@@ -97,7 +97,7 @@ proc cell_class {inst} {
   if {[regexp {^(input|output)[0-9]+$} $name]} {
     return ports
   }
-  if {[regexp {^(rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|slew_fix_)[0-9]+$} $name]} {
+  if {[regexp {^(rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|wire|slew_fix_)[0-9]+$} $name]} {
     return repair
   }
   if {[regexp {^(remap|clone)[0-9]+$} $name]} {

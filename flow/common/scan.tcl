@@ -211,7 +211,7 @@ proc stitch_scan_chains {chain_count first_chain edge} {
 # a third of the links between leaves needed a hold buffer. Once the tree is
 # built, each chain keeps its flops but takes those of one leaf in a row, the
 # leaves in the order in which the chain first reached them.
-set link_buffer_pattern {^(hold|rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|input|output)[0-9]+$}
+set link_buffer_pattern {^(hold|rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|wire|input|output)[0-9]+$}
 
 proc is_link_buffer {inst} {
   return [expr {[regexp $::link_buffer_pattern [$inst getName]] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]

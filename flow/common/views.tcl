@@ -141,3 +141,26 @@ proc read_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_constraints
 }
+
+# Extract the routed wires into SPEF and time with them, as sign-off does:
+# with the kit's via resistances, which the extraction rules leave out. The
+# timer sees an extraction only once it has been written and read back, so
+# that a report or model taken straight after extract_parasitics would time
+# the design without its wires.
+proc extract_wires {spef} {
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set vias 0
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {set_layer_rc -via (V\d) -resistance (\S+)} $line -> layer kilo_ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kilo_ohms}]
+      incr vias
+    }
+  }
+  close $rc_file
+  if {$vias == 0} {
+    error "extract_wires: no via resistance in $::platform_dir/setRC.tcl"
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

@@ -16,5 +16,5 @@ check_supplies
 # The database is saved before extraction, which drops the router's patches
 save_stage eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $build_dir/eco.spef
 report_stage eco

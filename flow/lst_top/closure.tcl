@@ -11,16 +11,7 @@
 set slew_buffer BUFx12f_ASAP7_75t_R
 set slew_target 310
 
-set rc_file [open $platform_dir/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {set_layer_rc -via (V\d) -resistance (\S+)} $line -> layer kilo_ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kilo_ohms}]
-  }
-}
-close $rc_file
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/closure.spef
-read_spef $build_dir/closure.spef
+extract_wires $build_dir/closure.spef
 unset_case_analysis [get_ports scan_en]
 set_max_transition $slew_target [current_design]
 report_check_types -max_slew -violators > $build_dir/reports/closure.slew.rpt

@@ -24,3 +24,7 @@ check_supplies
 
 save_stage final
 write_verilog -remove_cells [concat [list $tap_master] $fill] $build_dir/final.v
+
+# The final wires, for the project's timing across the levels. The database
+# is saved before extraction, which drops the router's patches.
+extract_wires $build_dir/final.spef

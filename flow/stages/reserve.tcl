@@ -8,7 +8,7 @@ read_stage $stage
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires $build_dir/reports/$stage.reserve.spef
 }
 
 set prefix $build_dir/reports/$stage

@@ -26,6 +26,5 @@ check_supplies
 # The database is saved before extraction, which drops the router's patches
 save_stage route
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $build_dir/route.spef
 report_stage route
-write_spef $build_dir/route.spef

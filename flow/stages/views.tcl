@@ -24,7 +24,7 @@ set ::env(RESERVE_SDC) ""
 read_timing_views
 read_db $build_dir/final.odb
 read_constraints $views_dir/$level.model.sdc
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $views_dir/$level.$corner.spef
 
 # Outputs that tie cells hold constant have no arc in the model. The top
 # reads this list to hold the same pins constant, as the flat netlist does.
