@@ -34,11 +34,11 @@ foreach level [concat $partitions [list $top]] {
   read_verilog $build/$level/$stage.v
 }
 link_design $top
-read_spef $build/$top/route.spef
+read_spef $build/$top/final.spef
 set instances 0
 foreach partition $partitions {
   foreach cell [get_cells -filter "ref_name == $partition"] {
-    read_spef -path [get_full_name $cell] $build/$partition/route.spef
+    read_spef -path [get_full_name $cell] $build/$partition/final.spef
     incr instances
   }
 }
@@ -46,8 +46,18 @@ if {$instances == 0} {
   fail "no partition instances in $top"
 }
 
+# Port budgets from the mean arrival over the top's own registers, as the
+# specification counts them and the top's sign-off sees them
+source scripts/top_reference.tcl
+set top_reference_skip {}
+foreach partition $partitions {
+  foreach cell [get_cells -filter "ref_name == $partition"] {
+    dict set top_reference_skip [get_full_name $cell] $partition
+  }
+}
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+top_reference_sdc constraints/$top.$mode.sdc [file rootname $report_path].sdc
+read_sdc [file rootname $report_path].sdc
 
 # The partitions' own constraints give their macros, which have a typical
 # view only, twice the cell derate. The top's constraints have no macros.
