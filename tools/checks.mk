@@ -56,7 +56,7 @@ four-state-netlist: $(CHECKS_BUILD)/cells/models.f $(FOUR_STATE_NETLISTS)
 # session a corner
 FLAT_BUILD ?= build
 FLAT_RUNS := func.slow func.fast shift.slow shift.fast
-FLAT_INPUTS = $(foreach level,$(LEVELS),$(FLAT_BUILD)/$(level)/$(CHECK_STAGE).v $(FLAT_BUILD)/$(level)/route.spef)
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(FLAT_BUILD)/$(level)/$(CHECK_STAGE).v $(FLAT_BUILD)/$(level)/final.spef)
 .PHONY: flat-timing
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS_BUILD)/flat
@@ -68,3 +68,28 @@ flat-timing: $(FLAT_INPUTS)
 		grep -h "^$$mode $$corner: \|^FAIL" $(CHECKS_BUILD)/flat/$$run.log || { echo "FAIL $$run: no figures"; status=1; }; \
 	done; \
 	exit $$status
+
+# The partitions' timing views against their netlists at the top: each mode
+# and corner timed twice, with the same parasitics and one fixed reference
+# register, and compared pin by pin (scripts/boundary_compare.py). The views
+# run of a mode and corner writes the reference that its netlists run reads.
+BOUNDARY_BUILD ?= build
+BOUNDARY_OUT ?= $(CHECKS_BUILD)/boundary
+BOUNDARY_LIMIT ?= 2.0
+BOUNDARY_REPORT_PINS ?=
+BOUNDARY_INPUTS = $(foreach level,$(LEVELS),$(BOUNDARY_BUILD)/$(level)/final.v $(BOUNDARY_BUILD)/$(level)/final.spef) \
+	$(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(BOUNDARY_BUILD)/$(part)/views/$(part).$(corner).lib))
+.PHONY: boundary-timing
+boundary-timing: $(BOUNDARY_INPUTS)
+	@rm -rf $(BOUNDARY_OUT) && mkdir -p $(BOUNDARY_OUT)
+	@for run in func.slow func.fast shift.slow shift.fast; do \
+		mode=$${run%.*}; corner=$${run#*.}; \
+		for view in views netlists; do \
+			MODE=$$mode CORNER=$$corner VIEW=$$view FLOW_BUILD=$(BOUNDARY_BUILD) OUT=$(BOUNDARY_OUT)/$$run.$$view \
+				REFERENCE=$(BOUNDARY_OUT)/$$run.reference REPORT_PINS="$(BOUNDARY_REPORT_PINS)" \
+				$(PNR) scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/$$run.$$view.log 2>&1 \
+				|| { tail -5 $(BOUNDARY_OUT)/$$run.$$view.log; exit 1; }; \
+		done; \
+	done
+	@python3 scripts/boundary_compare.py $(BOUNDARY_OUT) --limit $(BOUNDARY_LIMIT) | tee $(BOUNDARY_OUT)/compare.txt; \
+		exit $${PIPESTATUS[0]}
