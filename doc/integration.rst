@@ -47,7 +47,8 @@ Clocks
 
 Insertion delay inside the block is at most 600 ps and skew at most 100 ps
 over every ``clk`` register, both measured from the ``clk`` pin. Port delays
-are counted from the mean clock arrival at the port registers, so the chip's
+are counted from the mean clock arrival over the top's own registers (those
+inside the partitions are not counted), so the chip's
 clock to the mesh stops and the CXL controllers must be balanced against that
 arrival, not against the pin.
 

@@ -110,8 +110,12 @@ Targets
      - 2% of cell area per level, every flop within 25 um of a spare cluster
 
 Every port has a register next to its pin. Port delays are counted from the
-mean clock arrival at the registers. Inputs are driven by a
-``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
+mean clock arrival at the level's own registers, each taken midway between its
+early and late arrival. For a partition these are its registers. For the top
+they are the top's registers alone, without those inside the partitions,
+because the top's sign-off and the chip see each partition through its timing
+view. The flat timing check of all three levels takes the same top registers.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
 
 Operation
 ---------
