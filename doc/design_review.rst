@@ -300,3 +300,127 @@ plan was dropped, and the own analysis was corrected and sizes the grid.
      - low
      - None needed, since the split abstract is dropped.
      - none
+
+Review of the plan for releases 1.2 and 2.0
+-------------------------------------------
+
+Release 1.1 left flat timing 1.9 ps short of hold at the fast corner on the
+port unit's CXL inputs, where the top's own sign-off reads +8.4 ps, and its
+power report shows every macro clock pin toggling in every cycle. The plan
+answers with a comparison of the partitions' timing views against flat timing
+in release 1.2 and a clock gate on every macro clock pin in release 2.0. The
+changed plan was reviewed in the same way as before, against the requirements,
+the run records of power and of release 1.1, the SRAM wrappers, the lookup
+RTL and the macros' models and Liberty. The review confirmed that a gated
+clock changes no read or stored value, because every read word is used only in
+the cycle after its read, and that the gates take 135.7 mW off the block,
+which leaves 358.7 mW. Release 2.0 is not built yet, so the fixes of DR-22 to
+DR-24, DR-26 and DR-27 are its planned design, and the runs named for them are
+the ones that release will make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - An ICGx1 that drives a 25 fF macro clock pin has about 190 ps of rise
+       delay at SS and a slew of 371 ps (limit 320 ps), and about 229 ps at
+       TT, against the 60 ps that sign-off allows at clock pins. The flow's
+       don't-use list keeps ICG cells from being sized. The gate's clock then
+       arrives about 180 ps ahead of its macro's, and with the gate's 65 ps
+       setup the worst allocate path (833.0 ps at ``wen_in``) keeps about
+       98 ps against the 120 ps reserve, and 56 ps in B0. The bank's clock
+       reaches its macro pins in about 165 ps, less than the gate's own
+       delay, so those pins cannot be balanced.
+     - high
+     - Each gate drives its macro pin through a clock buffer placed next to
+       the pin, or the wrapper instantiates a larger gate. The loop budget
+       falls from 670 to about 590 ps, which leaves about 210 ps on that path
+       in A0 and 170 ps in B0. This is the planned design of release 2.0.
+     - the bank's placed timing with the gates in, the allocate reserve in
+       ``make b0-timing`` and the clock slew at the macro pins in the bank's
+       whole sign-off, in release 2.0
+   * - DR-23
+     - After a core reset the bank clears all eight ways in 64 cycles
+       (``wr_en = clearing || way_write``) while no lookup reaches L1. A
+       write gate opened by a lookup in the update stage stays shut for all
+       512 clear writes. After a reset in mid-traffic an abandoned read entry
+       stays valid and a later load that joins it never completes, and at
+       power-on the tags stay unknown.
+     - high
+     - Each gate opens on exactly its macro's enable, which in the bank
+       includes the clear, and any wider enable must include the clear as
+       well. This is the planned design of release 2.0.
+     - core_reset in mid-traffic and the four-state run, on the RTL and on
+       the routed netlists, and each wrapper's assertion that its gate is
+       open whenever its macro's enable is high, in release 2.0
+   * - DR-24
+     - A write gate on a wider enable runs at 85% duty in place of its own
+       way's. In each bank that costs 0.86 mW on way 0, 1.59 mW on way 1 and
+       at least 2.26 mW on each of ways 4 to 7. Exact gates give 358.7 mW,
+       16.3 mW under the 375 mW target, while wide gates on ways 4 to 7 give
+       394.9 mW and on all eight about 422 mW. The trial's worst allocate
+       path ends at the write enable of way 5, one of the ways where a wide
+       gate costs most.
+     - high
+     - Exact gates are the plan, since DR-22 shows that the loop carries
+       them. A wide gate is allowed on ways 0 and 1 only. If the loop cannot
+       carry exact gates on the other ways, the tag write moves one stage
+       later behind a bypass and the pipeline model is run again. This is the
+       planned design of release 2.0.
+     - the bank's placed timing and the power of the chosen gates in the
+       whole sign-off runs, in release 2.0
+   * - DR-25
+     - The plan's aim of views within 2 ps of flat timing cannot be checked
+       from the two runs. The flat check counts the port budgets from the
+       mean clock arrival over every register, the partitions' included
+       (about 484 ps at SS), and the top's own run over the top's registers
+       only (about 475 ps), which puts 9 ps on every top-port path by
+       construction. The flat check also reads the router's parasitics where
+       sign-off extracts its own, and the project's one-corner sessions have
+       read one bank database 48.5 ps (setup) and 29.7 ps (hold) away from
+       sign-off. The 10.3 ps hold gap therefore cannot be charged to the
+       view, and a margin sized from it would partly be sized from
+       measurement differences.
+     - high
+     - ``make boundary-timing`` times the top twice for each mode and
+       corner, once with the partitions' timing views and once with their
+       routed netlists, with the same SPEF, the same derates and one fixed
+       reference register. Paths that touch no partition must agree within
+       0.1 ps, and each partition pin is then compared by class. The top's
+       port budgets now count from the mean clock arrival over the top's own
+       registers (:doc:`specification`, section Targets), and the flat check
+       takes the same rule.
+     - ``make boundary-timing`` on the release 1.1 layout and on the release
+       1.2 finals, with its run record
+   * - DR-26
+     - ``lst_bank_lookup``, ``lst_bank_records`` and ``lst_port_s2m`` have
+       no scan enable, which the gates need. Port lists therefore change
+       outside the wrappers, and the B0 RTL patches that reach those lists
+       must be renewed.
+     - low
+     - The plan states the new scan enable ports and the renewal of the B0
+       patches for release 2.0.
+     - ``make b0`` from the new A0, in release 2.0
+   * - DR-27
+     - The flat check and sign-off both pick the clock pins they measure
+       without macros and clock gates, so insertion and skew would never be
+       measured at the 88 gated macro pins.
+     - medium
+     - The project's flat check measures the macro clock pins behind the
+       gates as well, in release 2.0.
+     - the flat check's insertion and skew with the 88 macro pins listed, in
+       release 2.0
+   * - DR-28
+     - The B0 ECO moved the same hold endpoints by 0.5 ps, from -1.9 to
+       -2.4 ps (TNS from -9.0 to -17.9 ps), and B0 can add no hold cell to
+       win it back.
+     - medium
+     - In release 1.2 the top's hold repair of A0 leaves margin above zero
+       on the CXL inputs into the port unit, for B0 to use.
+     - the flat timing of B0 in ``make checks-b0``

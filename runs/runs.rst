@@ -716,6 +716,72 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,556
      - 80.2%
+   * - lst_bank
+     - release 1.1, clean build of commit a6a7082 (:doc:`release-1.1`), 22 Dec; sign-off figures
+     - 05:50
+     - final
+     - +76
+     - 0
+     - +11
+     - -
+     - -
+     - 3,412
+     - -
+   * - lst_port
+     - release 1.1, clean build (:doc:`release-1.1`), 22 Dec; sign-off figures
+     - 06:07
+     - final
+     - +108
+     - 0
+     - +9
+     - -
+     - -
+     - 4,612
+     - -
+   * - lst_top
+     - release 1.1, clean build (:doc:`release-1.1`), 22 Dec; sign-off figures
+     - 06:25
+     - final
+     - +27
+     - 0
+     - +8
+     - -
+     - -
+     - 8,653
+     - -
+   * - lst_bank
+     - release 1.1, B0 ECO on the clean build (:doc:`release-1.1`), 22 Dec; sign-off slacks lost with the build folder
+     - 07:01
+     - B0 final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - lst_port
+     - release 1.1, B0 (:doc:`release-1.1`), 22 Dec; sign-off slacks lost with the build folder
+     - 07:15
+     - B0 final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - release 1.1, B0 ECO on the clean build (:doc:`release-1.1`), 22 Dec; sign-off slacks lost with the build folder
+     - 07:32
+     - B0 final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
