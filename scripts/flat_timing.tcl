@@ -7,6 +7,17 @@ set build $::env(FLOW_BUILD)
 set report_path $::env(REPORT)
 set top lst_top
 set partitions {lst_bank lst_port}
+
+# One partition alone (FLAT_LEVEL), for comparison with its own sign-off,
+# optionally on other parasitics (FLAT_SPEF)
+if {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) ne $top} {
+  set top $::env(FLAT_LEVEL)
+  set partitions {}
+}
+set top_spef $build/$top/final.spef
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+  set top_spef $::env(FLAT_SPEF)
+}
 set failures {}
 
 proc fail {text} {
@@ -34,7 +45,7 @@ foreach level [concat $partitions [list $top]] {
   read_verilog $build/$level/$stage.v
 }
 link_design $top
-read_spef $build/$top/final.spef
+read_spef $top_spef
 set instances 0
 foreach partition $partitions {
   foreach cell [get_cells -filter "ref_name == $partition"] {
@@ -42,7 +53,7 @@ foreach partition $partitions {
     incr instances
   }
 }
-if {$instances == 0} {
+if {$instances == 0 && [llength $partitions] > 0} {
   fail "no partition instances in $top"
 }
 
