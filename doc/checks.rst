@@ -35,9 +35,14 @@ failed checks. The netlists are those of the final stage, and
      - at most 13 cycles
    * - flat timing, insertion delay and skew
      - ``flat-timing``
-     - ``build/LEVEL/final.v`` and ``route.spef`` of all three levels
+     - ``build/LEVEL/final.v`` and ``final.spef`` of all three levels
      - no negative setup or hold slack, ``clk`` insertion at most 600 ps
        and skew at most 100 ps
+   * - partition views against netlists
+     - ``boundary-timing``
+     - ``build/LEVEL/final.v`` and ``final.spef`` of all three levels, and
+       the partitions' slow and fast views
+     - top paths equal within 0.1 ps, and every partition pin within 2 ps
    * - spares
      - ``spares``
      - ``build/LEVEL/final.def``
@@ -63,7 +68,8 @@ failed checks. The netlists are those of the final stage, and
 ``make checks-b0`` runs the same checks on B0: the four-state run and the
 request latency on the patched RTL with the patched testbench, and the SLVT
 share, spares, scan shift, four-state netlist run and flat timing on the
-routed B0 netlists, layouts and SPEF under ``build/b0/``. Cell classes and the
+routed B0 netlists, layouts and SPEF under ``build/b0/``, with the view
+comparison on the B0 bank's views. Cell classes and the
 stepping comparison are not repeated there, because B0 adds, removes and moves
 no cell and the comparison already reads both steppings. ``make signoff`` runs
 ``checks`` and then ``checks-b0``.
@@ -168,7 +174,12 @@ sees the partitions only through their timing views. ``scripts/flat_timing.tcl``
 times the whole block at once instead. It links the routed netlists of the
 top and both partitions, reads each level's parasitics, the partitions'
 under every one of their instances, and applies the top's constraints with
-the propagated clock tree. The partitions' own constraints add one thing,
+the propagated clock tree. The parasitics are each level's ``final.spef``,
+which the final stage extracts after any closure edits, with the kit's via
+resistances. The port budgets count from the mean clock arrival over the top's
+own registers, as the specification states and the top's sign-off sees them,
+so ``scripts/top_reference.tcl`` replaces the constraints' mean-arrival rule,
+which in a flat session would also count the partitions' registers. The partitions' own constraints add one thing,
 twice the cell derate on the SRAM macros, which have a typical view only, so
 the script sets it too. There is one session for each mode (``func``,
 ``shift``) and corner (SS and FF), since one corner a session keeps the
@@ -181,6 +192,38 @@ arrival, and skew is the spread of the midpoints between early and late
 arrival, so that the 5% derate does not count as skew. Only ``clk`` is held
 to 600 ps and 100 ps. ``ring_clk`` is reported. Reports are written to
 ``build/checks/flat/``.
+
+``FLAT_LEVEL=lst_port`` with ``FLAT_SPEF`` times one partition alone on given
+parasitics, which compares the script with that partition's sign-off run.
+
+Partition views against netlists
+--------------------------------
+
+The top's sign-off and its layout flow see each partition only through its
+timing view, so a view that is wrong moves every path at the partition's pins
+without any check noticing. ``scripts/boundary_timing.tcl`` times the top
+twice in each mode and corner, once with the partitions' views and once with
+their routed netlists. Both runs read the same SPEF files, the same
+constraints and derates, and count the port budgets from one fixed register:
+the views run takes the register that the mean-arrival rule picks among the
+top's registers and writes it, and the netlists run reads it back. For every
+partition pin it records the worst setup and hold slack of the paths through
+that pin, with the class of the path's far end (a top port, a top register or
+another partition), and for every top endpoint the worst slack over paths that
+touch no partition. It also gives the clock arrival at each partition's clock
+pin in both runs.
+
+``scripts/boundary_compare.py`` then fails when the two runs list different
+pins or endpoints, when a pin is timed in one run only, when any top endpoint
+differs by more than 0.1 ps, or when any pin's setup slack at SS or hold slack
+at FF differs by more than 2 ps. A gap is the views' slack minus the
+netlists', so a positive gap is a view that reads better than the netlist.
+The tables by class are written to ``build/checks/boundary/compare.txt``, and
+``BOUNDARY_REPORT_PINS`` writes the full path reports of the pins it names,
+which ``scripts/path_sides.py`` prints side by side.
+
+On the release 1.1 layout, whose views were written without the partitions'
+wires, the comparison fails in every class by up to 167 ps (``runs/boundary-timing.rst``).
 
 Spares
 ------
@@ -299,6 +342,12 @@ scripts and the GDS script that make the larger ones from a copy under
        with ``tests/cases/lst_top_ir_port_loads_dropped.sed``
      - the port unit's VDD loads add up to 43.9 mW against its run's
        86.6 mW, and the analysis stops
+   * - partition views against netlists
+     - ``make boundary-timing-cases``, which copies the port unit's fast
+       view with ``tests/cases/view_hold_relaxed.py``, lowering the hold
+       constraints of ``cxl_drs_data[2]`` by 5 ps
+     - the hold of top inputs into a partition differs by +5.00 ps in
+       ``func`` and ``shift``, and the comparison fails
    * - B0 spare gates
      - ``make b0-gates-case``, which applies
        ``tests/cases/b0_spare_outside.sed`` to ``build/b0/lst_bank/final.v``

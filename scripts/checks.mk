@@ -134,3 +134,24 @@ checks-b0: b0
 	echo "B0: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 .PHONY: checks-b0
+
+# The view comparison on a copy of the layouts whose port unit fast view reads
+# the hold of one CXL input 5 ps better than the netlist, which must fail
+BOUNDARY_CASE := $(CHECKS_BUILD)/bad/boundary
+BOUNDARY_CASE_PIN := cxl_drs_data[2]
+boundary-timing-cases: $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef)
+	@rm -rf $(BOUNDARY_CASE) && mkdir -p $(foreach level,$(LEVELS),$(BOUNDARY_CASE)/$(level)/views)
+	@for level in $(LEVELS); do \
+		ln -s $(CURDIR)/build/$$level/final.v $(CURDIR)/build/$$level/final.spef $(BOUNDARY_CASE)/$$level/; \
+	done
+	@for part in $(PARTITIONS); do \
+		for view in slow.lib fast.lib constants; do ln -s $(CURDIR)/build/$$part/views/$$part.$$view $(BOUNDARY_CASE)/$$part/views/; done; \
+	done
+	@rm $(BOUNDARY_CASE)/lst_port/views/lst_port.fast.lib
+	@python3 tests/cases/view_hold_relaxed.py build/lst_port/views/lst_port.fast.lib '$(BOUNDARY_CASE_PIN)' 5 \
+		$(BOUNDARY_CASE)/lst_port/views/lst_port.fast.lib
+	@if $(MAKE) --no-print-directory boundary-timing BOUNDARY_BUILD=$(BOUNDARY_CASE) BOUNDARY_OUT=$(BOUNDARY_CASE)/out \
+		> $(BOUNDARY_CASE)/out.log 2>&1; then echo "FAIL the comparison passed a view 5 ps off"; exit 1; fi
+	@grep "^FAIL" $(BOUNDARY_CASE)/out.log
+	@echo "pass the comparison rejects the relaxed view"
+.PHONY: boundary-timing-cases
