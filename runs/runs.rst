@@ -782,6 +782,72 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - -
      - -
      - -
+   * - lst_bank
+     - release 1.2, clean build of commit 33b0d56 (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 21:40
+     - final
+     - +61
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,418
+     - 53.5%
+   * - lst_port
+     - release 1.2, clean build (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 21:53
+     - final
+     - +108
+     - 0
+     - +9
+     - -
+     - 0
+     - 4,612
+     - 56.3%
+   * - lst_top
+     - release 1.2, clean build (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 22:30
+     - final
+     - +26
+     - 0
+     - +7
+     - -
+     - 0
+     - 8,629
+     - 80.3%
+   * - lst_bank
+     - release 1.2, B0 ECO on the clean build (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 22:43
+     - B0 final
+     - +61
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,418
+     - 53.5%
+   * - lst_port
+     - release 1.2, B0 (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 22:58
+     - B0 final
+     - +108
+     - 0
+     - +9
+     - -
+     - 0
+     - 4,612
+     - 56.3%
+   * - lst_top
+     - release 1.2, B0 ECO on the clean build (:doc:`release-1.2`), 22 Dec; sign-off figures
+     - 23:26
+     - B0 final
+     - +26
+     - 0
+     - +7
+     - -
+     - 0
+     - 8,629
+     - 80.3%
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
