@@ -357,6 +357,18 @@ scripts and the GDS script that make the larger ones from a copy under
 Results
 -------
 
+Release 1.2 (``runs/release-1.2.rst``, commit 33b0d56, 22 December 2026):
+``make checks`` passed 12 of 13 and ``make checks-b0`` 9 of 11. Flat timing
+passed on both steppings: ``func`` setup +15.3 ps at SS and hold +9.6 ps at
+FF, ``clk`` insertion 530.4 ps and skew 90.3 ps over 43,080 flops (B0 530.6
+and 90.5 ps). The view comparison passed on A0 with every class within 1.4 ps
+and failed on B0 at one pin, the flag's crossing out of bank 1, 3.7 ps
+pessimistic (open as ``b0_boundary_timing``). The top's drop analysis did not
+run on either stepping and counts as failed, because it stops when a
+partition's sign-off run did not pass and the bank's runs are open. SLVT
+8.5%, 4.0% and 13.9%, spares 2.16%, 2.06% and 2.27% with the farthest flop
+7.9, 8.2 and 11.5 um, 164,203 placed cells, and every other check passed.
+
 Release 1.1 (``runs/release-1.1.rst``, commit a6a7082, 22 December 2026):
 ``make checks`` passed 11 of 12 and ``make checks-b0`` 9 of 10. Both failed
 flat timing on hold at FF, -1.9 ps (TNS -9.0 ps) on A0 and -2.4 ps (TNS
