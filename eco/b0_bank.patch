@@ -21,7 +21,7 @@ B0 change of the bank: the prefetch rule in the allocate term, and the no-entry 
    wire [4:0]   occupancy;
  
    lst_bank_lookup #(
-@@ -214,9 +214,23 @@
+@@ -215,9 +215,23 @@
      .nofill_free         (nofill_free),
      .nofill_push         (nofill_push),
      .nofill_push_data    (nofill_push_data),
@@ -48,7 +48,7 @@ B0 change of the bank: the prefetch rule in the allocate term, and the no-entry 
      .clk              (clk),
 --- a/rtl/lst_bank_lookup.v
 +++ b/rtl/lst_bank_lookup.v
-@@ -70,7 +70,8 @@
+@@ -71,7 +71,8 @@
    output wire          nofill_push,
    output wire [24:0]   nofill_push_data,
  
@@ -58,7 +58,7 @@ B0 change of the bank: the prefetch rule in the allocate term, and the no-entry 
  );
  
    // Bundle fields: set 80:75, wbuf 74:65, id 64:49, stop 48:47, core 46:42,
-@@ -410,7 +411,22 @@
+@@ -412,7 +413,22 @@
                          || (line_same_l3 && l3_retry && (l1_new || l3_woken));
    assign readable     = any_hit && !hit_write && !hit_waiting;
  
@@ -82,7 +82,7 @@ B0 change of the bank: the prefetch rule in the allocate term, and the no-entry 
  
    assign joining      = l1_request && !l1_order && l1_load && readable && l1_record_ok;
    assign set_waiting  = l1_request && !l1_order && l1_store && readable;
-@@ -556,9 +572,10 @@
+@@ -558,9 +574,10 @@
    assign resleep_awake    = l2_awake;
    assign release_slot     = l2_slot & {16{l2_woken && !l2_retry}};
  

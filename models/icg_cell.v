@@ -1,5 +1,24 @@
-// Simulation model of the kit's integrated clock gate, for the project's own RTL runs
+// Simulation models of the kit's integrated clock gates, for the project's own RTL runs
 module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg open_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
+
+module ICGx5_ASAP7_75t_SL (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,

@@ -163,6 +163,7 @@ module lst_bank #(
   ) u_lookup (
     .clk                 (clk),
     .rst_n               (rst_q),
+    .scan_en             (scan_en),
     .table_ready         (table_ready),
     .resp_valid          (resp_valid),
     .resp_data           (resp_data),
@@ -257,6 +258,7 @@ module lst_bank #(
   lst_bank_records u_records (
     .clk             (clk),
     .rst_n           (rst_q),
+    .scan_en         (scan_en),
     .record_limit    (record_limit_q),
     .reserve         (record_reserve),
     .reserve_port    (record_reserve_port),

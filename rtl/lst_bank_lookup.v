@@ -8,6 +8,7 @@ module lst_bank_lookup #(
 ) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
   output reg           table_ready,
 
   // Responses
@@ -280,6 +281,7 @@ module lst_bank_lookup #(
     for (way = 0; way < WAYS; way = way + 1) begin : gen_way
       lst_tag_ram u_tag (
         .clk     (clk),
+        .scan_en (scan_en),
         .rd_en   (l0_valid),
         .rd_addr (l0_set),
         .rd_data (macro_data[64*way +: 64]),

@@ -6,6 +6,7 @@
 module lst_bank_records (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [8:0]   record_limit,
 
   // Reservation in L0
@@ -231,6 +232,7 @@ module lst_bank_records (
 
   lst_record_ram u_records_low (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (write_low || read_low),
     .we      (write_low),
     .addr    (write_low ? write_index[7:0] : walk_index[7:0]),
@@ -240,6 +242,7 @@ module lst_bank_records (
 
   lst_record_ram u_records_high (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (write_high || read_high),
     .we      (write_high),
     .addr    (write_high ? write_index[7:0] : walk_index[7:0]),

@@ -134,6 +134,7 @@ module lst_port (
       lst_port_s2m u_s2m (
         .clk            (clk),
         .reset_n        (reset_n),
+        .scan_en        (scan_en),
         .banks_ready    (banks_ready),
         .cxl_ndr_valid  (cxl_ndr_valid[port]),
         .cxl_ndr_data   (cxl_ndr_data[32*port+31:32*port]),

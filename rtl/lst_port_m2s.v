@@ -186,6 +186,7 @@ module lst_port_m2s (
 
   lst_queue_ram u_queue (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (ram_read),
     .rd_addr (read_address),
     .rd_data (ram_data),

@@ -6,6 +6,7 @@
 module lst_port_s2m (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        banks_ready,
   input  wire        cxl_ndr_valid,
   input  wire        cxl_drs_valid,
@@ -82,6 +83,7 @@ module lst_port_s2m (
 
   lst_queue_ram u_queue (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (fetch),
     .rd_addr (read_ptr),
     .rd_data (ram_data),
