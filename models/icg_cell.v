@@ -18,7 +18,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-module ICGx5_ASAP7_75t_SL (
+module ICGx5_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,

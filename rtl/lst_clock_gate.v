@@ -10,10 +10,11 @@ module lst_clock_gate #(
 
   // A macro clock pin loads about 25 fF. An ICGx1 drives that with a 400 ps
   // slew at SS, so a gate that drives a macro pin alone is the x5 cell in
-  // the fastest Vt (48 ps and a 63 ps slew at SS).
+  // LVT, the fastest flavour that synthesis takes sequential cells from
+  // (58 ps and a 72 ps slew at SS).
   generate
     if (MACRO) begin : g_cell
-      ICGx5_ASAP7_75t_SL u_icg (
+      ICGx5_ASAP7_75t_L u_icg (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (scan_en),
