@@ -1,25 +1,77 @@
 # Clock tree procedures
 
-# The tree builder puts macros on a branch of their own, clocked far from
-# the registers, which costs hold buffers on every macro path. Their clock
-# pins are taken off before the tree is built and hung on the register tree.
+# Each macro clock pin is driven by the clock gate of its SRAM wrapper. The
+# gate and the pin it drives, for every macro that is no partition.
 set macro_clock_pins {clk rclk wclk}
 
-proc detach_macro_clocks {} {
-  set detached {}
+proc macro_gates {} {
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [lsearch $::partitions [[$inst getMaster] getName]] >= 0} {
       continue
     }
     foreach pin $::macro_clock_pins {
       set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend detached [list $iterm [$iterm getNet]]
-        $iterm disconnect
+      if {$iterm eq "NULL"} {
+        continue
       }
+      set gate ""
+      if {[$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+          }
+        }
+      }
+      if {$gate eq ""} {
+        error "clock: [$inst getName]/$pin is not driven by a clock gate"
+      }
+      lappend gates [list $gate $iterm]
     }
   }
-  puts "clock: [llength $detached] macro clock pins taken off the tree"
+  return $gates
+}
+
+# Gates next to their pins
+# After global placement each macro gate is moved beside the clock pin that
+# it drives, just outside the macro's halo, and legalization puts it on the
+# nearest free site.
+proc place_macro_gates {halo} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gates [macro_gates]
+  foreach entry $gates {
+    lassign $entry gate iterm
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set x [expr {[$macro_box xMin] - round($halo * $dbu) - $width}]
+    } else {
+      set x [expr {[$macro_box xMax] + round($halo * $dbu)}]
+    }
+    set y [expr {$pin_y - $height / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  puts "clock: [llength $gates] macro clock gates placed beside their pins"
+}
+
+# The tree builder puts macro clock gates on a branch of their own, clocked
+# far from the registers, which costs hold buffers on every macro path. The
+# gates are taken off before the tree is built and hung on the register tree.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach entry [macro_gates] {
+    set clock [[lindex $entry 0] findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      lappend detached [list $clock [$clock getNet]]
+      $clock disconnect
+    }
+  }
+  puts "clock: [llength $detached] macro clock gates taken off the tree"
   return $detached
 }
 
@@ -42,21 +94,14 @@ proc tree_nets {net} {
   return $nets
 }
 
-# A macro's clock pins load 25 fF each, more than a register leaf can take,
-# so every macro gets a buffer of its own. It hangs on the parent net of the
-# nearest register leaf that the same clock reaches through buffers alone,
-# never behind a clock gate, so that the macro is clocked with that leaf.
-proc attach_macro_clocks {detached {buffer_master BUFx8_ASAP7_75t_SL}} {
-  set block [ord::get_db_block]
-  set macros [dict create]
+# Each macro gate hangs on the parent net of the nearest register leaf that
+# the same clock reaches through buffers alone, never behind another clock
+# gate. The gate's own delay then stands in for the leaf buffer's, so that
+# the macro pin is clocked with that leaf.
+proc attach_macro_clocks {detached} {
   foreach entry $detached {
-    lassign $entry iterm root
-    dict lappend macros [[$iterm getInst] getName] $entry
-  }
-  dict for {name entries} $macros {
-    lassign [lindex $entries 0] first root
-    set inst [$first getInst]
-    set box [$first getBBox]
+    lassign $entry clock root
+    set box [[$clock getInst] getBBox]
     set best ""
     set best_distance 1e12
     foreach net [tree_nets $root] {
@@ -74,7 +119,7 @@ proc attach_macro_clocks {detached {buffer_master BUFx8_ASAP7_75t_SL}} {
       }
     }
     if {$best eq ""} {
-      error "clock: no register leaf for $name"
+      error "clock: no register leaf for [[$clock getInst] getName]"
     }
     set parent $best
     foreach iterm [$best getITerms] {
@@ -82,16 +127,7 @@ proc attach_macro_clocks {detached {buffer_master BUFx8_ASAP7_75t_SL}} {
         set parent [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_clock_buffer]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach entry $entries {
-      [lindex $entry 0] connect $net
-    }
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    $clock connect $parent
   }
-  puts "clock: [dict size $macros] macros clocked by buffers of their own"
+  puts "clock: [llength $detached] macro clock gates hung on the register tree"
 }

@@ -3,11 +3,15 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/spares.tcl
+source flow/common/clock.tcl
 
 read_stage swap
 
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow $place_keep_resize
+if {$macro_masters ne ""} {
+  place_macro_gates $halo_width
+}
 
 # Repair and legalization still move flops, so the clusters aim at 80% of the distance
 insert_spare_clusters [expr {$spare_share * $spare_growth}] [expr {0.8 * $spare_distance}]
