@@ -99,10 +99,30 @@ puts $report $paths
 with_output_to_variable paths {report_checks -path_delay min -group_path_count 5 -digits 1}
 puts $report $paths
 
-# Insertion delay and skew over the flops of each clock
-# Insertion is the late arrival at a flop's clock pin. Skew is taken between
+# Macro clock pins
+# Every macro clock pin sits behind its own clock gate, and counts as a sink
+# of the tree beside the flops. The gates themselves are no sinks.
+set expected_macros [dict get {lst_top 48 lst_bank 10 lst_port 8} $top]
+set macro_pins {}
+set macro_count 0
+foreach master $macro_masters {
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
+    incr macro_count
+    foreach name {clk rclk wclk} {
+      set pin [get_pins -quiet [get_full_name $cell]/$name]
+      if {$pin ne ""} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+}
+if {$macro_count != $expected_macros} {
+  fail "$mode $corner: $macro_count macros found in $top, $expected_macros expected"
+}
+
+# Insertion delay and skew over the flops and macro pins of each clock
+# Insertion is the late arrival at a sink's clock pin. Skew is taken between
 # the midpoints of early and late, so that the derates do not count as skew.
-# Macros and clock gates are timed above and are no flops here.
 set insertion_limit 600.0
 set skew_limit 100.0
 foreach clock [all_clocks] {
@@ -112,16 +132,30 @@ foreach clock [all_clocks] {
   set middle_min 1e9
   set middle_max -1e9
   set count 0
+  set macro_sinks 0
+  set sinks {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [$pin instance] ref_name]
-    if {$master in $macro_masters || [string match ICG* $master]} {
-      continue
+    if {$master ni $macro_masters && ![string match ICG* $master]} {
+      lappend sinks $pin
     }
+  }
+  if {$name eq "clk"} {
+    set sinks [concat $sinks $macro_pins]
+  }
+  foreach pin $sinks {
+    set macro_pin [expr {[get_property [$pin instance] ref_name] in $macro_masters}]
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       fail "no arrival of $name at [get_full_name $pin]"
       continue
+    }
+    if {$macro_pin} {
+      incr macro_sinks
+      set macro_late_max [expr {$macro_sinks == 1 ? $late : max($macro_late_max, $late)}]
+      set macro_middle_min [expr {$macro_sinks == 1 ? ($early + $late) / 2.0 : min($macro_middle_min, ($early + $late) / 2.0)}]
+      set macro_middle_max [expr {$macro_sinks == 1 ? ($early + $late) / 2.0 : max($macro_middle_max, ($early + $late) / 2.0)}]
     }
     set middle [expr {($early + $late) / 2.0}]
     if {$late > $late_max} {
@@ -142,8 +176,16 @@ foreach clock [all_clocks] {
     continue
   }
   set skew [expr {$middle_max - $middle_min}]
-  summary [format "%s %s: %s on %d flops, insertion %.1f ps (%s), skew %.1f ps (earliest %s)" $mode $corner \
-    $name $count $late_max $late_pin $skew $early_pin]
+  set flop_count [expr {$count - $macro_sinks}]
+  summary [format "%s %s: %s on %d flops and %d macro pins, insertion %.1f ps (%s), skew %.1f ps (earliest %s)" $mode $corner \
+    $name $flop_count $macro_sinks $late_max $late_pin $skew $early_pin]
+  if {$macro_sinks > 0} {
+    summary [format "%s %s: %s macro pins late %.1f ps, midpoints %.1f to %.1f ps" $mode $corner \
+      $name $macro_late_max $macro_middle_min $macro_middle_max]
+  }
+  if {$name eq "clk" && $macro_sinks != [llength $macro_pins]} {
+    fail [format "%s %s: %d of %d macro clock pins timed" $mode $corner $macro_sinks [llength $macro_pins]]
+  }
   if {$name eq "clk" && $late_max > $insertion_limit} {
     fail [format "%s %s: clk insertion %.1f ps, above %.0f ps" $mode $corner $late_max $insertion_limit]
   }

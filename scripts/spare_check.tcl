@@ -137,10 +137,74 @@ if {$farthest > $distance_limit} {
   fail [format "flop %s is %.1f um from the nearest spare cluster" $farthest_flop $farthest]
 }
 
-# Spare flops in every clock domain that has flops
+# Macro clock pins as sinks
+# Each macro clock pin is a sink of a clock port through its own clock gate,
+# which stands beside the pin.
+set expected_macro_pins [dict get {lst_bank 18 lst_port 16 lst_top 0} $level]
+set gate_limit 10.0
+set macro_pins 0
+set macro_domains {}
+set gate_farthest 0.0
+set gate_farthest_pin ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in {lst_bank lst_port}} {
+    continue
+  }
+  foreach name {clk rclk wclk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/$name"
+    set gate ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      fail "macro clock pin $pin_name is not driven by a clock gate"
+      continue
+    }
+    set root [clock_root $iterm]
+    if {$root eq ""} {
+      fail "macro clock pin $pin_name reaches no clock port"
+    }
+    dict incr macro_domains $root
+    incr macro_pins
+    set pin_box [$iterm getBBox]
+    lassign [centre $gate] x y
+    set dx [expr {max(0.0, [$pin_box xMin] / $dbu - $x, $x - [$pin_box xMax] / $dbu)}]
+    set dy [expr {max(0.0, [$pin_box yMin] / $dbu - $y, $y - [$pin_box yMax] / $dbu)}]
+    if {hypot($dx, $dy) > $gate_farthest} {
+      set gate_farthest [expr {hypot($dx, $dy)}]
+      set gate_farthest_pin $pin_name
+    }
+  }
+}
+puts [format "%s: %d macro clock pins behind clock gates (%d expected), the farthest gate %.1f um from its pin (at most %.0f um): %s" \
+  $level $macro_pins $expected_macro_pins $gate_farthest $gate_limit $gate_farthest_pin]
+if {$macro_pins != $expected_macro_pins} {
+  fail "$macro_pins macro clock pins behind clock gates, $expected_macro_pins expected"
+}
+if {$gate_farthest > $gate_limit} {
+  fail [format "the clock gate of %s is %.1f um from the pin" $gate_farthest_pin $gate_farthest]
+}
+
+# Spare flops in every clock domain that has flops or macro pins
+dict for {domain count} $macro_domains {
+  if {![dict exists $domains $domain]} {
+    dict set domains $domain 0
+  }
+}
 dict for {domain count} $domains {
   set spares [expr {[dict exists $spare_domains $domain] ? [llength [dict get $spare_domains $domain]] : 0}]
-  puts [format "%s: clock %s, %d flops, %d spare flops" $level [expr {$domain eq "" ? "(none)" : $domain}] $count $spares]
+  set macro_count [expr {[dict exists $macro_domains $domain] ? [dict get $macro_domains $domain] : 0}]
+  puts [format "%s: clock %s, %d flops, %d macro pins, %d spare flops" $level [expr {$domain eq "" ? "(none)" : $domain}] \
+    $count $macro_count $spares]
   if {$spares == 0} {
     fail "no spare flop on clock [expr {$domain eq "" ? "(none)" : $domain}]"
   }
