@@ -551,6 +551,11 @@ arrive while ``ring_rst_n`` is low, or in the first two ``ring_clk`` cycles
 after it rises, are lost. What both resets do to the entry pools, holds and
 kept slots is given at the end of section Acceptance and retry.
 
+The clocks of the SRAM macros are gated by the macros' own enables inside the
+tracker. The gating is not visible at any port. After scan shift the macros'
+contents are undefined, so a core reset must follow shift before the tracker
+is used.
+
 Request handling
 ----------------
 

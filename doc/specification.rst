@@ -444,7 +444,9 @@ The path from the tag macro outputs through the bypass mux, the tag compare,
 the merge-or-allocate pick and the way update back to the macro write pins
 and the bypass register must close in one cycle, because the next lookup to
 the set must see its result. The tag macro has only a typical view, so
-sign-off derates it by 10%.
+sign-off derates it by 10%. Each way's write enable also opens that macro's
+write clock gate (section Macro clock gates). The gate sees its clock earlier
+than the macro does, by its own delay, so the loop ends at the gate's enable.
 
 .. list-table::
    :header-rows: 1
@@ -457,20 +459,22 @@ sign-off derates it by 10%.
      - -30
    * - macro clock to output, 218 typical with 10% derate
      - -240
-   * - setup at the macro write pins
-     - -50
+   * - setup at the write clock gate's enable, ICGx5 in LVT at SS
+     - -53
+   * - the gate's clock ahead of the macro's, by the gate's own delay
+     - -60
    * - clock derate
      - about -10
    * - logic and wire, derated
-     - 670
-   * - logic and wire before their 5% derate (670 / 1.05)
-     - 638
+     - 607
+   * - logic and wire before their 5% derate (607 / 1.05)
+     - 578
    * - slack kept for the B0 allocate change
      - -120
    * - A0 logic and wire, derated
-     - 550
-   * - A0 logic and wire before derate (550 / 1.05)
-     - 524
+     - 487
+   * - A0 logic and wire before derate (487 / 1.05)
+     - 464
 
 A0 keeps at least 120 ps of sign-off setup slack on every endpoint that the
 allocate term reaches (the way write enables, the entry write data, the bypass
@@ -777,6 +781,53 @@ untouched.
 
 The port-visible behaviour of both resets is given in :doc:`interface`,
 section Resets.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has a clock gate of its own in the SRAM wrapper, because
+the macros draw nearly all of their power at their clock pins in every cycle
+that the pin toggles, whether they are accessed or not. The gate opens on
+exactly the enable of its port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Pin
+     - Gate enable
+   * - tag macro (``lst_tag_ram``)
+     - ``rclk``
+     - read enable, a lookup in L0
+   * - tag macro
+     - ``wclk``
+     - write enable, the way update in L1 or the table clear
+   * - record macro (``lst_record_ram``)
+     - ``clk``
+     - chip enable, an L2 write or a walk read
+   * - port queue macros (``lst_queue_ram``)
+     - ``rclk``, ``wclk``
+     - read enable, write enable
+
+The macros' models honour their enables, and every read data word is used
+only in the cycle after its read, while the macro holds it. A gated clock
+therefore changes no stored word and no read value, and nothing at the ports
+changes. The tag macros' write enable includes the 64-cycle table clear after
+a core reset, so the clear writes every set as before. The gate is
+``lst_clock_gate`` with its macro variant (ICGx5 in LVT, 58 ps into a macro
+pin at SS with a 72 ps slew), placed beside the pin. An ICGx1 would need about
+200 ps and give a 400 ps slew there.
+
+In shift, ``scan_en`` opens every gate, so the macros are clocked in every
+cycle and their enables follow whatever the chains hold. Their contents are
+therefore undefined after shift. A core reset is needed before functional
+use, and its table clear and the rule that a record is written before it is
+read make that safe. A ring-domain reset does not reach the macros.
+
+Each wrapper checks in simulation that its gate is open in every cycle in
+which its macro's enable is high. The project's gate check compares the
+toggle rate of each macro clock pin in the workload run on the routed
+netlists with the duty of its enable.
 
 Floorplan
 ---------
