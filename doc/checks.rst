@@ -59,6 +59,10 @@ failed checks. The netlists are those of the final stage, and
        partitions' runs
      - 2% of the rail on each net, at the partitions' pins and the top's
        cells
+   * - macro clock gates
+     - ``macro-gates``
+     - the routed netlists of all three levels, or the RTL
+     - every macro clock pin's toggle rate within 0.0001 of its enable's duty
    * - B0 spare gates
      - ``b0-gates``
      - ``build/LEVEL/final.v`` of A0 and ``build/b0/LEVEL/final.v``
@@ -283,6 +287,63 @@ drops more than the top's 2%. It writes ``summary.txt`` and the current of
 every crossing under ``build/lst_top/ir/``. ``make ir-lst_top_b0`` runs it on
 the B0 top with the B0 runs.
 
+Macro clock gates
+-----------------
+
+Each SRAM wrapper gates its macro's clock pins by the enables of the same
+ports, and a gate held open would pass every functional test.
+``scripts/macro_gates.py`` writes a monitor that the simulator binds to every
+instance of ``fakeregfile_64x64``, ``fakeregfile_128x64`` and
+``fakeram_256x64``, one for each clock pin, and the workload run
+(``+test=workload +seed=1``) is simulated on the routed netlists without
+delays. From the first falling edge of ``clk`` with ``rst_n`` high to the end
+of the run, the monitor counts the cycles, the rising edges of the pin and the
+cycles in which the macro's own enable (``ren_in``, ``wen_in`` or ``ce_in``)
+is high at the falling edge, where the gate's latch passes it. The toggle rate
+is edges per cycle, and the duty is the share of enabled cycles.
+
+The check fails when a pin's rate and duty differ by more than 0.0001, which
+is about 7 edges in the run's 67,850 cycles, when an enable is unknown in a
+counted cycle, when other than 88 pins are reported or a macro pin of the
+netlists is missing from the run, when a line of counts cannot be read, and
+when the run fails or gives no ``BENCH PASS``. The tolerance covers the edge
+that either end of the window can part from its sample, while a gate that
+misses the 64 cycles of the table clear still fails. The table, one row a pin
+and the means of each class, is written to
+``build/checks/macro_gates/table.txt``. ``MACRO_GATES_DESIGN=rtl`` runs the
+RTL instead, with any ``MACRO_GATES_SWAP`` copies in place of the files of the
+same name. The netlists are never rebuilt by this rule.
+
+On the RTL of the gated wrappers every pin's edges equal its enabled cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Pins
+     - Mean duty
+     - Mean toggle rate
+   * - tag read
+     - 32
+     - 0.9767
+     - 0.9767
+   * - tag write
+     - 32
+     - 0.1231
+     - 0.1231
+   * - record
+     - 8
+     - 0.4883
+     - 0.4883
+   * - M2S queue read and write
+     - 4 and 4
+     - 0
+     - 0
+   * - S2M queue read and write
+     - 4 and 4
+     - 0.4503
+     - 0.4503
+
 Bad inputs
 ----------
 
@@ -348,6 +409,13 @@ scripts and the GDS script that make the larger ones from a copy under
        constraints of ``cxl_drs_data[2]`` by 5 ps
      - the hold of top inputs into a partition differs by +5.00 ps in
        ``func`` and ``shift``, and the comparison fails
+   * - macro clock gates
+     - ``make macro-gates-case``, which holds the record RAM's gate open with
+       ``tests/cases/lst_record_ram_gate_open.sed`` and runs the RTL, and the
+       release 1.2 netlists, whose macros have no gates
+     - the eight record clocks toggle in every cycle against a mean duty of
+       0.488, and on release 1.2 all 88 pins toggle in 67,849 of 67,850
+       cycles
    * - B0 spare gates
      - ``make b0-gates-case``, which applies
        ``tests/cases/b0_spare_outside.sed`` to ``build/b0/lst_bank/final.v``
