@@ -93,3 +93,61 @@ boundary-timing: $(BOUNDARY_INPUTS)
 	done
 	@python3 scripts/boundary_compare.py $(BOUNDARY_OUT) --limit $(BOUNDARY_LIMIT) | tee $(BOUNDARY_OUT)/compare.txt; \
 		exit $${PIPESTATUS[0]}
+
+# Rising edges of every gated macro clock pin in the workload run against the
+# duty of its own enable (scripts/macro_gates.py), on the routed netlists or,
+# with MACRO_GATES_DESIGN=rtl, on the RTL with MACRO_GATES_SWAP copies in place
+MACRO_GATES_DESIGN ?= netlist
+MACRO_GATES_BUILD ?= $(CHECKS_BUILD)/macro_gates
+MACRO_GATES_RUN ?= +test=workload +seed=1
+MACRO_GATES_BENCH ?= tb/files.f
+MACRO_GATES_NETLISTS ?= $(foreach level,lst_top lst_bank lst_port,build/$(level)/$(CHECK_STAGE).v)
+MACRO_GATES_RTL ?= $(RTL)
+MACRO_GATES_SWAP ?=
+MACRO_GATES_PINS := 88
+
+# The tolerance is about 7 edges in the run's 67,850 cycles. Either end of the
+# window may part one edge from its enable sample, while a gate that misses
+# the 64 cycles of the table clear must still fail.
+MACRO_GATES_TOLERANCE ?= 0.0001
+
+MACRO_GATES_SOURCES_netlist = -nospecify $(MACRO_GATES_NETLISTS) $(NETLIST_MODELS) -f $(CHECKS_BUILD)/cells/models.f
+MACRO_GATES_SOURCES_rtl = $(filter-out $(addprefix rtl/,$(notdir $(MACRO_GATES_SWAP))),$(MACRO_GATES_RTL)) \
+	$(MACRO_GATES_SWAP) $(wildcard models/*.v)
+MACRO_GATES_INPUTS_netlist = $(MACRO_GATES_NETLISTS)
+MACRO_GATES_INPUTS_rtl = $(MACRO_GATES_SWAP)
+
+# The netlists are read as they stand and never rebuilt from here, so that
+# the check never starts a layout run.
+.PHONY: macro-gates macro-gates-case
+macro-gates: $(if $(filter netlist,$(MACRO_GATES_DESIGN)),$(CHECKS_BUILD)/cells/models.f)
+	@case "$(MACRO_GATES_DESIGN)" in netlist|rtl) ;; *) echo "FAIL macro-gates: no design $(MACRO_GATES_DESIGN)"; exit 1;; esac
+	@for input in $(MACRO_GATES_INPUTS_$(MACRO_GATES_DESIGN)); do \
+		test -s $$input || { echo "FAIL macro-gates: no $$input"; exit 1; }; \
+	done
+	@rm -rf $(MACRO_GATES_BUILD) && mkdir -p $(MACRO_GATES_BUILD)
+	@python3 scripts/macro_gates.py monitor $(MACRO_GATES_BUILD)/monitor.sv --clock $(BENCH_TOP).clk --reset $(BENCH_TOP).rst_n
+	$(if $(filter netlist,$(MACRO_GATES_DESIGN)),@python3 scripts/macro_gates.py expected $(MACRO_GATES_BUILD)/expected.txt \
+		--top lst_top $(MACRO_GATES_NETLISTS))
+	$(call simulate,$(MACRO_GATES_SOURCES_$(MACRO_GATES_DESIGN)) -f $(MACRO_GATES_BENCH) $(MACRO_GATES_BUILD)/monitor.sv \
+		$(MACRO_GATES_RUN),$(BENCH_TOP),$(MACRO_GATES_BUILD)/workload.log,"BENCH PASS")
+	@python3 scripts/macro_gates.py table $(MACRO_GATES_BUILD)/workload.log --report $(MACRO_GATES_BUILD)/table.txt \
+		--pins $(MACRO_GATES_PINS) --tolerance $(MACRO_GATES_TOLERANCE) \
+		$(if $(filter netlist,$(MACRO_GATES_DESIGN)),--expected $(MACRO_GATES_BUILD)/expected.txt)
+
+# The check on the RTL with the record RAM's clock gate held open, which must
+# fail on the eight record clocks and on no other pin
+MACRO_GATES_CASE := $(CHECKS_BUILD)/macro_gates_case
+macro-gates-case:
+	@rm -rf $(MACRO_GATES_CASE) && mkdir -p $(MACRO_GATES_CASE)/rtl
+	@sed -f tests/cases/lst_record_ram_gate_open.sed rtl/lst_record_ram.v > $(MACRO_GATES_CASE)/rtl/lst_record_ram.v
+	@if cmp -s rtl/lst_record_ram.v $(MACRO_GATES_CASE)/rtl/lst_record_ram.v; then echo "FAIL the case changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory macro-gates MACRO_GATES_DESIGN=rtl MACRO_GATES_SWAP=$(MACRO_GATES_CASE)/rtl/lst_record_ram.v \
+		MACRO_GATES_BUILD=$(MACRO_GATES_CASE)/run > $(MACRO_GATES_CASE)/check.log 2>&1; then \
+		echo "FAIL the check passed a record RAM gate held open"; exit 1; fi
+	@cat $(MACRO_GATES_CASE)/check.log
+	@test "$$(grep -c '^record .* FAIL above duty$$' $(MACRO_GATES_CASE)/run/table.txt)" -eq 8 \
+		|| { echo "FAIL the check did not fail on the eight record clocks"; exit 1; }
+	@test "$$(grep -c ' FAIL ' $(MACRO_GATES_CASE)/run/table.txt)" -eq 8 \
+		|| { echo "FAIL the check failed on other pins too"; exit 1; }
+	@echo "pass the check rejects the record RAM clocks held open"
