@@ -151,3 +151,19 @@ macro-gates-case:
 	@test "$$(grep -c ' FAIL ' $(MACRO_GATES_CASE)/run/table.txt)" -eq 8 \
 		|| { echo "FAIL the check failed on other pins too"; exit 1; }
 	@echo "pass the check rejects the record RAM clocks held open"
+
+# The bench's core reset run on the RTL with a tag macro's write gate that
+# misses the table clear, which the wrappers' assertion must stop
+GATE_ASSERTION_CASE := $(CHECKS_BUILD)/gate_assertion_case
+.PHONY: gate-assertion-case
+gate-assertion-case:
+	@rm -rf $(GATE_ASSERTION_CASE) && mkdir -p $(GATE_ASSERTION_CASE)/rtl
+	@sed -f tests/cases/lst_tag_ram_gate_misses_clear.sed rtl/lst_tag_ram.v > $(GATE_ASSERTION_CASE)/rtl/lst_tag_ram.v
+	@if cmp -s rtl/lst_tag_ram.v $(GATE_ASSERTION_CASE)/rtl/lst_tag_ram.v; then echo "FAIL the case changed nothing"; exit 1; fi
+	@if $(SIM) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) --top $(BENCH_TOP) \
+		$(filter-out rtl/lst_tag_ram.v,$(RTL)) $(GATE_ASSERTION_CASE)/rtl/lst_tag_ram.v $(wildcard models/*.v) -f tb/files.f \
+		+test=core_reset +seed=10 > $(GATE_ASSERTION_CASE)/run.log 2>&1; then \
+		echo "FAIL the run passed with a write gate that misses the table clear"; exit 1; fi
+	@grep -m 1 "write clock gate shut while the macro's write enable is high" $(GATE_ASSERTION_CASE)/run.log \
+		|| { echo "FAIL the run failed, but not on the gate assertion"; exit 1; }
+	@echo "pass the gate assertion stops a write gate that misses the table clear"
