@@ -97,7 +97,7 @@ m2s-latency: $(if $(filter $(DEFAULT_LATENCY_LOG),$(LATENCY_LOG)),four-state)
 	@tclsh scripts/bench_figure.tcl $(LATENCY_LOG) req_to_m2s_cycles $(LATENCY_LIMIT)
 
 # Every own check, one after the other
-CHECK_STEPS := four-state m2s-latency slvt spares cell-classes $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist flat-timing boundary-timing stepping-layers ir-lst_top
+CHECK_STEPS := four-state m2s-latency slvt spares cell-classes $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist macro-gates flat-timing boundary-timing stepping-layers ir-lst_top
 checks:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
@@ -113,10 +113,12 @@ checks:
 # since B0 adds, removes and moves no cell and stepping-layers already reads
 # both steppings.
 B0_CHECK_LAYOUT = $(B0_BUILD)
-CHECK_STEPS_B0 := four-state m2s-latency slvt spares $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist flat-timing boundary-timing ir-lst_top_b0
+CHECK_STEPS_B0 := four-state m2s-latency slvt spares $(foreach level,$(LEVELS),scan-$(level)) four-state-netlist macro-gates flat-timing boundary-timing ir-lst_top_b0
 B0_CHECK_VARS = CHECKS_BUILD=$(CHECKS_BUILD)/b0 \
 	FOUR_STATE_RTL="$(B0_RTL_lst_top)" FOUR_STATE_BENCH=$(B0_CHECK_LAYOUT)/tb/files.f \
 	FOUR_STATE_NETLISTS="$(foreach level,lst_top lst_bank lst_port,$(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
+	MACRO_GATES_NETLISTS="$(foreach level,lst_top lst_bank lst_port,$(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
+	MACRO_GATES_BENCH=$(B0_CHECK_LAYOUT)/tb/files.f \
 	SLVT_NETLISTS="$(foreach level,$(LEVELS),$(level) $(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).v)" \
 	SPARE_DEFS="$(foreach level,$(LEVELS),$(level) $(B0_CHECK_LAYOUT)/$(level)/$(CHECK_STAGE).def)" \
 	SCAN_NETLISTS_lst_bank=$(B0_CHECK_LAYOUT)/lst_bank/$(CHECK_STAGE).v \
