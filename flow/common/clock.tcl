@@ -94,11 +94,11 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Each macro gate hangs on the parent net of the nearest register leaf that
-# the same clock reaches through buffers alone, never behind another clock
-# gate. The gate's own delay then stands in for the leaf buffer's, so that
-# the macro pin is clocked with that leaf.
-proc attach_macro_clocks {detached} {
+# Each macro gate hangs a number of buffer stages above the nearest register
+# leaf that the same clock reaches through buffers alone, never behind
+# another clock gate, so that the gate's own delay (58 ps at SS) stands in
+# for those stages and the macro pin is clocked with that leaf.
+proc attach_macro_clocks {detached stages} {
   foreach entry $detached {
     lassign $entry clock root
     set box [[$clock getInst] getBBox]
@@ -122,9 +122,12 @@ proc attach_macro_clocks {detached} {
       error "clock: no register leaf for [[$clock getInst] getName]"
     }
     set parent $best
-    foreach iterm [$best getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set parent [[[$iterm getInst] findITerm A] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set parent [[[$iterm getInst] findITerm A] getNet]
+          break
+        }
       }
     }
     $clock connect $parent

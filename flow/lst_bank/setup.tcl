@@ -58,6 +58,12 @@ set dedicated_spare_cells [concat [lrepeat 8 NAND2x1] [lrepeat 6 NOR2x1] [lrepea
 set dedicated_spare_flavour SL
 
 # Clock tree
+# Macro clock gates hang two buffer stages above their register leaf. Their
+# pins then arrive at midpoints of 168 to 185 ps at SS, just before the flops
+# at 186 to 217 ps, and the allocate endpoints keep 249 ps after routing. One
+# stage put the pins at 205 to 215 ps but left those endpoints 184 ps, and
+# B0's count of free ways takes about 86 ps of that.
+set macro_gate_stages 2
 # Hold is repaired with 10 ps in hand, since flat timing across the levels
 # reads hold inside a block a few ps worse than the block alone
 set hold_margin 10

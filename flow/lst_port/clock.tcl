@@ -11,7 +11,7 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels {*}[tool_options clock]
-attach_macro_clocks $detached
+attach_macro_clocks $detached $macro_gate_stages
 set_propagated_clock [all_clocks]
 
 # Chains by clock leaf, before hold repair

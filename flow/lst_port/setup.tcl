@@ -46,6 +46,12 @@ set place_density 0.60
 set place_keep_resize 0
 
 # Clock tree
+# Macro clock gates hang two buffer stages above their register leaf. Their
+# pins then arrive at midpoints of 226 to 237 ps against flops at 215 to
+# 244 ps at SS; one stage put them at 243 to 255 ps, after every flop, and
+# the later clock of the unit's timing view then had the top clock the whole
+# unit about 28 ps before the banks.
+set macro_gate_stages 2
 # Hold is repaired with 12 ps in hand. Flat timing across the levels reads
 # hold inside a block a few ps worse than the block alone, and sign-off reads
 # the CXL input registers 3 to 4 ps below the flow.
