@@ -9,7 +9,7 @@ $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/synt
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 
 # The top reads each partition as an abstract, a model a corner and its tied outputs
-PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(part)/views/$(part).$(view)))
+PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,lef slow.lib typical.lib fast.lib constants latency,$(FLOW_BUILD)/$(part)/views/$(part).$(view)))
 
 # Stage scripts, and the stage that each one goes on from
 SCRIPT_floorplan := flow/stages/floorplan.tcl
@@ -61,7 +61,7 @@ endef
 stage_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(RESERVE_SDC_$(1)) $(FLOW_LIBRARY) $(SCRIPT_$(2)) \
 	$(wildcard $(PNR_HOOKS)/*.tcl) flow/$(1)/setup.tcl $(if $(LEVEL_SCRIPT_$(2)),flow/$(1)/$(LEVEL_SCRIPT_$(2))) \
 	$(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb) \
-	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(filter final,$(2)),$(wildcard flow/$(1)/closure.tcl))
+	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(filter final,$(2)),$(wildcard flow/$(1)/closure.tcl)) $(if $(filter route,$(2)),$(wildcard flow/$(1)/clock_trim.tcl))
 
 define layout_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)
@@ -111,7 +111,7 @@ define partition_views
 $(FLOW_BUILD)/$(1)/stamps/views.sha256: FORCE $(NETLIST_$(1)) $(FLOW_BUILD)/$(1)/final.odb
 	$$(call fingerprint,$$@,$$(call stage_inputs,$(1),views))
 
-$(foreach view,lef slow.lib typical.lib fast.lib constants,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) &: $(FLOW_BUILD)/$(1)/stamps/views.sha256
+$(foreach view,lef slow.lib typical.lib fast.lib constants latency,$(FLOW_BUILD)/$(1)/views/$(1).$(view)) &: $(FLOW_BUILD)/$(1)/stamps/views.sha256
 	$$(call run_layout,$(1),views,slow)
 	$$(call run_layout,$(1),views,typical)
 	$$(call run_layout,$(1),views,fast)

@@ -89,7 +89,13 @@ set extra_spare_groups {
 set spare_growth 1.45
 
 # Clock tree
+# The trim on the global routes moves only the partitions' clock pins, to
+# the mean arrival of the top's own registers. Trimming the top's own leaves
+# as well took the flat skew from 131 to 94 ps, but moved registers that the
+# repairs had already timed, and the mesh inputs then missed setup by 56 ps
+# and insertion reached 607 ps.
 set hold_margin 10
+set clock_trim_leaves partitions
 set clock_trunk_layers {M6 M7}
 set max_insertion_delay 0.600
 set max_skew 0.100

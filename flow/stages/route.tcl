@@ -11,6 +11,11 @@ file delete $build_dir/reports/route.congestion.rpt
 global_route -congestion_report_file $build_dir/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 
+# A level may trim its clock tree on the global routes
+if {[file exists flow/$level/clock_trim.tcl]} {
+  source flow/$level/clock_trim.tcl
+}
+
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 repair_timing -setup

@@ -64,9 +64,36 @@ proc write_constants {path} {
 # corners keeps both
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/$level.$corner.lib
 
-# The abstract and the list of constant outputs come with the slow model
+# The mean clock arrival over the registers and macro clock pins, midway
+# between early and late, for the top's clock trim
+proc write_latency {path} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+      error "views: no arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "views: no registers on clk"
+  }
+  set file [open $path w]
+  puts $file [format "%.3f %d" [expr {$sum / $count}] $count]
+  close $file
+}
+
+# The abstract, the list of constant outputs and the mean arrival come with
+# the slow model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   write_constants $views_dir/$level.constants
+  write_latency $views_dir/$level.latency
 }
 
