@@ -949,7 +949,22 @@ double-width, double-space rule.
 Insertion delay must stay under 600 ps and skew under 100 ps over every
 register of ``clk``, counted flat across the levels. The banks' own trees
 therefore have to match each other, and the trunk balances the near banks to
-the farthest one.
+the farthest one. The 88 macro clock pins behind their gates count as sinks
+too.
+
+Inside a partition each macro clock gate hangs two buffer stages above the
+nearest register leaf, since the gate drives its macro pin in about the time
+of two tree buffers (58 ps at SS). The macro pins then arrive with the flops
+of their leaf.
+
+The tree builder balances on placement estimates of the wires. On the top's
+global routes the clock nets that reach around the partitions came 20 to
+50 ps later than estimated, so the partitions, whose registers the tree
+builder sees through their timing views, ended up 26 to 50 ps ahead of the
+top's own registers. The route stage therefore trims the top's clock on the
+global routes: each partition's views carry the mean latency of its own
+registers, and buffers go ahead of a partition's clock pin until its mean
+arrival meets that of the top's registers.
 
 Power
 -----

@@ -35,7 +35,7 @@ proc slew_violations {spef target report_path} {
 
 # A strong buffer right after each net's driver, inside an incremental
 # global route
-proc buffer_after_drivers {nets buffer} {
+proc buffer_after_drivers {nets buffer {prefix slew_fix}} {
   set index 0
   foreach net $nets {
     set driver ""
@@ -50,7 +50,7 @@ proc buffer_after_drivers {nets buffer} {
     set box [[$driver getInst] getBBox]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer \
       -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name slew_fix_$index -net_name slew_fix_$index
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
     puts "slew: [$net getName] buffered after [[$driver getInst] getName]"
     incr index
   }

@@ -113,3 +113,16 @@ global_route -end_incremental
 if {[llength $nets] > 0 || [llength $resized] > 0 || [llength $removed] > 0} {
   detailed_route -output_drc $build_dir/reports/closure.drc.rpt
 }
+
+# A second look once the changed nets are routed again, since a rerouted
+# net can come out longer: on one layout a scan_en branch reached 329 ps
+# after the first pass had found it under the target
+set nets [slew_violations $build_dir/closure.spef $slew_target $build_dir/reports/closure.slew2.rpt]
+if {[llength $nets] > 0} {
+  global_route -start_incremental
+  buffer_after_drivers $nets $slew_buffer slew_fix_second
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/closure.drc.rpt
+}
