@@ -190,8 +190,10 @@ the script sets it too. There is one session for each mode (``func``,
 clock latencies of the corners apart.
 
 The check fails on any negative setup or hold slack. For insertion delay and
-skew it takes every flop of each clock, SRAM macros and clock gates left out,
-and reads the clock arrival at its clock pin. Insertion is the latest late
+skew it takes every flop of each clock and, for ``clk``, the 88 macro clock
+pins behind their gates (clock gates themselves left out), and reads the
+clock arrival at each clock pin. It fails when the netlists hold other than
+48 macros or a macro pin has no arrival. Insertion is the latest late
 arrival, and skew is the spread of the midpoints between early and late
 arrival, so that the 5% derate does not count as skew. Only ``clk`` is held
 to 600 ps and 100 ps. ``ring_clk`` is reported. Reports are written to
@@ -238,9 +240,11 @@ area is compared with that of every standard cell but taps, fill and decap.
 The distance of a flop is taken from its centre to the bounding box of the
 nearest cluster. Each flop's clock is traced back through buffers and clock
 gates to a port, and every clock that drives flops must also drive a spare
-flop, which at the top means both ``clk`` and ``ring_clk``. That spare flops
-are on the chains is left to the scan check, which fails on any scan flop off
-a chain.
+flop, which at the top means both ``clk`` and ``ring_clk``. Each macro clock
+pin must be driven by a clock gate within 10 um of it and trace back to a
+clock port, and a level must have its number of such pins (18 in the bank,
+16 in the port unit). That spare flops are on the chains is left to the scan
+check, which fails on any scan flop off a chain.
 
 Stepping layers
 ---------------
@@ -392,7 +396,9 @@ scripts and the GDS script that make the larger ones from a copy under
      - ``sed -f tests/cases/spare_clusters_renamed.sed build/lst_port/final.def
        > build/checks/bad/lst_port_spares.def``, then ``make spares
        SPARE_DEFS="lst_port build/checks/bad/lst_port_spares.def"``
-     - 1.85% of the cell area, against 2.14% before
+     - 1.85% of the cell area, against 2.14% before; on release 1.2's bank,
+       whose macros had no gates, every macro clock pin fails as not driven
+       by a clock gate
    * - stepping layers
      - ``make stepping-layers-cases``, which runs
        ``tests/cases/gds_variants.py`` on ``build/lst_bank/final.gds``
@@ -416,6 +422,12 @@ scripts and the GDS script that make the larger ones from a copy under
      - the eight record clocks toggle in every cycle against a mean duty of
        0.488, and on release 1.2 all 88 pins toggle in 67,849 of 67,850
        cycles
+   * - macro gate assertion
+     - ``make gate-assertion-case``, which opens a tag macro's write gate only
+       in cycles with a lookup (``tests/cases/lst_tag_ram_gate_misses_clear.sed``)
+       and runs the core reset test on the RTL
+     - the wrapper's assertion stops the run at bank 0, way 0, in the first
+       cycle of the table clear
    * - B0 spare gates
      - ``make b0-gates-case``, which applies
        ``tests/cases/b0_spare_outside.sed`` to ``build/b0/lst_bank/final.v``
