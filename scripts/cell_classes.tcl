@@ -88,7 +88,7 @@ proc cell_class {inst} {
   if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     return ties
   }
-  if {[regexp {^clkbuf_} $name] || [regexp {_clock_buffer$} $name]} {
+  if {[regexp {^clkbuf_} $name] || [regexp {_clock_buffer$} $name] || [regexp {^clock_trim[0-9]+$} $name]} {
     return clock
   }
   if {[regexp {^hold[0-9]+$} $name]} {
@@ -97,7 +97,7 @@ proc cell_class {inst} {
   if {[regexp {^(input|output)[0-9]+$} $name]} {
     return ports
   }
-  if {[regexp {^(rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|wire|slew_fix_)[0-9]+$} $name]} {
+  if {[regexp {^(rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|wire|slew_fix_|slew_fix_second_)[0-9]+$} $name]} {
     return repair
   }
   if {[regexp {^(remap|clone)[0-9]+$} $name]} {
