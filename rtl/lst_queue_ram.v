@@ -49,7 +49,6 @@ module lst_queue_ram (
 
 `ifndef SYNTHESIS
   // Gates against the macro's enables, sampled as the macro samples them
-  /* verilator coverage_off */
   always @(posedge clk) begin
     if (rd_en === 1'b1 && (read_gate_enable | scan_en) !== 1'b1) begin
       $error("%m: read clock gate shut while the macro's read enable is high");
@@ -58,7 +57,6 @@ module lst_queue_ram (
       $error("%m: write clock gate shut while the macro's write enable is high");
     end
   end
-  /* verilator coverage_on */
 `endif
 
 endmodule

@@ -35,13 +35,11 @@ module lst_record_ram (
 
 `ifndef SYNTHESIS
   // Gate against the macro's enable, sampled as the macro samples it
-  /* verilator coverage_off */
   always @(posedge clk) begin
     if (en === 1'b1 && (gate_enable | scan_en) !== 1'b1) begin
       $error("%m: clock gate shut while the macro's enable is high");
     end
   end
-  /* verilator coverage_on */
 `endif
 
 endmodule

@@ -78,6 +78,19 @@ reason = "the upper opcode bit of the M2S header, 0 for both MemRd and MemWr"
 start = "build/lst_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
+
+# The SRAM wrappers' gate assertions fire only on a gate that misses its
+# macro's enable, which the design never does
+[[coverage.exclude]]
+module = "lst_tag_ram"
+text = ["gate_enable | scan_en", "clock gate shut while"]
+reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate (make gate-assertion-case)"
+
+[[coverage.exclude]]
+module = "lst_record_ram"
+text = ["gate_enable | scan_en", "clock gate shut while"]
+reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate"
+
 [power]
 mode = "func"
 

@@ -96,6 +96,14 @@ what = "constant_output"
 names = ["cxl_m2s_data[63]", "cxl_m2s_data[127]", "cxl_m2s_data[191]", "cxl_m2s_data[255]"]
 reason = "the upper opcode bit of each M2S header, 0 for both MemRd and MemWr"
 
+
+# The SRAM wrapper's gate assertion fires only on a gate that misses its
+# macro's enable, which the design never does
+[[coverage.exclude]]
+module = "lst_queue_ram"
+text = ["gate_enable | scan_en", "clock gate shut while"]
+reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate"
+
 [power]
 mode = "func"
 
