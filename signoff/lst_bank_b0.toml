@@ -83,12 +83,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 # macro's enable, which the design never does
 [[coverage.exclude]]
 module = "lst_tag_ram"
-text = ["gate_enable | scan_en", "clock gate shut while"]
+text = ["gate_enable | scan_en"]
 reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate (make gate-assertion-case)"
 
 [[coverage.exclude]]
 module = "lst_record_ram"
-text = ["gate_enable | scan_en", "clock gate shut while"]
+text = ["gate_enable | scan_en"]
 reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate"
 
 [power]

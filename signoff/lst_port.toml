@@ -101,7 +101,7 @@ reason = "the upper opcode bit of each M2S header, 0 for both MemRd and MemWr"
 # macro's enable, which the design never does
 [[coverage.exclude]]
 module = "lst_queue_ram"
-text = ["gate_enable | scan_en", "clock gate shut while"]
+text = ["gate_enable | scan_en"]
 reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate"
 
 [power]

@@ -111,7 +111,7 @@ keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement"
 # macro's enable, which the design never does
 [[coverage.exclude]]
 module = "lst_queue_ram"
-text = ["gate_enable | scan_en", "clock gate shut while"]
+text = ["gate_enable | scan_en"]
 reason = "the assertion that the clock gate is open whenever the macro is enabled; it fires only on a faulty gate"
 
 [power]
