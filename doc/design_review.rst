@@ -314,9 +314,8 @@ the run records of power and of release 1.1, the SRAM wrappers, the lookup
 RTL and the macros' models and Liberty. The review confirmed that a gated
 clock changes no read or stored value, because every read word is used only in
 the cycle after its read, and that the gates take 135.7 mW off the block,
-which leaves 358.7 mW. Release 2.0 is not built yet, so the fixes of DR-22 to
-DR-24, DR-26 and DR-27 are its planned design, and the runs named for them are
-the ones that release will make.
+which leaves 358.7 mW. Release 2.0 built the fixes of DR-22 to DR-24, DR-26
+and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
 
 .. list-table::
    :header-rows: 1
@@ -338,10 +337,10 @@ the ones that release will make.
        reaches its macro pins in about 165 ps, less than the gate's own
        delay, so those pins cannot be balanced.
      - high
-     - Each gate drives its macro pin through a clock buffer placed next to
-       the pin, or the wrapper instantiates a larger gate. The loop budget
-       falls from 670 to about 590 ps, which leaves about 210 ps on that path
-       in A0 and 170 ps in B0. This is the planned design of release 2.0.
+     - The wrapper instantiates a larger gate: ``lst_clock_gate`` with
+       ``MACRO = 1`` is an ICGx5 in LVT, 58 ps into a macro pin at SS with a
+       72 ps slew (an ICGx1 gives 203 ps and 399 ps), placed by query beside
+       the pin it drives. The loop budget falls from 670 to 607 ps.
      - the bank's placed timing with the gates in, the allocate reserve in
        ``make b0-timing`` and the clock slew at the macro pins in the bank's
        whole sign-off, in release 2.0
@@ -354,8 +353,10 @@ the ones that release will make.
        power-on the tags stay unknown.
      - high
      - Each gate opens on exactly its macro's enable, which in the bank
-       includes the clear, and any wider enable must include the clear as
-       well. This is the planned design of release 2.0.
+       includes the clear. Each wrapper asserts in simulation that its gate
+       is open whenever its macro is enabled, and ``make
+       gate-assertion-case`` shows the assertion stopping a write gate that
+       opens only with a lookup.
      - core_reset in mid-traffic and the four-state run, on the RTL and on
        the routed netlists, and each wrapper's assertion that its gate is
        open whenever its macro's enable is high, in release 2.0
@@ -368,11 +369,9 @@ the ones that release will make.
        path ends at the write enable of way 5, one of the ways where a wide
        gate costs most.
      - high
-     - Exact gates are the plan, since DR-22 shows that the loop carries
-       them. A wide gate is allowed on ways 0 and 1 only. If the loop cannot
-       carry exact gates on the other ways, the tag write moves one stage
-       later behind a bypass and the pipeline model is run again. This is the
-       planned design of release 2.0.
+     - Exact gates on all eight ways, since the placed and routed bank
+       carries them (249 ps of allocate reserve on A0). No wide gate is used
+       and the tag write stays in L1, so the pipeline is unchanged.
      - the bank's placed timing and the power of the chosen gates in the
        whole sign-off runs, in release 2.0
    * - DR-25
@@ -404,16 +403,17 @@ the ones that release will make.
        outside the wrappers, and the B0 RTL patches that reach those lists
        must be renewed.
      - low
-     - The plan states the new scan enable ports and the renewal of the B0
-       patches for release 2.0.
+     - ``scan_en`` reaches the three modules, and the B0 bank patch was
+       renewed for the moved lines (the top's patch applied unchanged).
      - ``make b0`` from the new A0, in release 2.0
    * - DR-27
      - The flat check and sign-off both pick the clock pins they measure
        without macros and clock gates, so insertion and skew would never be
        measured at the 88 gated macro pins.
      - medium
-     - The project's flat check measures the macro clock pins behind the
-       gates as well, in release 2.0.
+     - The project's flat check measures the 88 macro clock pins behind the
+       gates as sinks, and the spare check traces each one through its gate
+       to a clock port.
      - the flat check's insertion and skew with the 88 macro pins listed, in
        release 2.0
    * - DR-28

@@ -893,8 +893,10 @@ the B0 bank now catches it in fullset. That check then counts 29 of 30 over
 all modules and 18 of 20 in control logic, as on A0, and its survivors are
 the three bank mutants below.
 
-Four survivors remain. Each changes nothing at the pins within the rules of
-the interface, or only timing that no stated bound covers:
+Release 2.0's sign-off runs leave eight survivors. Six are explained below
+as changing nothing at the pins within the rules of the interface, or only
+timing or power that the bench cannot see; two at the top are not analysed
+yet and have no killing test:
 
 .. list-table::
    :header-rows: 1
@@ -928,6 +930,25 @@ the interface, or only timing that no stated bound covers:
        and the four-cycle rule covers only a header that waits for nothing
        but its credit. In all twelve runs the M2S headers, completions and
        mesh accepts are the same with and without it (Verilator).
+   * - port unit: the scan enable of port 3's S2M queue read gate stuck at 1
+     - the gate stays open, so the macro's read clock runs in every cycle,
+       and the macro, which honours its read enable, reads as before. Only
+       power changes. The project's gate check fails on a gate held open
+       (its case holds a record RAM's gate open); this mutant itself was not
+       run through it
+   * - top: the clock of one pool entry's next-pointer gate inverted (stop 3,
+       entry 3)
+     - the gated registers capture at the falling edge. In a simulation
+       without delays their inputs change only at rising edges and have
+       settled by the falling edge, so they capture the same values, and only
+       timing would tell
+   * - top: port 2's Req credit input register in the port unit keeps its
+       value through reset
+     - not analysed; the same mutant survived in releases 1.0 to 1.2
+   * - top: port 3's RwD preference in the port unit never cleared
+     - not analysed; it changes which of Req and RwD takes the queue read in
+       a cycle that both want it, like the port unit's RwD-first survivor
+       above, and survived in releases 1.0 to 1.2
 
 Bank 2's response arbiter counting its bank credits down on the wrong
 condition can send the bank more responses than it has slots. The workload

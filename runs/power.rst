@@ -1,6 +1,115 @@
 Power by group
 ==============
 
+Release 2.0: gated macro clocks
+-------------------------------
+
+Release 2.0 gates every macro clock pin by its own enable (the
+specification, section Macro clock gates). The figures of this section come
+from the whole sign-off runs of release 2.0 (runs/release-2.0.rst), on the
+workload of seed 1, against those of release 1.2 (runs/release-1.2.rst).
+Enable duty and toggle rate are those of the project's gate check on the
+release 2.0 netlists (``make macro-gates``, 67,850 cycles from reset release).
+The macros' Liberty power comes from sign-off's per-instance table
+(``power/instances.tsv``), summed by ``scripts/macro_power.py``, per macro,
+leakage included and the specification's 4 mW a macro left out. The macros
+have a typical view only, so these are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro class
+     - Macros
+     - Enable duty
+     - Toggle rate
+     - Liberty mW a macro, 1.2
+     - Liberty mW a macro, 2.0
+   * - tag, read clock
+     - 32
+     - 0.9767
+     - 0.9767
+     - 5.516 (both pins)
+     - 3.112 (both pins)
+   * - tag, write clock
+     - 32
+     - 0.1231 (way 0 0.599, way 1 0.302, way 2 0.074, way 3 0.007, ways 4 to 7 0.001)
+     - 0.1231
+     -
+     -
+   * - record
+     - 8
+     - 0.4883
+     - 0.4883
+     - 2.831
+     - 1.461
+   * - M2S queue, read and write
+     - 4
+     - 0 and 0
+     - 0 and 0
+     - 5.509
+     - 0.129
+   * - S2M queue, read and write
+     - 4
+     - 0.4503 and 0.4503
+     - 0.4503 and 0.4503
+     - 5.521
+     - 2.573
+
+In release 1.2 every pin toggled in every cycle (toggle rate 1.0000 on all 88
+pins of the release 1.2 netlists), so the Liberty power was 2.69 mW a pin plus
+the macro's leakage. Now each pin's rate equals its enable's duty, and the
+power follows it: a tag macro at a read duty of 0.977 and a mean write duty
+of 0.123 gives 2.69 x (0.977 + 0.123) + 0.129 = 3.09 mW against the table's
+3.112 mW.
+
+The saving is smaller than the plan's estimate (23.1 mW of macro Liberty
+power a bank, 8.5 mW in the port unit) because two duties are higher than the
+plan assumed. The tag macros are read in 97.7% of cycles, not 85%: the read
+enable is the L0 pick's valid, which is also high for woken retries and for
+responses, not only for new lines. The S2M queues are written and read in
+45.0% of cycles, not 39%. The tag writes are below the plan (way 0 at 60%
+against 53%, but ways 2 to 7 lower), and the record RAMs are at 48.8%
+against 42%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (mW)
+     - Release 1.2
+     - Release 2.0
+   * - ``lst_bank``, whole run
+     - 97.459
+     - 75.227
+   * - of which macros, Liberty and 4 mW each
+     - 89.794
+     - 67.815
+   * - ``lst_port``, whole run
+     - 86.631
+     - 53.424
+   * - of which macros, Liberty and 4 mW each
+     - 76.121
+     - 42.806
+   * - ``lst_top``, whole run: the block
+     - 493.94
+     - 371.51
+   * - of which the partitions (four banks and the port unit)
+     - 476.47
+     - 354.33
+   * - of which the top's own cells
+     - 17.47
+     - 17.18
+
+The block comes to 371.51 mW against the target of 375 mW, 122.4 mW less
+than release 1.2, where the plan estimated 135.7 mW. The difference is the
+duty above: 22.2 mW a bank against the estimated 25.3 mW, and 33.2 mW in the
+port unit against 34.5 mW. The 192 mW of the specification's 4 mW a macro
+stays in both figures.
+
+Release 1.x
+-----------
+
+The sections below are those of the release 1.x runs, before the gates.
+
 The figures come from the power reports of the whole sign-off runs of each
 level on the finals of 10:40 (bank), 10:42 (port unit) and 11:07 (top). Each
 run simulates the workload (seed 1, 16,402 ns at 1.0 GHz) on the final netlist

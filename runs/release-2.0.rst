@@ -1,0 +1,121 @@
+Release 2.0: make signoff from a clean checkout
+===============================================
+
+Release 2.0 gates every SRAM macro clock pin by its own enable. We cloned
+commit 56e63ff into an empty folder with an empty build folder on 23 December
+2026 and started ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` at
+03:05 UTC. At 03:13, while the bank's first sign-off run was going, a
+coverage run on a scratch copy showed that the wrappers' coverage exclusions
+named a text that matches no coverage point, which fails the coverage check.
+We stopped the run, fixed the exclusions (821bb06), fast-forwarded the clone
+and started the same command again at 03:13:49 in the same folder. Synthesis
+and the layouts built so far were kept, since every stage is rebuilt only
+when the content of its inputs changes and 821bb06 changed only sign-off
+configurations. Two pending rows were added while the run went on, each
+before the runs that read it (10fd81d before the B0 port unit's run, a5d5f26
+before the B0 top's), and the clone was fast-forwarded to them; neither
+changes a build input. The run built every level from synthesis to GDS, then
+B0 by its ECO scripts, judged A0 and B0 of every level one at a time with the
+whole sign-off run, and ran ``make checks`` and ``make checks-b0``. Each
+level's figures were copied here as its run ended.
+
+What changed since release 1.2 (commit 33b0d56):
+
+* RTL: a clock gate (``lst_clock_gate`` with ``MACRO = 1``, an ICGx5 in LVT)
+  in every SRAM wrapper on each macro clock pin, opened by that port's own
+  enable or by ``scan_en`` in shift, with an assertion in simulation that the
+  gate is open whenever the macro is enabled; ``scan_en`` reaches
+  ``lst_bank_lookup``, ``lst_bank_records`` and ``lst_port_s2m``. The B0 bank
+  patch was renewed for the moved lines. The testbench is unchanged, and
+  ``signoff lock`` passes in every run.
+* Layout: each gate is placed beside its macro pin and hangs two buffer
+  stages above its register leaf; the bank has a routed slew closure; the
+  top's route stage trims the partitions' clock pins on the global routes;
+  the top's closure looks at slews a second time after rerouting
+  (runs/gated-clocks-layout.rst).
+* Checks: ``make macro-gates`` (toggle rate against enable duty at each of
+  the 88 macro clock pins), the flat check and the spare check with the macro
+  pins as sinks, and ``make gate-assertion-case``.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold
+     - Power
+     - Run ended (UTC)
+   * - ``lst_bank``
+     - SIGNOFF PASS, 28 passed
+     - +97.7 ps, +10.5 ps
+     - 75.23 mW
+     - 03:24
+   * - ``lst_port``
+     - SIGNOFF FAIL, 27 passed, routing failed
+     - +105.2 ps, +10.6 ps
+     - 53.42 mW
+     - 03:37
+   * - ``lst_top``
+     - SIGNOFF FAIL, 26 passed, clocks and levels failed, ir open
+     - +14.9 ps, +4.2 ps
+     - 371.51 mW (block)
+     - 04:19
+
+The last line of each run::
+
+   SIGNOFF PASS lst_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lst_port (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lst_top (not signed off): 26 passed; failed: clocks, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bank
+--------
+
+Every check passes. Coverage reads 100% of lines and branches with the
+wrappers' assertions excluded by reason, mutants 29 of 30 and 18 of 20 in
+control logic with the survivors of release 1.2 (19, 100 and 102), IR drop
+0.49%, clock skew 30.3 ps and latency 197.3 ps, clock slew at the sinks
+33.6 ps.
+
+The port unit
+-------------
+
+One spot is left by the router, and the routing check fails on it::
+
+   fail rules/Corner_Spacing/M4: ... VDD and net9728 at 98.819 88.116 um
+   fail rules/Lef58SpacingEndOfLine/M4: 1 ... VDD and net9728 at 98.819 88.116 um
+   fail rules/Metal_Spacing/M4: 2 ... VDD and net9728 at 98.819 88.116 um, inst:g_port[3].u_m2s.u_queue.u_macro and net9728 at 98.792 88.092 um
+
+``net9728`` runs from a slew buffer to ``wdata_in[53]`` of port 3's M2S queue
+macro, and the route stage ended with these four violations (DRT-0199). On a
+scratch copy, ripping up that net and routing it again left two violations
+there, and ripping up every net within 3 um of it left three. Release 1.2's
+port unit routed clean. The rows ``lst_port*:routing:...`` in
+``signoff/pending`` list it (added after the A0 run, before B0's). Every
+other check passes: setup +105.2 ps, hold +10.6 ps, IR drop 0.20%, mutants
+29 of 30 and 19 of 20, the survivors 6 (a read gate's scan enable stuck at 1,
+a gate held open) and 100 (as before).
+
+The top
+-------
+
+Setup +14.9 ps and hold +4.2 ps at sign-off, power 371.51 mW for the block
+(target 375 mW, release 1.2 494.09 mW in its record), static drop open under
+the ``tool:`` rows as before (6.27% VDD at the centre row of ``u_bank3``,
+3.40% VSS). Two checks fail:
+
+* ``clocks``: the port register skew reads 51.7 ps against 50 ps::
+
+     fail port_skew/func/SS/clk: 0.051729 ns (at most 0.05), u_request.g_stop[1].u_stop.u_input.skid_data[9]$_DFF_P_/CLK at 0.5294, mean 0.4776; 8 of 901 port registers over
+
+  The eight are input skid registers of mesh stop 1 behind their clock gate.
+  The trial top (runs/gated-clocks-layout.rst, trial G) ran only the slack
+  and electrical checks, so this was first seen here. The row
+  ``lst_top*:clocks:port_skew/func/SS/clk`` lists it (added before B0's run).
+* ``levels``: it reads the port unit's run as failed.
+
+Mutants 29 of 30 and 18 of 20 in control, the survivors 15 (one pool entry's
+gate clock inverted), 91 and 97 (as before); coverage 99.06% of lines and
+99.26% of branches; 51,392 placed cells at 79.9% utilization.
