@@ -1,7 +1,7 @@
 Runs
 ====
 
-Layout runs of 21 and 22 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
+Layout runs of 21 to 23 December 2026, in order. Timing is the flow's own: slow corner (SS, 0.63 V, 100 C) for
 setup, fast corner for hold, func SDC with 5% derates, placement estimates up to the clock tree stage and
 propagated clocks with the global routes' estimates at route (the route stage reports before the router's
 extraction reaches the timer, which it does only through the SPEF that the stage writes last). Ideal clocks at placement mean that a top placed against routed partitions reads
@@ -848,6 +848,163 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,629
      - 80.3%
+   * - lst_bank
+     - gated macro clocks, gates one stage above the leaf, 23 Dec; :doc:`trial <gated-clocks-layout>`
+     - 00:25
+     - route
+     - +32
+     - 0
+     - +11
+     - -
+     - -
+     - 3,415
+     - 53.5%
+   * - lst_port
+     - gated macro clocks, gates one stage above the leaf, 23 Dec; :doc:`trial <gated-clocks-layout>`
+     - 00:25
+     - route
+     - +52
+     - 0
+     - +9
+     - -
+     - -
+     - 4,689
+     - 56.7%
+   * - lst_top
+     - trial A on those partitions; flat setup +17.6 ps, skew 119.9 ps
+     - 00:36
+     - route
+     - +5
+     - 0
+     - +4
+     - -
+     - -
+     - -
+     - 80.3%
+   * - lst_bank
+     - gates two stages above the leaf; :doc:`trial <gated-clocks-layout>`
+     - 00:58
+     - route
+     - +88
+     - 0
+     - +11
+     - -
+     - -
+     - -
+     - 53.5%
+   * - lst_port
+     - gates two stages above the leaf; :doc:`trial <gated-clocks-layout>`
+     - 00:58
+     - route
+     - +85
+     - 0
+     - +11
+     - -
+     - -
+     - -
+     - 56.7%
+   * - lst_top
+     - trial B; flat setup -29.9 ps, skew 131.4 ps
+     - 01:04
+     - route
+     - -74
+     - -1,735
+     - -5
+     - -
+     - -
+     - -
+     - 80.2%
+   * - lst_top
+     - trial C (bank one stage, port unit two); flat setup -24.8 ps, skew 105.8 ps
+     - 01:20
+     - route
+     - -25
+     - 0
+     - +4
+     - -
+     - -
+     - -
+     - 80.3%
+   * - lst_top
+     - trial D, C without the double-width trunk rule; flat setup -75.3 ps, skew 72.8 ps
+     - 01:40
+     - route
+     - -81
+     - -
+     - +10
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - trial E, B with every clock leaf trimmed; flat setup -56.3 ps, skew 94.1 ps
+     - 01:48
+     - route
+     - -82
+     - -2,911
+     - +0
+     - -
+     - -
+     - -
+     - 80.2%
+   * - lst_top
+     - trial F, bank closure, partitions trimmed, no double-width rule; flat setup -7.5 ps, skew 59.4 ps
+     - 02:18
+     - route
+     - -30
+     - -
+     - +10
+     - -
+     - -
+     - -
+     - 79.9%
+   * - lst_top
+     - trial G, as F with the double-width rule; flat setup +7.0 ps, skew 92.2 ps; sign-off slack +14.9 / +4.2 ps
+     - 02:18
+     - final
+     - -18
+     - -
+     - +6
+     - -
+     - -
+     - -
+     - 79.9%
+   * - lst_bank
+     - release 2.0, clean build of commit 821bb06 (:doc:`release-2.0`), 23 Dec; sign-off figures
+     - 03:24
+     - final
+     - +98
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,413
+     - 53.5%
+   * - lst_port
+     - release 2.0, clean build (:doc:`release-2.0`), 23 Dec; sign-off figures; one routing spot open
+     - 03:37
+     - final
+     - +105
+     - 0
+     - +11
+     - -
+     - 4
+     - -
+     - 56.7%
+   * - lst_top
+     - release 2.0, clean build (:doc:`release-2.0`), 23 Dec; sign-off figures; port register skew 51.7 ps
+     - 04:19
+     - final
+     - +15
+     - 0
+     - +4
+     - -
+     - 0
+     - 8,177
+     - 79.9%
+
+The times of the 23 December trials are right to about ten minutes; their flat figures come from the
+project's flat timing script on each trial's finals.
 
 Sign-off runs of the bank (:doc:`lst_bank-signoff`): final of 08:35 setup +19.8 ps and hold -29.0 ps; final of
 09:21 not read (netlist names); final of 09:32 SIGNOFF PASS, setup +59.0 ps and hold +3.3 ps. The port unit's
