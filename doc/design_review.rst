@@ -341,9 +341,9 @@ and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
        ``MACRO = 1`` is an ICGx5 in LVT, 58 ps into a macro pin at SS with a
        72 ps slew (an ICGx1 gives 203 ps and 399 ps), placed by query beside
        the pin it drives. The loop budget falls from 670 to 607 ps.
-     - the bank's placed timing with the gates in, the allocate reserve in
-       ``make b0-timing`` and the clock slew at the macro pins in the bank's
-       whole sign-off, in release 2.0
+     - release 2.0: the bank signs off at +97.7 ps with its clock slew at
+       33.6 ps, and ``make b0-timing`` leaves 248.9 ps on the allocate
+       endpoints on A0 and 189.9 ps on B0 (runs/release-2.0.rst)
    * - DR-23
      - After a core reset the bank clears all eight ways in 64 cycles
        (``wr_en = clearing || way_write``) while no lookup reaches L1. A
@@ -357,9 +357,9 @@ and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
        is open whenever its macro is enabled, and ``make
        gate-assertion-case`` shows the assertion stopping a write gate that
        opens only with a lookup.
-     - core_reset in mid-traffic and the four-state run, on the RTL and on
-       the routed netlists, and each wrapper's assertion that its gate is
-       open whenever its macro's enable is high, in release 2.0
+     - release 2.0: core_reset in mid-traffic and the four-state run pass on
+       the RTL and the routed netlists with every wrapper's assertion in, and
+       ``make gate-assertion-case`` fails as it must
    * - DR-24
      - A write gate on a wider enable runs at 85% duty in place of its own
        way's. In each bank that costs 0.86 mW on way 0, 1.59 mW on way 1 and
@@ -372,8 +372,8 @@ and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
      - Exact gates on all eight ways, since the placed and routed bank
        carries them (249 ps of allocate reserve on A0). No wide gate is used
        and the tag write stays in L1, so the pipeline is unchanged.
-     - the bank's placed timing and the power of the chosen gates in the
-       whole sign-off runs, in release 2.0
+     - release 2.0: the block reads 371.51 mW in the top's whole sign-off run
+       (runs/power.rst)
    * - DR-25
      - The plan's aim of views within 2 ps of flat timing cannot be checked
        from the two runs. The flat check counts the port budgets from the
@@ -405,7 +405,8 @@ and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
      - low
      - ``scan_en`` reaches the three modules, and the B0 bank patch was
        renewed for the moved lines (the top's patch applied unchanged).
-     - ``make b0`` from the new A0, in release 2.0
+     - ``make b0`` from the release 2.0 finals, with the B0 RTL proved equal
+       to the B0 netlists
    * - DR-27
      - The flat check and sign-off both pick the clock pins they measure
        without macros and clock gates, so insertion and skew would never be
@@ -414,8 +415,8 @@ and DR-27, and its run (runs/release-2.0.rst) is the one named for them.
      - The project's flat check measures the 88 macro clock pins behind the
        gates as sinks, and the spare check traces each one through its gate
        to a clock port.
-     - the flat check's insertion and skew with the 88 macro pins listed, in
-       release 2.0
+     - release 2.0: the flat check's insertion and skew over 43,078 flops
+       and the 88 macro pins
    * - DR-28
      - The B0 ECO moved the same hold endpoints by 0.5 ps, from -1.9 to
        -2.4 ps (TNS from -9.0 to -17.9 ps), and B0 can add no hold cell to
