@@ -63,12 +63,24 @@ Verdicts
      - +14.9 ps, +4.2 ps
      - 371.51 mW (block)
      - 04:19
+   * - ``lst_bank_b0``
+     - SIGNOFF PASS, 29 passed
+     - +97.7 ps, +10.5 ps
+     - 75.23 mW
+     - 04:32
+   * - ``lst_port_b0``
+     - SIGNOFF OPEN, 28 passed, routing open
+     - +105.2 ps, +10.6 ps
+     - 53.42 mW
+     - 04:45
 
 The last line of each run::
 
    SIGNOFF PASS lst_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL lst_port (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL lst_top (not signed off): 26 passed; failed: clocks, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lst_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN lst_port_b0 (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
 The bank
 --------
@@ -119,3 +131,21 @@ the ``tool:`` rows as before (6.27% VDD at the centre row of ``u_bank3``,
 Mutants 29 of 30 and 18 of 20 in control, the survivors 15 (one pool entry's
 gate clock inverted), 91 and 97 (as before); coverage 99.06% of lines and
 99.26% of branches; 51,392 placed cells at 79.9% utilization.
+
+B0
+--
+
+``make b0`` derived B0 again by its scripts from these A0 finals. The gate
+counts (``make b0-gates``): the bank's prefetch change 26 spare gates, its
+flag 5, the top's flag 28, against 30 each; 10 other cells of the bank and 3
+of the top are rewired. ``make b0-timing`` on this build leaves the allocate
+endpoints 248.9 ps of setup slack on A0 and 189.9 ps on B0 at SS (reserve
+120 ps), against 220.7 and 134.3 ps in release 1.2. The B0 bank passes every
+check with its placement, clock tree, pins and base layers frozen against
+A0, and its mutant survivors are A0's. The B0 port unit is A0's database, so
+its one routing spot reads as on A0; its run came after the rows were added,
+so it reads open where A0's failed.
+
+The B0 top's flag crossing, whose spare ``INVx1`` drove a spare ``MAJx2``
+at 352 ps in release 1.2, now takes spares nearer each other, and its slew
+rows are gone.
