@@ -73,6 +73,11 @@ Verdicts
      - +105.2 ps, +10.6 ps
      - 53.42 mW
      - 04:45
+   * - ``lst_top_b0``
+     - SIGNOFF OPEN, 27 passed, ir, clocks and levels open
+     - +15.1 ps, +4.3 ps
+     - 371.53 mW (block)
+     - 05:21
 
 The last line of each run::
 
@@ -81,6 +86,7 @@ The last line of each run::
    SIGNOFF FAIL lst_top (not signed off): 26 passed; failed: clocks, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS lst_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN lst_port_b0 (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN lst_top_b0 (not signed off): 27 passed; open: ir, clocks, levels; not applicable: antenna, rebuilt, faults, record
 
 The bank
 --------
@@ -146,6 +152,9 @@ A0, and its mutant survivors are A0's. The B0 port unit is A0's database, so
 its one routing spot reads as on A0; its run came after the rows were added,
 so it reads open where A0's failed.
 
-The B0 top's flag crossing, whose spare ``INVx1`` drove a spare ``MAJx2``
-at 352 ps in release 1.2, now takes spares nearer each other, and its slew
-rows are gone.
+The B0 top's electrical check passes: the flag crossing, whose spare
+``INVx1`` drove a spare ``MAJx2`` at 352 ps in release 1.2, finds its spares
+nearer on this layout, and its slew rows are gone. The B0 top reads the A0
+top's port register skew (51.7 ps, open), the drop rows (6.27% and 3.40%)
+and its levels check open on the B0 port unit's open run; setup +15.1 ps,
+hold +4.3 ps, power 371.53 mW, and A0's mutant survivors.
