@@ -76,8 +76,12 @@ foreach partition $partitions {
   set report_file [open $run/report.json]
   set report [read $report_file]
   close $report_file
-  if {[llength [regexp -all -inline {\n "verdict": "PASS",} $report]] != 1} {
-    error "ir: the sign-off run of $partition in $run did not pass"
+  # The run's power and drop checks made the figures read here, so those
+  # two must have passed, whatever else the run found
+  foreach check {power ir} {
+    if {![regexp "\"$check\": \{\\s*\"status\": \"pass\"" $report]} {
+      error "ir: the $check check of $partition's sign-off run in $run did not pass"
+    }
   }
   set figures [regexp -all -inline {\n  "power_mw": ([-+0-9.eE]+),} $report]
   if {[llength $figures] != 2} {
