@@ -176,11 +176,11 @@ own M8 grid:
    * - VDD
      - 5 + 20k um, k = 0 to 9
      - 790
-     - 0.89 mA, 3.89 mA
+     - 0.67 mA, 2.49 mA
    * - VSS
      - 15 + 20k um, k = 0 to 8
      - 711
-     - 0.99 mA, 4.54 mA
+     - 0.75 mA, 2.62 mA
 
 Each M8 strap must be at least 1.28 um wide, with a via stack down to M7 at
 every crossing with an M7 strap of its own net, filling the overlap of the
@@ -189,8 +189,8 @@ every crossing. It is written by ``make crossings-lst_top`` from the block's
 static drop analysis (``make ir-lst_top``), which takes the chip's grid as
 ideal at the crossings, prices every cell of the top at its power in the
 top's sign-off workload, and draws each partition's current at the nodes of
-its supply pins where the partition's own analysis puts it (the release 1.1
-run, ``runs/release-1.1.rst``, 706 mA a net).
+its supply pins where the partition's own analysis puts it (the release 2.0
+run, ``runs/release-2.0.rst``, 530.7 mA a net).
 The partitions are priced at their own sign-off power, which counts each
 register file at its Liberty clock energy and the specification's 4 mW on
 top, so the currents are on the high side.
