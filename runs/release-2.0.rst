@@ -158,3 +158,41 @@ nearer on this layout, and its slew rows are gone. The B0 top reads the A0
 top's port register skew (51.7 ps, open), the drop rows (6.27% and 3.40%)
 and its levels check open on the B0 port unit's open run; setup +15.1 ps,
 hold +4.3 ps, power 371.53 mW, and A0's mutant survivors.
+
+Project checks
+--------------
+
+``make checks`` passed 13 of 14 on A0 and ``make checks-b0`` 11 of 12 on B0.
+
+* Flat timing: A0 setup +7.0 ps at SS and hold +6.2 ps at FF in func, shift
+  setup +783.4 ps; ``clk`` insertion 553.2 ps and skew 92.2 ps over 43,078
+  flops and the 88 macro pins (macro midpoints 425.6 to 508.9 ps). B0 setup
+  +6.6 ps, hold +6.2 ps, insertion 552.5 ps, skew 92.2 ps.
+* Macro gates: on both steppings all 88 pins toggle at their enable's duty
+  within 0.0001 (runs/power.rst gives the duties).
+* View comparison: on A0 the top's own paths agree within 0.024 ps and every
+  partition pin within 1.29 ps. On B0 it fails at one pin, the flag's
+  crossing out of ``u_bank1`` (``spare_out[0]``), 3.25 ps pessimistic
+  (``b0_boundary_timing``, open as before).
+* SLVT 8.1%, 5.4% and 14.8%; spares 2.17%, 2.12% and 2.31% with the farthest
+  flop 7.8, 7.6 and 11.9 um and every macro gate within 3.6 um of its pin;
+  4, 4 and 24 scan chains shift; the layer comparison of the steppings
+  passes at every level; four-state runs on the RTL and the netlists pass;
+  12 cycles from request to M2S Req.
+* The top's drop analysis (``make ir-lst_top``) did not run in ``make
+  checks``: it stopped because the port unit's sign-off run had not passed.
+  It takes only that run's power figure and drop currents, so it now asks
+  that those two checks passed (2e0d9e5, seen failing on a copy of the run
+  whose power check was marked failed). Run in the same folder after the
+  release run, it reads 1.005% (VDD) and 0.976% (VSS) at the partitions' pin
+  nodes and 0.569% and 0.615% at the top's cells against 2%, with 530.7 mA a
+  net over 790 and 711 crossings. ``make checks-b0`` ran it for B0 with
+  2e0d9e5 already pulled (the clone was fast-forwarded before its B0 step):
+  the same figures.
+
+``make handoff`` in the same folder exited 0. The layout pictures in
+``runs/img/`` come from this build.
+
+Not done: no CI trial was timed; the mutants at the top's survivors 91 and
+97 were not analysed; the port unit's routing spot and the top's port
+register skew were not mended, since each needs a new layout.
