@@ -14,7 +14,8 @@ when the content of its inputs changes and 821bb06 changed only sign-off
 configurations. Two pending rows were added while the run went on, each
 before the runs that read it (10fd81d before the B0 port unit's run, a5d5f26
 before the B0 top's), and the clone was fast-forwarded to them; neither
-changes a build input. The run built every level from synthesis to GDS, then
+changes a build input, and before the B0 checks it was moved on to 2e0d9e5,
+which changes only the top's drop analysis (section Project checks). The run built every level from synthesis to GDS, then
 B0 by its ECO scripts, judged A0 and B0 of every level one at a time with the
 whole sign-off run, and ran ``make checks`` and ``make checks-b0``. Each
 level's figures were copied here as its run ended.
