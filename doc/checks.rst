@@ -437,6 +437,21 @@ scripts and the GDS script that make the larger ones from a copy under
 Results
 -------
 
+Release 2.0 (``runs/release-2.0.rst``, commit 821bb06, 23 December 2026):
+``make checks`` passed 13 of 14 and ``make checks-b0`` 11 of 12. Flat timing
+passed on both steppings: ``func`` setup +7.0 ps at SS and hold +6.2 ps at
+FF, ``clk`` insertion 553.2 ps and skew 92.2 ps over 43,078 flops and the 88
+macro pins (B0 +6.6 ps, 552.5 and 92.2 ps). Every macro clock pin toggled at
+its enable's duty within 0.0001 on both steppings. The view comparison passed
+on A0 with every class within 1.29 ps and failed on B0 at one pin, 3.25 ps
+pessimistic (open as ``b0_boundary_timing``). The top's drop analysis stopped
+on A0 because the port unit's run had not passed; with the rule of 2e0d9e5,
+which asks only that the partition's power and drop checks passed, it read
+1.005% and 0.976% at the partitions' pins and 0.569% and 0.615% at the top's
+cells, after the run on A0 and within it on B0. SLVT 8.1%, 5.4% and 14.8%,
+spares 2.17%, 2.12% and 2.31% with the farthest flop 7.8, 7.6 and 11.9 um,
+162,274 placed cells, and every other check passed.
+
 Release 1.2 (``runs/release-1.2.rst``, commit 33b0d56, 22 December 2026):
 ``make checks`` passed 12 of 13 and ``make checks-b0`` 9 of 11. Flat timing
 passed on both steppings: ``func`` setup +15.3 ps at SS and hold +9.6 ps at
