@@ -109,6 +109,167 @@ foreach inst $macros {
 }
 puts "macros: [llength $macros] checked"
 
+# Macro pins against the via grid
+# The router can reach an edge pin of a macro by a via from the layer above,
+# on a track that crosses the pin. Where that via's pad on the pin layer
+# comes within spacing of the macro's other shapes (the width table's
+# spacing alongside them, the end-of-line rule beyond a corner), the router
+# may still take it and then cannot mend the spot, unless the track is
+# blocked there. A pad that overlaps another shape is never taken.
+proc master_box {inst box} {
+  set place [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { }
+    MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    default { error "check_floorplan: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  return [list [expr {[$place xMin] + $x0}] [expr {[$place yMin] + $y0}] [expr {[$place xMin] + $x1}] [expr {[$place yMin] + $y1}]]
+}
+
+proc pin_via {layer above} {
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[$via getBottomLayer] eq $layer && [$via getTopLayer] eq $above && [$via isDefault]} {
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  error "check_floorplan: no default via from [$layer getName] to [$above getName]"
+}
+
+# 1 where the pad breaks a spacing rule against the shape, 0 where it is
+# clear, -1 where it overlaps
+proc pad_conflict {layer pad shape} {
+  lassign $pad ax0 ay0 ax1 ay1
+  lassign $shape bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  if {$dx == 0 && $dy == 0} {
+    return -1
+  }
+  set width [expr {min($bx1 - $bx0, $by1 - $by0)}]
+  if {$dx == 0 || $dy == 0} {
+    return [expr {max($dx, $dy) < [$layer getSpacing $width 0]}]
+  }
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set end_width [expr {$ay1 - $ay0}]
+      set along $dx
+      set across $dy
+    } else {
+      set end_width [expr {$ax1 - $ax0}]
+      set along $dy
+      set across $dx
+    }
+    if {$end_width < [$rule getEolWidth] && $along < [$rule getEolSpace] && $across < [$rule getEolWithin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc blocked {layer x y} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_count 0
+set crowded {}
+set guarded 0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [$box getTechLayer] [master_box $inst $box]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list "" [$box getTechLayer] [master_box $inst $box]]
+  }
+  foreach pin $shapes {
+    lassign $pin name layer pin_box
+    set mterm [$master findMTerm $name]
+    if {$name eq "" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set above [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set tracks [$block findTrackGrid $above]
+    if {$above eq "NULL" || $tracks eq "NULL"} {
+      fault "[$inst getName]/$name: no routing layer with tracks above [$layer getName]"
+      continue
+    }
+    lassign [pin_via $layer $above] vx0 vy0 vx1 vy1
+    lassign $pin_box px0 py0 px1 py1
+    incr pin_count
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set positions [$tracks getGridX]
+      set low $px0
+      set high $px1
+    } else {
+      set positions [$tracks getGridY]
+      set low $py0
+      set high $py1
+    }
+    foreach position $positions {
+      if {$position < $low || $position > $high} {
+        continue
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set x $position
+        set y [expr {($py0 + $py1) / 2}]
+      } else {
+        set x [expr {($px0 + $px1) / 2}]
+        set y $position
+      }
+      set pad [list [expr {$x + $vx0}] [expr {$y + $vy0}] [expr {$x + $vx1}] [expr {$y + $vy1}]]
+      set conflict 0
+      foreach other $shapes {
+        lassign $other other_name other_layer other_box
+        if {$other_layer ne $layer || $other_name eq $name} {
+          continue
+        }
+        set result [pad_conflict $layer $pad $other_box]
+        if {$result < 0} {
+          set conflict 0
+          break
+        }
+        set conflict [expr {$conflict || $result}]
+      }
+      if {$conflict && [blocked $above $x $y]} {
+        incr guarded
+      } elseif {$conflict} {
+        lappend crowded "[$inst getName]/$name"
+        break
+      }
+    }
+  }
+}
+puts "macro pins: $pin_count checked against the via grid, $guarded crowded but blocked, [llength $crowded] crowded"
+foreach pin [lrange $crowded 0 9] {
+  fault "$pin can be reached by a via that lands within spacing of its macro's other shapes"
+}
+if {[llength $crowded] > 10} {
+  fault "[expr {[llength $crowded] - 10}] more macro pins are crowded"
+}
+
 # Partitions at the top: upright, and no channel wider than the plan's
 if {[llength $blocks] > 0} {
   set limit [expr {round(($channel_width + 0.5) * [[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -15,6 +15,63 @@ proc macro_pitch {} {
   return [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 }
 
+# Macro pin edges
+# The router can reach a macro's edge pin by a via from the layer above, on a
+# track that crosses the pin. The via's pad on the pin layer is wider than
+# the pin and then ends within spacing of the macro's power shapes, 48 nm
+# inside the edge, and the router could not mend such a spot once it had
+# taken it. Each track of the layer above that crosses a macro's pin column
+# is blocked over the macro, so that its pins are reached along the pin
+# layer or by a via outside the edge.
+proc guard_macro_pin_edges {masters} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set guards 0
+  foreach inst [$block getInsts] {
+    if {[lsearch $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set columns {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMin] != [$box xMin] && [$pin xMax] != [$box xMax]} {
+        error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] is not on an east or west edge"
+      }
+      set layer ""
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+        }
+      }
+      set column [list $layer [$pin xMin] [$pin xMax]]
+      if {[lsearch $columns $column] < 0} {
+        lappend columns $column
+      }
+    }
+    foreach column $columns {
+      lassign $column layer left right
+      set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+      set tracks [$block findTrackGrid $above]
+      if {$tracks eq "NULL"} {
+        error "floorplan: no tracks on [$above getName]"
+      }
+      set half [expr {[$above getWidth] / 2}]
+      foreach track [$tracks getGridX] {
+        if {$track < $left || $track > $right} {
+          continue
+        }
+        odb::dbObstruction_create $block $above [expr {$track - $half}] [$box yMin] [expr {$track + $half}] [$box yMax]
+        incr guards
+      }
+    }
+  }
+  puts "floorplan: $guards tracks blocked over macro pin columns"
+}
+
 # Areas of the netlist as read, in um2: standard cells, macros, and the
 # growth of the flops that the scan swap will replace
 proc netlist_areas {} {

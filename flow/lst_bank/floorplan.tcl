@@ -61,6 +61,8 @@ foreach waiter $waiters {
   }
 }
 
+guard_macro_pin_edges [list $tag_master $waiter_master]
+
 # Ties
 share_macro_ties
 

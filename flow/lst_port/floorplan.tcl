@@ -53,6 +53,8 @@ foreach queue $queues {
   }
 }
 
+guard_macro_pin_edges [list $queue_master]
+
 # Ties
 share_macro_ties
 
