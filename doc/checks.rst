@@ -231,6 +231,27 @@ which ``scripts/path_sides.py`` prints side by side.
 On the release 1.1 layout, whose views were written without the partitions'
 wires, the comparison fails in every class by up to 167 ps (``runs/boundary-timing.rst``).
 
+Layout timing against sign-off
+------------------------------
+
+A routed top is judged by a timing that reads it as sign-off does. That
+means the final database, after the closure, on wires extracted by OpenROAD
+from the DEF with the kit's via resistances, one corner a session, and the
+constraints read after the wires, so that the port budgets' reference
+register is picked on the routed arrivals. The route stage's report is not
+such a reading. It comes before the closure, it reads the layout tool's own
+extraction, which gives the top 8.4% more wire capacitance, and its
+reference register was picked on the tree's database with no wires. On the
+release 2.0 top it read -17.5 ps of setup where sign-off read +14.9 ps.
+Read by this rule, the same final gives +15.4 ps of setup and +4.7 ps of
+hold, against sign-off's +14.9 and +4.2 ps (``runs/layout-signoff-gap.rst``).
+
+Output paths still read 28 to 51 ps worse than sign-off, because the layout
+tool times an output delay's reference register as a capture clock. That
+error is on the safe side. The flow does not follow this rule yet, so its
+route and closure figures for port and boundary paths are not closure
+criteria on their own.
+
 Spares
 ------
 
