@@ -1002,6 +1002,17 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,177
      - 79.9%
+   * - lst_top
+     - release 2.0 final re-timed as sign-off reads it (:doc:`layout-signoff-gap`), 23 Dec, report only; the same run's route report read -17.5 ps
+     - 06:52
+     - final
+     - +15
+     - 0
+     - +5
+     - -
+     - 0
+     - 8,177
+     - 79.9%
 
 The times of the 23 December trials are right to about ten minutes; their flat figures come from the
 project's flat timing script on each trial's finals.
