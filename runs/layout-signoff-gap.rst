@@ -291,8 +291,7 @@ The route report's worst path (ps)::
 Mend
 ----
 
-The flow change is kept outside the flow for now, since the top's flow
-scripts are changing in parallel. It does three things:
+The change below is not in the flow yet. It does three things:
 
 * The layout tool's extraction step reads the constraints again once the
   SPEF is back, so every routed report, the top's closure, the ECO stages
