@@ -22,6 +22,8 @@ SCRIPT_final := flow/stages/final.tcl
 SCRIPT_views := flow/stages/views.tcl
 SCRIPT_picture := flow/stages/picture.tcl
 SCRIPT_reserve := flow/stages/reserve.tcl
+SCRIPT_extract := flow/stages/extract.tcl
+SCRIPT_timing := flow/stages/timing.tcl
 FROM_floorplan :=
 FROM_swap := floorplan
 FROM_global := swap
@@ -93,15 +95,28 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
 floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.png
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/cts.png
 route-$(1): $(FLOW_BUILD)/$(1)/route.odb $(FLOW_BUILD)/$(1)/route.png $(if $(filter $(1),$(RESERVE_LEVELS)),$(FLOW_BUILD)/$(1)/reports/route.reserve.rpt)
-final-$(1): $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.png $(FLOW_BUILD)/$(1)/final.gds
+final-$(1): $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.png $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/reports/final.slow.summary
 place-$(1): $(FLOW_BUILD)/$(1)/place.odb $(FLOW_BUILD)/$(1)/place.png $(if $(filter $(1),$(RESERVE_LEVELS)),$(FLOW_BUILD)/$(1)/reports/place.reserve.rpt)
 
 $(foreach stage,place route,$(eval $(call reserve_report,$(1),$(stage))))
 
+# The final's timing on OpenROAD's extraction of its DEF, one corner a
+# session, as sign-off reads it
+$(FLOW_BUILD)/$(1)/final.rcx.spef: $(FLOW_BUILD)/$(1)/final.def $(SCRIPT_extract) $(FLOW_LIBRARY)
+	@echo "$(1): extraction of the final"
+	@$(call stage_env,$(1)) openroad -exit -no_init -no_splash $(SCRIPT_extract) > $(FLOW_BUILD)/$(1)/logs/extract.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/logs/extract.log; exit 1; }
+
+$(FLOW_BUILD)/$(1)/reports/final.slow.summary $(FLOW_BUILD)/$(1)/reports/final.fast.summary &: $(FLOW_BUILD)/$(1)/final.rcx.spef $(FLOW_BUILD)/$(1)/final.odb $(SCRIPT_timing) $(SDC_$(1))
+	$$(call run_layout,$(1),timing,slow)
+	$$(call run_layout,$(1),timing,fast)
+
+timing-$(1): $(FLOW_BUILD)/$(1)/reports/final.slow.summary
+
 check-$(1): $(FLOW_BUILD)/$(1)/place.def
 	@$(call stage_env,$(1)) DEF=$(FLOW_BUILD)/$(1)/place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) timing-$(1) check-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 

@@ -90,6 +90,7 @@ proc read_constraints {{sdc ""}} {
       return $found
     }]
   }
+  set ::constraints_file $sdc
   set status [catch {
     read_sdc $sdc
     if {[info exists ::env(RESERVE_SDC)] && $::env(RESERVE_SDC) ne ""} {
@@ -142,12 +143,9 @@ proc read_stage {stage} {
   read_constraints
 }
 
-# Extract the routed wires into SPEF and time with them, as sign-off does:
-# with the kit's via resistances, which the extraction rules leave out. The
-# timer sees an extraction only once it has been written and read back, so
-# that a report or model taken straight after extract_parasitics would time
-# the design without its wires.
-proc extract_wires {spef} {
+# The kit's via resistances, which the extraction rules leave out and
+# sign-off uses
+proc set_via_resistances {} {
   set rc_file [open $::platform_dir/setRC.tcl]
   set vias 0
   foreach line [split [read $rc_file] \n] {
@@ -158,9 +156,26 @@ proc extract_wires {spef} {
   }
   close $rc_file
   if {$vias == 0} {
-    error "extract_wires: no via resistance in $::platform_dir/setRC.tcl"
+    error "set_via_resistances: no via resistance in $::platform_dir/setRC.tcl"
   }
+}
+
+# Extract the routed wires into SPEF and time with them, as sign-off does.
+# The timer sees an extraction only once it has been written and read back,
+# so that a report or model taken straight after extract_parasitics would
+# time the design without its wires.
+#
+# The constraints are then read again. Their port budgets count from the
+# register nearest the mean clock arrival, which at_mean_arrival picks when
+# the constraints are read. A stage reads them on its saved database before
+# any wire is estimated, and on the release 2.0 top that pick came 11.4 ps
+# before the mean on the extracted wires at SS.
+proc extract_wires {spef} {
+  set_via_resistances
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+  if {[info exists ::constraints_file]} {
+    read_constraints $::constraints_file
+  }
 }

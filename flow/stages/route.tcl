@@ -16,6 +16,10 @@ if {[file exists flow/$level/clock_trim.tcl]} {
   source flow/$level/clock_trim.tcl
 }
 
+# The port budgets' reference register was picked on the tree's database
+# with no wires, so it is picked again on the global routes before repair
+read_constraints
+
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 repair_timing -setup
