@@ -19,6 +19,10 @@ set port_lift 5.4
 set config_pattern {^u_config\.}
 set config_density 0.5
 
+# The stops' mesh input stages are fenced along the north edge at this density
+set input_fence_pattern {^u_request\.g_stop\\?\[\d\\?\]\.u_stop\.u_input\.}
+set input_fence_density 0.5
+
 # The port unit's north side faces the top's own logic, not a channel
 set channel_sides {
   lst_bank {top bottom right}
@@ -62,7 +66,11 @@ set grid_macro_rows {lst_bank {0 114 {2.7}} lst_port {70 105 {1.35 2.7 4.05}}}
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock's trunk nets, which reach no register, keep to M6 and M7. Given
+# M4 to M7, the router put four fifths of the trunk on M4 and M5, and the
+# top's registers were clocked 30 to 80 ps later on the global routes than
+# the tree builder had planned.
+set clock_layers M6-M7
 
 # Scan
 # Chains 0 to 19 belong to the partitions and only pass through the top.

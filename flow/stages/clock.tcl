@@ -6,6 +6,10 @@ source flow/common/clock.tcl
 set stage_corners {slow typical fast}
 read_stage place
 
+# The tree builder prices its trunk on the layers that the router will give
+# it
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 source flow/$level/clock.tcl
 
 # Port budgets count from the tree's mean arrival from here on
