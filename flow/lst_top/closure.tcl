@@ -106,11 +106,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "closure: [llength $resized] hold cells made faster and [llength $removed] taken out on input paths under $setup_target ps"
 
+# Setup repair of what still fails, on the extracted wires
+set setup_before [sta::worst_slack -max]
+repair_timing -setup
+set setup_repaired [expr {[sta::worst_slack -max] != $setup_before}]
+puts [format "closure: setup %.1f ps before repair, %.1f ps after" $setup_before [sta::worst_slack -max]]
+
 buffer_after_drivers $nets $slew_buffer
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-if {[llength $nets] > 0 || [llength $resized] > 0 || [llength $removed] > 0} {
+if {[llength $nets] > 0 || [llength $resized] > 0 || [llength $removed] > 0 || $setup_repaired} {
   detailed_route -output_drc $build_dir/reports/closure.drc.rpt
 }
 

@@ -75,6 +75,37 @@ foreach inst $config_cells {
 }
 puts [format "floorplan: %d configuration cells fenced in %.2f x %.2f um" [llength $config_cells] $fence_side $fence_side]
 
+# Mesh input fence
+# The stops' input registers take the mesh request buses from the north edge,
+# and each stop's valid enables all of its head registers. Unfenced, the
+# placer drew a third of some stops' head registers 230 um east, beside the
+# banks, and the valid's fanout there missed setup by up to 65 ps. The input
+# stages are fenced in a band along the north edge of the west column.
+set input_cells {}
+set input_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp $input_fence_pattern [$inst getName]]} {
+    lappend input_cells $inst
+    set master [$inst getMaster]
+    if {[string match DFF* [$master getName]]} {
+      set master $scan_flop
+    }
+    set input_area [expr {$input_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {[llength $input_cells] == 0} {
+  error "floorplan: no cell matches $input_fence_pattern"
+}
+set band_height [snap_up [expr {$input_area / $input_fence_density / ($port_right - $core_left)}] 0.54]
+set region [odb::dbRegion_create $block mesh_inputs]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($core_top - $band_height) * $dbu)}] \
+  [expr {round($port_right * $dbu)}] [expr {round($core_top * $dbu)}]
+foreach inst $input_cells {
+  $region addInst $inst
+}
+puts [format "floorplan: %d mesh input cells (%.1f um2) fenced in %.2f x %.2f um" [llength $input_cells] $input_area [expr {$port_right - $core_left}] $band_height]
+
 # Rows and taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
