@@ -291,7 +291,7 @@ The route report's worst path (ps)::
 Mend
 ----
 
-The change below is not in the flow yet. It does three things:
+The flow took the change below in commit c71859e. It does three things:
 
 * The layout tool's extraction step reads the constraints again once the
   SPEF is back, so every routed report, the top's closure, the ECO stages
@@ -353,10 +353,13 @@ to its end pin. The layout tool's extraction was repeated on the final with
 Not checked
 -----------
 
-No layout was built with the change. Reading the constraints again before
-the route stage's repair and in the closure moves what they aim at, about
-11 ps less setup on the mesh inputs at SS and 5.6 ps more hold at FF, so the
-next build of the top will differ from release 2.0. The closure still
+This trace built no layout with the change. Reading the constraints again
+before the route stage's repair and in the closure moves what they aim at,
+about 11 ps less setup on the mesh inputs at SS and 5.6 ps more hold at FF.
+The first top built with it and release 2.0's clock script read -12.5 ps of
+setup in the new final report, on the mesh valid inputs of stop 1
+(:doc:`top-clock-estimate`), where sign-off had read +32.1 ps on release
+2.0's layout. The closure still
 decides on the layout tool's own extraction. The ``shift`` mode, the typical
 corner, the ring clock's ports and the partitions' own flows were not traced.
 Why the layout tool's extractor reads more ground capacitance was not
