@@ -86,6 +86,17 @@ sections Targets and Spares). Utilization is held to its target by the
 floorplan check of the layout flow (``make check-LEVEL``), on the placed
 design, and is not repeated here.
 
+That check also holds every macro's pins to the via grid. For each signal
+pin it takes every track of the layer above that crosses the pin, puts the
+default via's pad there, and tests the pad against the macro's other shapes
+on the pin layer: the width table's spacing alongside them, and the
+end-of-line rule past a corner. A pad that overlaps another shape is never
+taken. A pad within spacing on a track that the floorplan has not blocked is
+a fault, since the router may take that via and cannot mend the spot
+afterwards (``runs/macro-pin-access.rst``). On a placed DEF whose blockages
+are taken out by ``tests/cases/macro_pin_guards_removed.sed`` it fails on 840
+of the port unit's 1,680 macro pins and on 832 of the bank's 1,942.
+
 Scan shift
 ----------
 
