@@ -45,6 +45,7 @@ module lst_cxl_model
   longint ctl_ready_cycle[PORTS] = '{default: -1};
   longint cycle = 0;
   longint reset_cycle = 0;
+  int reset_edges = 0;
 
   initial begin
     cxl_req_credit = '0;
@@ -151,7 +152,18 @@ module lst_cxl_model
       next_cxl_ctl_ready = '0;
       next_ndr_injected = '0;
       next_drs_injected = '0;
+
+      // With reset_credit_returns the controller's own reset lags by two cycles, in which it
+      // returns a Req and an RwD credit on every port whose cxl_lst_ready is still high.
+      reset_edges++;
+      if (reset_credit_returns && reset_edges <= 2) begin
+        for (int port = 0; port < PORTS; port++) begin
+          next_cxl_req_credit[port] = cxl_lst_ready[port] === 1'b1;
+          next_cxl_rwd_credit[port] = cxl_lst_ready[port] === 1'b1;
+        end
+      end
     end else begin
+      reset_edges = 0;
       for (int port = 0; port < PORTS; port++) begin
         automatic bit send_drs = 1'b0;
         automatic bit send_ndr = 1'b0;

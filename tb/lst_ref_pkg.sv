@@ -204,6 +204,7 @@ package lst_ref_pkg;
   int unsigned credit_return_delay = 2;
   int unsigned ctl_ready_delay[PORTS] = '{default: 4};
   bit stall_port[PORTS] = '{default: 1'b0};
+  bit reset_credit_returns = 1'b0;
   bit hold_line[bit [39:0]];
   bit pair_mode = 1'b0;
   injection_t injections[PORTS][$];

@@ -2382,7 +2382,84 @@ module lst_tb;
     end
   endtask
 
-  // Core reset alone, twice, in mid-traffic
+  // Credits across a core reset. Every port's Req and RwD counters hold their whole grant at the
+  // reset, while loads keep joining held reads and send no header, and the controllers return one
+  // more credit of each in the reset's first two cycles. After the reset they grant one credit a
+  // channel, so a counter or input register that kept anything overdraws at once.
+  task automatic reset_credits();
+    bit [39:0] reads[PORTS];
+    bit [39:0] writes[PORTS];
+    bit [39:0] fresh[$];
+    int waited;
+    bit full;
+
+    configure(32'h20, 16, 128);
+    response_delay_min = 20;
+    response_delay_max = 150;
+    for (int port = 0; port < PORTS; port++) begin
+      reads[port] = pick_line(port, random_range(63), port);
+      writes[port] = pick_line(port, random_range(63), port);
+      hold_line[reads[port]] = 1'b1;
+      hold_line[writes[port]] = 1'b1;
+      push(port, reads[port], OP_LOAD, 0);
+      push(port, writes[port], OP_STORE, 1);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_transactions(reads[port], 1, 1000);
+      wait_transactions(writes[port], 1, 1000);
+    end
+
+    request_gap_percent = 80;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int index = 0; index < 60; index++) begin
+        push(stop, reads[random_range(PORTS - 1)], OP_LOAD, random_range(CORES - 1));
+      end
+    end
+    waited = 0;
+    full = 1'b0;
+    while (!full && waited < 300) begin
+      @(posedge clk);
+      waited++;
+      full = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        full &= u_cxl.req_held[port] == m2s_credit_grant && u_cxl.rwd_held[port] == m2s_credit_grant;
+      end
+    end
+    check(full, "the M2S credits did not all come back before the credit reset");
+    check(!stimulus_empty(), "no mesh traffic left at the credit reset");
+
+    m2s_credit_grant = 1;
+    reset_credit_returns = 1'b1;
+    core_reset(45 + random_range(30));
+    reset_credit_returns = 1'b0;
+    request_gap_percent = 0;
+
+    for (int stop = 0; stop < STOPS; stop++) begin
+      stimulus[stop].delete();
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index < 6; index++) begin
+          fresh.push_back(pick_line(random_range(3), random_range(63), port));
+          push(stop, fresh[$], index % 2 ? OP_STORE : OP_LOAD, random_range(CORES - 1));
+        end
+      end
+    end
+    wait_ready();
+    expect_defaults();
+    configure(32'h20, 16, 128);
+    cycles(20);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      check(ready_seen[stop] && first_ready_taken[stop],
+            $sformatf("stop %0d: no request taken in the first cycle of ready after the credit reset", stop));
+    end
+    drain(20000);
+    foreach (fresh[index]) begin
+      check(model.transaction_count(fresh[index]) == 1,
+            $sformatf("line %h after the credit reset has %0d M2S transactions", fresh[index],
+                      model.transaction_count(fresh[index])));
+    end
+  endtask
+
+  // Core reset alone, twice in mid-traffic, then the credit reset
   task automatic run_core_reset();
     // Few credits, returned late, so that a counter that kept its credits over the reset overdraws.
     // The controllers leave reset at different times, one long after the tracker's table clear.
@@ -2484,6 +2561,8 @@ module lst_tb;
         end
       end
     end
+
+    reset_credits();
   endtask
 
   // Ring reset alone in mid-traffic, with an access in flight and one in the first cycle after
