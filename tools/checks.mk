@@ -152,6 +152,32 @@ macro-gates-case:
 		|| { echo "FAIL the check failed on other pins too"; exit 1; }
 	@echo "pass the check rejects the record RAM clocks held open"
 
+# The check on the RTL with the scan enable of port 3's S2M queue read gate held at 1, a
+# survivor of the port unit's mutant check, which must fail on that one read clock
+MACRO_GATES_SCAN_CASE := $(CHECKS_BUILD)/macro_gates_scan_case
+MACRO_GATES_SCAN_FILES := lst_queue_ram lst_port_s2m lst_port
+MACRO_GATES_SCAN_PIN := u_port.g_port[3].u_s2m.u_queue.u_macro.rclk
+.PHONY: macro-gates-scan-case
+macro-gates-scan-case:
+	@rm -rf $(MACRO_GATES_SCAN_CASE) && mkdir -p $(MACRO_GATES_SCAN_CASE)/rtl
+	@sed -f tests/cases/lst_s2m_read_gate_scan_stuck.sed rtl/lst_queue_ram.v > $(MACRO_GATES_SCAN_CASE)/rtl/lst_queue_ram.v
+	@sed -f tests/cases/lst_s2m_read_gate_scan_stuck_s2m.sed rtl/lst_port_s2m.v > $(MACRO_GATES_SCAN_CASE)/rtl/lst_port_s2m.v
+	@sed -f tests/cases/lst_s2m_read_gate_scan_stuck_port.sed rtl/lst_port.v > $(MACRO_GATES_SCAN_CASE)/rtl/lst_port.v
+	@for file in $(MACRO_GATES_SCAN_FILES); do \
+		if cmp -s rtl/$$file.v $(MACRO_GATES_SCAN_CASE)/rtl/$$file.v; then echo "FAIL the case changed nothing in $$file.v"; exit 1; fi; \
+	done
+	@if $(MAKE) --no-print-directory macro-gates MACRO_GATES_DESIGN=rtl \
+		MACRO_GATES_SWAP="$(patsubst %,$(MACRO_GATES_SCAN_CASE)/rtl/%.v,$(MACRO_GATES_SCAN_FILES))" \
+		MACRO_GATES_BUILD=$(MACRO_GATES_SCAN_CASE)/run > $(MACRO_GATES_SCAN_CASE)/check.log 2>&1; then \
+		echo "FAIL the check passed a read gate whose scan enable is held at 1"; exit 1; fi
+	@grep ' FAIL ' $(MACRO_GATES_SCAN_CASE)/run/table.txt || { echo "FAIL the check failed, but on no pin"; tail -5 $(MACRO_GATES_SCAN_CASE)/check.log; exit 1; }
+	@test "$$(grep -c ' FAIL ' $(MACRO_GATES_SCAN_CASE)/run/table.txt)" -eq 1 \
+		|| { echo "FAIL the check failed on other pins too"; exit 1; }
+	@grep -qF '$(MACRO_GATES_SCAN_PIN) ' $(MACRO_GATES_SCAN_CASE)/run/table.txt \
+		&& grep -F '$(MACRO_GATES_SCAN_PIN) ' $(MACRO_GATES_SCAN_CASE)/run/table.txt | grep -q 'FAIL above duty$$' \
+		|| { echo "FAIL the check did not fail on port 3's S2M queue read clock"; exit 1; }
+	@echo "pass the check rejects port 3's S2M queue read clock with its scan enable held at 1"
+
 # The bench's core reset run on the RTL with a tag macro's write gate that
 # misses the table clear, which the wrappers' assertion must stop
 GATE_ASSERTION_CASE := $(CHECKS_BUILD)/gate_assertion_case
@@ -167,3 +193,25 @@ gate-assertion-case:
 	@grep -m 1 "write clock gate shut while the macro's write enable is high" $(GATE_ASSERTION_CASE)/run.log \
 		|| { echo "FAIL the run failed, but not on the gate assertion"; exit 1; }
 	@echo "pass the gate assertion stops a write gate that misses the table clear"
+
+# The core reset run from zeros on the RTL with port 2's Req credit input register out of reset,
+# so that it keeps a credit of the reset's second cycle, which the credit reset at the end of the
+# run must find. The run starts from zeros because in four states the register's unknown start
+# fails it at power-up already.
+RESET_CREDIT_CASE := $(CHECKS_BUILD)/reset_credit_case
+RESET_CREDIT_SWAP := lst_port_m2s lst_port
+.PHONY: reset-credit-case
+reset-credit-case:
+	@rm -rf $(RESET_CREDIT_CASE) && mkdir -p $(RESET_CREDIT_CASE)/rtl
+	@sed -f tests/cases/lst_port_req_credit_held.sed rtl/lst_port_m2s.v > $(RESET_CREDIT_CASE)/rtl/lst_port_m2s.v
+	@sed -f tests/cases/lst_port_req_credit_held_port.sed rtl/lst_port.v > $(RESET_CREDIT_CASE)/rtl/lst_port.v
+	@for file in $(RESET_CREDIT_SWAP); do \
+		if cmp -s rtl/$$file.v $(RESET_CREDIT_CASE)/rtl/$$file.v; then echo "FAIL the case changed nothing in $$file.v"; exit 1; fi; \
+	done
+	@if $(SIM) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) --x-initial 0 --top $(BENCH_TOP) \
+		$(filter-out $(patsubst %,rtl/%.v,$(RESET_CREDIT_SWAP)),$(RTL)) $(patsubst %,$(RESET_CREDIT_CASE)/rtl/%.v,$(RESET_CREDIT_SWAP)) \
+		$(wildcard models/*.v) -f tb/files.f +test=core_reset +seed=10 > $(RESET_CREDIT_CASE)/run.log 2>&1; then \
+		echo "FAIL the run passed with a credit register held through reset"; exit 1; fi
+	@grep -m 1 "port 2 sent a Req without a credit" $(RESET_CREDIT_CASE)/run.log \
+		|| { echo "FAIL the run failed, but not on port 2's credits"; exit 1; }
+	@echo "pass the credit reset finds a credit register held through reset"
