@@ -2384,8 +2384,9 @@ module lst_tb;
 
   // Credits across a core reset. Every port's Req and RwD counters hold their whole grant at the
   // reset, while loads keep joining held reads and send no header, and the controllers return one
-  // more credit of each in the reset's first two cycles. After the reset they grant one credit a
-  // channel, so a counter or input register that kept anything overdraws at once.
+  // more credit of each in the reset's second and third cycles, the last with cxl_lst_ready high.
+  // After the reset they grant one credit a channel, so a counter or input register that kept
+  // anything overdraws at once.
   task automatic reset_credits();
     bit [39:0] reads[PORTS];
     bit [39:0] writes[PORTS];
