@@ -194,10 +194,9 @@ gate-assertion-case:
 		|| { echo "FAIL the run failed, but not on the gate assertion"; exit 1; }
 	@echo "pass the gate assertion stops a write gate that misses the table clear"
 
-# The core reset run from zeros on the RTL with port 2's Req credit input register out of reset,
-# so that it keeps a credit of the reset's second cycle, which the credit reset at the end of the
-# run must find. The run starts from zeros because in four states the register's unknown start
-# fails it at power-up already.
+# The bench's core reset run on the RTL with port 2's Req credit input register out of reset, so
+# that it keeps a credit of the reset's second cycle, which the credit reset at the end of the run
+# must find
 RESET_CREDIT_CASE := $(CHECKS_BUILD)/reset_credit_case
 RESET_CREDIT_SWAP := lst_port_m2s lst_port
 .PHONY: reset-credit-case
@@ -208,7 +207,7 @@ reset-credit-case:
 	@for file in $(RESET_CREDIT_SWAP); do \
 		if cmp -s rtl/$$file.v $(RESET_CREDIT_CASE)/rtl/$$file.v; then echo "FAIL the case changed nothing in $$file.v"; exit 1; fi; \
 	done
-	@if $(SIM) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) --x-initial 0 --top $(BENCH_TOP) \
+	@if $(SIM) sim --threads $(CHECK_THREADS) --seed $(SIM_SEED) --top $(BENCH_TOP) \
 		$(filter-out $(patsubst %,rtl/%.v,$(RESET_CREDIT_SWAP)),$(RTL)) $(patsubst %,$(RESET_CREDIT_CASE)/rtl/%.v,$(RESET_CREDIT_SWAP)) \
 		$(wildcard models/*.v) -f tb/files.f +test=core_reset +seed=10 > $(RESET_CREDIT_CASE)/run.log 2>&1; then \
 		echo "FAIL the run passed with a credit register held through reset"; exit 1; fi
