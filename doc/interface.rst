@@ -290,12 +290,11 @@ receiver grants its initial credits by pulses, one a cycle.
 
 * The tracker raises ``cxl_lst_ready[p]`` once its port unit is out of reset
   and every bank has cleared its table. The controller must not send M2S
-  credits while it is low, and after a core-domain reset that holds from
-  the edge at which it falls until it rises again. What the tracker does
-  with a credit pulse in that time is not defined. A pulse in the first two
-  cycles after ``rst_n`` falls, while ``cxl_lst_ready[p]`` is still high, is
-  lost in the reset. A controller may grant at most 127 Req and 127 RwD
-  credits a port.
+  credits while it is low, which after a core-domain reset lasts from the
+  edge at which it falls until it rises again. What the tracker does with a
+  credit pulse in that time is not defined. A pulse after ``rst_n`` falls
+  but before ``cxl_lst_ready[p]`` falls is lost in the reset. A controller
+  may grant at most 127 Req and 127 RwD credits a port.
 * ``cxl_ctl_ready[p]``, once high, stays high until the next core-domain
   reset.
 * The tracker sends its 64 NDR and 64 DRS credits on port ``p`` only once

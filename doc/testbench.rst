@@ -91,7 +91,10 @@ carry random bits while their valid is low. A run can hold the responses of
 chosen lines, stop the credits of a port, force pairs (an NDR only together
 with a DRS while both kinds are outstanding), and send headers whose tags name
 nothing in flight. The controllers take their transaction reset with
-``rst_n``.
+``rst_n``. For the last reset of ``core_reset`` they return one more credit
+of each channel on every port in the reset's second and third cycles, the
+last two in which ``cxl_lst_ready`` is still high, as a controller whose own
+reset lags by two cycles would.
 
 The ring model sends software's packets from a queue and, in the ring run, the
 traffic of other nodes in 40% of the free cycles. A packet that comes back with
@@ -338,14 +341,25 @@ at 60,000 ``clk`` cycles, and each wait for traffic to drain has its own limit.
        returned 40 cycles late, so that a counter that kept credits over the
        reset overdraws; before each reset port 1 loses its credits for 300
        cycles, so that retries and holds are in flight, and stop 0 is left
-       sending only resends, one of which waits on its port through the reset
+       sending only resends, one of which waits on its port through the
+       reset. Then the credit reset: a held read and a held write on each
+       port, loads from every stop joining the held reads, which send no
+       header, until every Req and RwD credit is back with the tracker, a
+       reset with those loads still arriving and one more credit of each
+       channel in its second and third cycles, and one credit a channel granted
+       after it, with 24 new lines a port waiting for the first cycle of
+       ready
      - outputs low through reset and clear; registers back at their reset
        values; at least 50 retries before the reset; a request presented
        before ``CONTROL.enable`` is taken in the first cycle of
        ``mesh_req_ready``, and on stop 0 it is the resend from before the
        reset; the first request of every stop after the reset is taken, not
        retried, and tickets start again from 0; the held lines go out again
-       into a cleared table; no S2M credit before ``cxl_ctl_ready``
+       into a cleared table; no S2M credit before ``cxl_ctl_ready``. After
+       the credit reset no header leaves without a credit, so no counter or
+       credit input register kept one over the reset, and every new line
+       goes out once on the credit granted in the first cycle of
+       ``cxl_lst_ready`` and the returns that follow
      - DR-8, DR-9, DR-13
    * - ``ring_reset``
      - three times, in mid-traffic with port 2 out of credit: ``ring_rst_n``
@@ -620,6 +634,14 @@ place of its original.
        1214, which is not outstanding", after the reset); in the four-state
        simulator the flags start unknown, and the first drain of the run
        fails at cycle 24,612
+   * - ``lst_port_req_credit_held.sed`` on ``rtl/lst_port_m2s.v`` and
+       ``lst_port_req_credit_held_port.sed`` on ``rtl/lst_port.v``
+     - port 2's Req credit input register has no reset and holds through a
+       core reset the pin's value of the reset's second cycle, which the
+       counter adds in the first cycle after it
+     - the credit reset at the end of core_reset ("controller: port 2 sent
+       a Req without a credit" at cycle 11,247); the bench of release 2.0
+       passes this copy
 
 The hold and RwD rows were run in Verilator only, the response credit row and
 the three bank rows in both simulators, and the compare-bit row on the A0 and
@@ -630,6 +652,9 @@ change on all four ports is caught earlier, in the first drain of
 badtag_quota. With the kept-slot
 copy the core with a resend delay of 400 is still not taken after the 1,530
 cycles that the looser starvation bound allows.
+
+``make reset-credit-case`` runs core_reset on the credit register copy in the
+four-state simulator and passes only when the run fails on port 2's credits.
 
 The lone-port floor failed on an earlier state of the top RTL (200 and 397
 lines per kcycle against 500) that is not kept. The other new checks (the
@@ -893,10 +918,10 @@ the B0 bank now catches it in fullset. That check then counts 29 of 30 over
 all modules and 18 of 20 in control logic, as on A0, and its survivors are
 the three bank mutants below.
 
-Release 2.0's sign-off runs leave eight survivors. Six are explained below
-as changing nothing at the pins within the rules of the interface, or only
-timing or power that the bench cannot see; two at the top are not analysed
-yet and have no killing test:
+Release 2.0's sign-off runs leave eight survivors, and the runs of this
+bench with the credit reset leave the same eight (run record Mutant check
+2.1). Each is explained below as changing nothing at the pins within the
+rules of the interface, or only timing or power that the bench cannot see:
 
 .. list-table::
    :header-rows: 1
@@ -933,22 +958,43 @@ yet and have no killing test:
    * - port unit: the scan enable of port 3's S2M queue read gate stuck at 1
      - the gate stays open, so the macro's read clock runs in every cycle,
        and the macro, which honours its read enable, reads as before. Only
-       power changes. The project's gate check fails on a gate held open
-       (its case holds a record RAM's gate open); this mutant itself was not
-       run through it
+       power changes. The project's macro clock gate check fails on it
+       (``make macro-gates-scan-case``): in the workload run that read
+       clock rises 67,849 times against 30,560 enabled cycles, and the
+       other 87 pins pass
    * - top: the clock of one pool entry's next-pointer gate inverted (stop 3,
        entry 3)
      - the gated registers capture at the falling edge. In a simulation
        without delays their inputs change only at rising edges and have
        settled by the falling edge, so they capture the same values, and only
        timing would tell
-   * - top: port 2's Req credit input register in the port unit keeps its
-       value through reset
-     - not analysed; the same mutant survived in releases 1.0 to 1.2
+   * - top: port 2's Req credit input register in the port unit takes the
+       pin's value in reset too
+     - the register then holds a pulse of the port unit's last reset cycle,
+       so the counter takes a credit that arrives in the fourth cycle after
+       ``rst_n`` rises, where the A0 RTL counts from the fifth. Both cycles
+       lie where ``cxl_lst_ready`` is low and the controller must send no
+       credit (:doc:`interface`, section Credits and the ready signals). The
+       credit reset of core_reset passes with it. With a controller that
+       breaks the rule by a pulse in that fourth cycle, core_reset fails on
+       port 2 with the mutant and passes without it.
    * - top: port 3's RwD preference in the port unit never cleared
-     - not analysed; it changes which of Req and RwD takes the queue read in
-       a cycle that both want it, like the port unit's RwD-first survivor
-       above, and survived in releases 1.0 to 1.2
+     - after its first Req, port 3 sends the RwD header in every cycle in
+       which both channels have one ready, where the A0 RTL takes turns. The
+       pins show it in hotset, badtag_quota, port_stall and core_reset
+       (first in hotset at cycle 914, a MemWr a cycle ahead of a MemRd), but
+       the interface sets no order or share between the two channels of a
+       port, and a header that meets the other channel is not held to the
+       four cycles (:doc:`interface`, section M2S header)
+
+The credit reset at the end of core_reset was added while we analysed the
+credit register survivor. It does not catch that mutant, which no controller
+within the interface can tell, but it catches the same register with its
+reset line taken out (section Bad inputs), which release 2.0's bench passes.
+It adds about 2,360 cycles to core_reset (10,046 to 12,397 in Verilator,
+9,749 to 12,124 in the four-state simulator) and about 0.1 s in Verilator
+(0.73 s to 0.84 s of CPU time, mean of five runs), and leaves sign-off's
+figures and mutant counts at all three levels as they were.
 
 Bank 2's response arbiter counting its bank credits down on the wrong
 condition can send the bank more responses than it has slots. The workload
@@ -1002,3 +1048,9 @@ and more while others lose about 0.5% where stops share a bank lane (run
 record Workload figure over seeds and window lengths).
 
 Data outputs while their valid is low, and ``scan_out``, are not checked.
+
+The share between the Req and RwD channels of a port is not checked, because
+the interface states none. A port that held its Req headers back for as long
+as RwD headers kept coming would pass. What the tracker does with an M2S
+credit while ``cxl_lst_ready`` is low is not tested, because the interface
+leaves it undefined.

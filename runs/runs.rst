@@ -1013,6 +1013,17 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 8,177
      - 79.9%
+   * - all
+     - :doc:`mutant check 2.1 <mutants-2.1>`, sign-off's bench and mutant checks of each level with the credit reset in core_reset; mutants as in release 2.0
+     - 07:58
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The times of the 23 December trials are right to about ten minutes; their flat figures come from the
 project's flat timing script on each trial's finals.
