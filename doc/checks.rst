@@ -454,6 +454,12 @@ scripts and the GDS script that make the larger ones from a copy under
      - the eight record clocks toggle in every cycle against a mean duty of
        0.488, and on release 1.2 all 88 pins toggle in 67,849 of 67,850
        cycles
+   * - macro clock gates, a scan enable
+     - ``make macro-gates-scan-case``, which holds the scan enable of port
+       3's S2M queue read gate at 1
+       (``tests/cases/lst_s2m_read_gate_scan_stuck*.sed``) and runs the RTL
+     - that read clock alone fails, with 67,849 edges against 30,560
+       enabled cycles
    * - macro gate assertion
      - ``make gate-assertion-case``, which opens a tag macro's write gate only
        in cycles with a lookup (``tests/cases/lst_tag_ram_gate_misses_clear.sed``)
