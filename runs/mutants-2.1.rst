@@ -215,4 +215,12 @@ b0-bench`` (all twelve runs pass in the four-state simulator) and by
 sign-off's bench check alone (``signoff run -j 4 signoff/lst_top_b0.toml
 --only bench``, 08:08 to 08:12, 16 of 16 items, figures as on A0). The B0
 mutant checks were not run, nor were coverage, gate-level runs or CI as a
-whole.
+whole, and the two new make rules are not among CI's steps, like the other
+cases of the own checks.
+
+The scratch runs were Verilator builds of the mutant netlist of release 2.0's
+check of the top, with the bench copies named above. A first such build also
+took the unmutated ``rtl/lst_top.v``, so it ran no mutant at all, and its
+results were thrown away; the figures here come from builds that take the
+check's own renamed copy of that file instead, and every one of them was
+confirmed by sign-off's own mutant check or by the A0 runs.
