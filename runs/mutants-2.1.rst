@@ -221,6 +221,7 @@ cases of the own checks.
 The scratch runs were Verilator builds of the mutant netlist of release 2.0's
 check of the top, with the bench copies named above. A first such build also
 took the unmutated ``rtl/lst_top.v``, so it ran no mutant at all, and its
-results were thrown away; the figures here come from builds that take the
-check's own renamed copy of that file instead, and every one of them was
-confirmed by sign-off's own mutant check or by the A0 runs.
+results were thrown away. The figures here come from builds that take the
+check's own renamed copy of that file instead. Such a build fails hotset on
+mutant 0 exactly as the check's own build does ("traffic did not drain in
+40000 cycles, 980 requests outstanding" at cycle 43,282).
