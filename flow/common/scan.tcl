@@ -249,7 +249,11 @@ proc next_scan_flop {net} {
   return [lindex $found 0]
 }
 
-# The pin on a flop's output net that leads on to a scan output, or the port itself
+# The pin on a flop's output net that leads on to a scan output, or the port
+# itself. The pin moves to the chain's new last flop, so a buffer on the way
+# counts only where all that it drives leads to the port: repair can share a
+# buffer between the port and the flop's own loads, which would then follow
+# the new flop too.
 proc chain_tail {net out_port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $out_port} {
@@ -260,11 +264,32 @@ proc chain_tail {net out_port} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [is_link_buffer $inst] && [output_net $inst] ne "NULL"} {
       if {[chain_tail [output_net $inst] $out_port] ne ""} {
-        return $iterm
+        if {[leads_only_to [output_net $inst] $out_port]} {
+          return $iterm
+        }
+        return [[ord::get_db_block] findBTerm $out_port]
       }
     }
   }
   return ""
+}
+
+proc leads_only_to {net out_port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ne $out_port} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_link_buffer $inst] || [output_net $inst] eq "NULL" || ![leads_only_to [output_net $inst] $out_port]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Inserted buffers that are left without loads go, up to the first cell that keeps some
