@@ -106,9 +106,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "closure: [llength $resized] hold cells made faster and [llength $removed] taken out on input paths under $setup_target ps"
 
-# Setup repair of what still fails, on the extracted wires
+# Setup repair of what still fails, on the extracted wires. It aims 10 ps
+# past zero, because this extraction and sign-off's differ by up to 8 ps on
+# the top's paths.
 set setup_before [sta::worst_slack -max]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 set setup_repaired [expr {[sta::worst_slack -max] != $setup_before}]
 puts [format "closure: setup %.1f ps before repair, %.1f ps after" $setup_before [sta::worst_slack -max]]
 
