@@ -1024,6 +1024,127 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - -
      - -
      - -
+   * - lst_port
+     - macros moved onto the M5 grid at their pin edge (:doc:`macro-pin-access`, first try, dropped)
+     - 06:38
+     - route
+     - +92
+     - 0
+     - +12
+     - -
+     - 361
+     - 4,644
+     - 56.4%
+   * - lst_bank
+     - as above
+     - 06:38
+     - route
+     - +67
+     - 0
+     - +13
+     - -
+     - 0
+     - 3,420
+     - 53.5%
+   * - lst_port
+     - M5 tracks over the pin columns blocked (:doc:`macro-pin-access`); sign-off figures
+     - 06:55
+     - final
+     - +76
+     - 0
+     - +13
+     - -
+     - 0
+     - -
+     - -
+   * - lst_bank
+     - as above; sign-off figures
+     - 06:55
+     - final
+     - +76
+     - 0
+     - +4
+     - -
+     - 0
+     - -
+     - -
+   * - lst_top
+     - trunk on M6 and M7, rule-based estimates, 40 um leaves, timing mend (:doc:`top-clock-estimate`); sign-off figures
+     - 07:05
+     - final
+     - -65
+     - -109
+     - -11
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - release 2.0 clock script with the timing mend; the new final report
+     - 07:14
+     - final
+     - -12
+     - -95
+     - +7
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - trunk on M6 and M7, 40 um leaves; the new final report
+     - 07:14
+     - final
+     - -26
+     - -373
+     - -5
+     - -
+     - -
+     - -
+     - -
+   * - lst_top
+     - release 2.0 clock script, mesh input fence; the new final report
+     - 07:27
+     - final
+     - +22
+     - 0
+     - +4
+     - -
+     - 0
+     - -
+     - -
+   * - lst_top
+     - trunk on M6 and M7, 40 um leaves, mesh input fence; sign-off figures (port skew 26.1 ps, flat skew 53.5 ps)
+     - 07:27
+     - final
+     - +38
+     - 0
+     - +3
+     - -
+     - 0
+     - 8,135
+     - 79.8%
+   * - lst_bank
+     - the same trial; sign-off equivalence failed, 51 registers (:doc:`scan-tail-equivalence`)
+     - 07:27
+     - final
+     - +38
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,425
+     - 53.6%
+   * - lst_top
+     - scan tail fix, rebuilt with all levels; the new final report (flat +6.2 ps, skew 62.3 ps)
+     - 08:30
+     - final
+     - +4
+     - 0
+     - +6
+     - -
+     - 0
+     - 7,962
+     - 79.6%
 
 The times of the 23 December trials are right to about ten minutes; their flat figures come from the
 project's flat timing script on each trial's finals.
