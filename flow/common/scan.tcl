@@ -250,10 +250,10 @@ proc next_scan_flop {net} {
 }
 
 # The pin on a flop's output net that leads on to a scan output, or the port
-# itself. The pin moves to the chain's new last flop, so a buffer on the way
-# counts only where all that it drives leads to the port: repair can share a
-# buffer between the port and the flop's own loads, which would then follow
-# the new flop too.
+# itself. The pin moves to the chain's new last flop, so it must drive only
+# the way to the port: repair can share a buffer between the port and the
+# flop's own loads, which would then follow the new flop too. Past such a
+# buffer the pin is the next one on the way, such as the port's own buffer.
 proc chain_tail {net out_port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $out_port} {
@@ -263,12 +263,14 @@ proc chain_tail {net out_port} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [is_link_buffer $inst] && [output_net $inst] ne "NULL"} {
-      if {[chain_tail [output_net $inst] $out_port] ne ""} {
-        if {[leads_only_to [output_net $inst] $out_port]} {
-          return $iterm
-        }
-        return [[ord::get_db_block] findBTerm $out_port]
+      set further [chain_tail [output_net $inst] $out_port]
+      if {$further eq ""} {
+        continue
       }
+      if {[leads_only_to [output_net $inst] $out_port]} {
+        return $iterm
+      }
+      return $further
     }
   }
   return ""
@@ -367,6 +369,17 @@ proc restitch_by_clock_leaf {chain_count first_chain} {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
       }
+    }
+    # A port left on the last flop's own net gets a buffer of its own, since
+    # a port must not meet logic directly
+    if {[string match *dbBTerm* $tail] && [llength [$previous getITerms]] > 1} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] scan_out_buffer_$chain]
+      set port_net [odb::dbNet_create $block scan_out_net_$chain]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation {*}[[lindex $flops end] getLocation]
+      $buffer setPlacementStatus PLACED
+      set previous $port_net
     }
     lappend old_nets [$tail getNet]
     $tail disconnect

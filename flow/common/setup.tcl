@@ -16,6 +16,7 @@ set stage_corners [list $corner]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_master_prefix SDFHx1_ASAP7_75t_
+set scan_port_buffer BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Spares for metal-only changes: their share of the cell area, and the
