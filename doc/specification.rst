@@ -904,7 +904,9 @@ adds four microns to the die, so the bank decides the aspect ratio. The die
 stays at 2.5:1 while a bank's core is at most about 75 um wide, which is a
 placed cell area (with scan growth) of at most about 2,970 um2 at 52%.
 
-Requests enter on the north edge above the top's logic, run east along the
+Requests enter on the north edge above the top's logic, where the stops'
+input stages are fenced in a band along the edge so that each stop's valid
+reaches all of its head registers within the west column, run east along the
 north channel and drop into each bank's north edge. M2S headers leave each
 bank's south edge, run west along the south channel to the port unit's east
 edge and leave on the south edge below it. S2M headers take the south channel
@@ -944,7 +946,11 @@ trunk east along the south channel to each bank's clock pin in the middle of
 its south edge, and north through the west column. With the estimated areas
 bank ``b``'s clock pin is about 178 + 96b um from the west edge, so the trunk
 to bank 3 is about 470 um long. The trunk runs on M6 and M7 with a
-double-width, double-space rule.
+double-width, double-space rule, and the router keeps it there: the clock
+layers of the top are M6 and M7, which reach every clock net that drives no
+register. The tree builder is given those layers before it builds, since it
+plans the trunk's delay on the layers that it will be routed on, and the
+top's leaves span at most 40 um.
 
 Insertion delay must stay under 600 ps and skew under 100 ps over every
 register of ``clk``, counted flat across the levels. The banks' own trees
@@ -957,14 +963,17 @@ nearest register leaf, since the gate drives its macro pin in about the time
 of two tree buffers (58 ps at SS). The macro pins then arrive with the flops
 of their leaf.
 
-The tree builder balances on placement estimates of the wires. On the top's
-global routes the clock nets that reach around the partitions came 20 to
-50 ps later than estimated, so the partitions, whose registers the tree
-builder sees through their timing views, ended up 26 to 50 ps ahead of the
-top's own registers. The route stage therefore trims the top's clock on the
-global routes: each partition's views carry the mean latency of its own
-registers, and buffers go ahead of a partition's clock pin until its mean
-arrival meets that of the top's registers.
+The tree builder balances on placement estimates of the wires. With the
+trunk left free to use M4 and M5, the top's registers came 30 to 80 ps later
+on the global routes than estimated, and the partitions, whose registers the
+tree builder sees through their timing views, 26 to 50 ps ahead of the top's
+own registers. With the trunk held to M6 and M7 the routed arrivals of the
+top's registers fall within 29 ps of each other (5th to 95th percentile).
+The route stage still trims the partitions' clock pins on the global routes:
+each partition's views carry the mean latency of its own registers, and
+buffers go ahead of a partition's clock pin until its mean arrival meets that
+of the top's registers. The top's own branches are left as the tree built
+them.
 
 Power
 -----
