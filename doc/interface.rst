@@ -128,7 +128,8 @@ Mesh request
 ------------
 
 A request moves when ``mesh_req_valid[s]`` and ``mesh_req_ready[s]`` are both
-high at a rising edge of ``clk``.
+high at a rising edge of ``clk``. ``mesh_req_valid`` may fall before its
+request moves.
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +230,14 @@ M2S header
 One header a cycle a port, on ``cxl_req_valid[p]`` (MemRd) or
 ``cxl_rwd_valid[p]`` (MemWr). The tracker sends a Req only while it holds a
 Req credit of that port and an RwD only with an RwD credit. A header that
-waits only for its credit is sent four cycles after the credit arrives: with
+waits only for its credit is sent three cycles after the credit arrives: with
 the pulse on ``cxl_req_credit[p]`` or ``cxl_rwd_credit[p]`` in cycle n, its
-valid is high in cycle n + 4.
+valid is high in cycle n + 3.
 
 The Req and RwD channels of a port share its one header a cycle, and the
 interface sets no order or share between them. When both have a header ready
 in a cycle, either may go first, so a header that meets one of the other
-channel in its cycle n + 4 may leave later.
+channel in its cycle n + 3 may leave later.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,8 @@ packet on after one register, except one that it takes.
      - write data; on a read answered with done set, the read data
 
 A packet for node 6'h15 with done clear is taken when the node is idle and
-the core domain is out of reset. The node then writes or reads the register
+the core domain is out of reset, except at the third and fourth ``ring_clk``
+edges after a ring-domain reset (section Resets). The node then writes or reads the register
 through a request and acknowledge handshake into the core domain, and sends
 the packet on with done set, and with the read data, in the first cycle in
 which it passes no other packet. A packet for the node that arrives while the
@@ -495,7 +497,7 @@ Registers
      - CONTROL
      - 0: enable
      - 0
-     - mesh requests are accepted only while set
+     - ``mesh_req_ready`` is low while clear, and requests already taken are decided as usual
    * - 0x01
      - INTERLEAVE
      - 2:0 granule, 5:4 ports
@@ -510,7 +512,7 @@ Registers
      - RECORDS
      - 8:0
      - 128
-     - waiter records one CXL port may hold in a bank (0 acts as 1, above 256 as 256)
+     - waiter records one CXL port may hold in a bank (0 acts as 1, above 256 as 256); reads back as written
    * - 0x04
      - STATUS
      - 0: ready, 1: reserved in A0, no-entry flag in B0, 2: enable
@@ -532,7 +534,8 @@ Registers
      - 
      - read only, outstanding requests in slot ``c[2:0]`` of stop ``c[4:3]``
 
-Other indexes read 0 and ignore writes. Configuration registers sit in the
+Bits outside a register's fields read 0 and ignore writes. Other indexes read
+0 and ignore writes. Configuration registers sit in the
 core domain and reset with it. BANK_RETRIES counts the requests in the bank's
 retry queue. For example, a load and then a store to a ninth line of a full
 set read 2, and a load waiting for a waiter record reads 1.
@@ -549,20 +552,24 @@ and every credit output are low. ``CONTROL.enable`` then keeps ``mesh_req_ready`
 software sets it through the ring. A ring access that is in its handshake
 when the core domain enters reset is abandoned: the node sends the packet on
 with done clear and becomes idle. The access may or may not have been
-carried out before the reset. ``rst_n`` must stay low for at least four
+carried out before the reset. The data field of an abandoned read is
+undefined. ``rst_n`` must stay low for at least four
 ``ring_clk`` cycles (40 ns) with both clocks running, so that the ring node
 sees it, and ``ring_rst_n`` for at least four ``ring_clk`` cycles.
 A ring-domain reset alone resets the ring
 node, loses a ring access in flight, and leaves the core domain and its
-traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low. Ring packets that
-arrive while ``ring_rst_n`` is low, or in the first two ``ring_clk`` cycles
-after it rises, are lost. What both resets do to the entry pools, holds and
+traffic untouched; ``ring_out_valid`` is low while ``ring_rst_n`` is low,
+and ``ring_out_data`` is 0 from the first ``ring_clk`` edge after it falls.
+Ring packets that arrive while ``ring_rst_n`` is low, or that the node samples
+at the first two ``ring_clk`` rising edges after it rises, are lost, and a
+packet for the node sampled at the third or fourth edge is passed on with done
+clear. What both resets do to the entry pools, holds and
 kept slots is given at the end of section Acceptance and retry.
 
 The clocks of the SRAM macros are gated by the macros' own enables inside the
 tracker. The gating is not visible at any port. After scan shift the macros'
-contents are undefined, so a core reset must follow shift before the tracker
-is used.
+contents are undefined. After scan shift both resets must be applied before
+the tracker is used.
 
 Request handling
 ----------------
@@ -756,7 +763,8 @@ Kept slot
 
 Each stop has one kept slot for each CXL port, which goes to one core at a
 time. A hold waits for space from the second decision that retries its next
-ticket for space until that ticket's resend is accepted or retried for quota.
+ticket for space, counting the retry that sets the hold, until that ticket's
+resend is accepted or retried for quota.
 A quota retry of the ticket starts the count of space retries again. The first
 space retry leaves the entry to whoever comes first, since most resends find
 one, and a slot kept at every first retry stood idle for a whole round trip

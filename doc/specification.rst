@@ -93,7 +93,8 @@ Targets
    * - ring ports (west)
      - 4.5 ns input and output delay against ``ring_clk``
    * - throughput
-     - 1,969 new lines per 1,000 cycles
+     - 1,969 new lines per 1,000 cycles, for distinct lines however they
+       spread over the banks
    * - request in to M2S Req out
      - 13 cycles at most without contention
    * - top outline
@@ -182,8 +183,10 @@ The four x8 CXL ports carry 126 GB/s, and this rate sets the clock.
      - 4 banks x 64 sets x 8 ways
      - 2,048, which covers a round trip of 2,048 / 1.969 = 1,040 cycles
 
-The headroom of 1.6% holds only for distinct lines, since every retry and
-every woken retry takes a lookup of its own. Eight ways are planned and 4 to
+The target holds for distinct lines however they spread over the banks,
+random lines among them, since the ports' 126 GB/s does not depend on the
+addresses. The headroom of 1.6% counts distinct lines only, since every retry
+and every woken retry takes a lookup of its own. Eight ways are planned and 4 to
 12 are accepted (1,024 to 3,072 entries) with throughput unchanged. The waiter
 records (512 a bank) still cap the lines in flight at 2,048, because each
 allocating request holds one.
@@ -775,7 +778,8 @@ minimum width in ``ring_clk`` cycles.
 
 A ring-domain reset alone resets the ring node and its side of the handshake.
 An access in flight is lost, although a write may already have reached its
-register. Packets that arrive during the reset, or just after it, are lost too
+register. Packets that arrive during the reset, or just after it, are lost or
+passed on with done clear
 (:doc:`interface`, section Resets). The core domain and its traffic are
 untouched.
 
@@ -1094,8 +1098,9 @@ the stop whose holds wait for space and resend within ``R`` cycles, a port
 that frees a stop entry at most every ``F`` cycles, and ``L`` cycles for the
 decision, the retry completion and the stop's other resends ahead of this one
 on the mesh. A hold waits for space only from the second space retry of its
-next ticket, so the core's own resend comes twice before it joins the
-round-robin of the kept slot. Each owner then keeps the slot for one freed
+next ticket, counting the retry that sets the hold, so the core's own resend
+comes once before its hold joins the round-robin of the kept slot and once
+while it holds the slot, which is the ``2 D`` of the bound. Each owner then keeps the slot for one freed
 entry and its own resend, so the core is taken within
 
 ``(k + 1) (F + L) + k R + 2 D + L`` cycles.
@@ -1243,8 +1248,12 @@ What a ring read of STATUS returns during a reset:
        is being cleared
    * - after a core-domain reset, before a new dropped response
      - done set and bit 1 clear
-   * - during a ring-domain reset, or in its first two ``ring_clk`` cycles
+   * - during a ring-domain reset, or sampled at the first two ``ring_clk``
+       rising edges after it
      - nothing: the packet is lost, as in A0
-   * - after a ring-domain reset alone
+   * - sampled at the third or fourth ``ring_clk`` rising edge after a
+       ring-domain reset
+     - the packet passed on unchanged with done clear, as in A0
+   * - later, after a ring-domain reset alone
      - done set, and bit 1 as before the reset, since the flag lives in the
        core domain and the ring reset does not touch it

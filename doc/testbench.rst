@@ -682,7 +682,7 @@ Figures
    * - ``random_lines_per_kcycle``
      - ``random``
      - the same with random lines
-     - 1,969 aimed at
+     - at least 1,969, the throughput target, which this run misses (section Results)
    * - ``stride_lines_per_kcycle``
      - ``s2m_pairs``
      - the same on a 4 KB stride
@@ -884,7 +884,9 @@ Three tasks were added for the partitions' survivors of the first sign-off:
 ``lane_turns`` (a response burst fills all four lanes, which must then be
 served in turn), ``admission_turns`` (a port whose retry share has one free
 slot is admitted right after a response burst) and ``credit_turns`` (a store
-that waits for its RwD credit leaves four cycles after the credit's pulse).
+that waits for its RwD credit leaves three cycles after the credit's pulse,
+counted as the interface counts cycles: a pulse in cycle n and the header's
+valid in cycle n + 3).
 They catch the lane arbiter's pointer bit, the port-2 admission count and the
 port unit's path into the RwD prefetch slots.
 
