@@ -5,7 +5,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enable off
+# Scan enable off: scan_en is held low in function mode, so the scan
+# enables of the scan flops and clock gates are not timed here. The shift
+# mode times them.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load

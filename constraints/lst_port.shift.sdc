@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enable on
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable free: no case analysis, so that scan_en is timed to every
+# scan flop and clock gate that it reaches, rising and falling, within its
+# input budget below.
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,8 +6,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# Scan enable on
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable free: no case analysis, so that scan_en is timed to every
+# scan flop and clock gate that it reaches, rising and falling, within its
+# input budget below.
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -69,14 +70,18 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[23]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[23]}]
 
 # Ring and core crossings
-# Every path between ring_clk and clk goes through the ring node's request and
-# acknowledge handshake, so only a two-flop synchronizer or a register held
-# stable by it captures. One core period bounds the skew between the bits of a
-# held word, and hold has no meaning between the unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Every path between the ring_clk and clk registers goes through the ring
+# node's request and acknowledge handshake, so only a two-flop synchronizer or
+# a register held stable by it captures. One core period bounds the skew
+# between the bits of a held word, and hold has no meaning between the
+# unrelated clocks. The bound starts at the registers, not at the clock: in
+# shift, scan_en, timed against clk above, also reaches the ring_clk
+# registers' scan enables, and that path keeps its setup and hold check at the
+# shift period like every other scan_en path.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 
 # Resets
 # rst_n and ring_rst_n assert at any time and reach only the reset

@@ -210,6 +210,12 @@ arrival, so that the 5% derate does not count as skew. Only ``clk`` is held
 to 600 ps and 100 ps. ``ring_clk`` is reported. Reports are written to
 ``build/checks/flat/``.
 
+It also walks every endpoint that ``scan_en`` reaches through any arc (the
+scan flops' and the clock gates' scan enables). In ``func``, where the
+constraints hold ``scan_en`` at 0, it fails if any path from ``scan_en`` is
+timed. In ``shift`` it fails unless every one of those endpoints is timed from
+``scan_en`` for setup and for hold, and prints the worst slack of each.
+
 ``FLAT_LEVEL=lst_port`` with ``FLAT_SPEF`` times one partition alone on given
 parasitics, which compares the script with that partition's sign-off run.
 
@@ -424,6 +430,12 @@ scripts and the GDS script that make the larger ones from a copy under
        then ``make flat-timing FLAT_BUILD=FOLDER``
      - ``func`` at SS: setup WNS -86.4 ps, hold WNS -40.5 ps and ``clk`` skew
        163.6 ps, against +26.4 ps, +29.4 ps and 56.9 ps before
+   * - flat timing, ``scan_en``
+     - ``make flat-timing-scan-cases``: the port unit alone, with
+       ``tests/cases/scan_en_held_in_shift.sed`` on its shift constraints and
+       ``tests/cases/scan_en_free_in_func.sed`` on its func constraints
+     - shift at SS: ``scan_en`` timed to none of its 8,318 endpoints, for
+       setup and for hold; func at SS: timed to all 8,318
    * - spares
      - ``sed -f tests/cases/spare_clusters_renamed.sed build/lst_port/final.def
        > build/checks/bad/lst_port_spares.def``, then ``make spares

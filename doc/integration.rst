@@ -76,7 +76,10 @@ An output is valid by the period less the external output delay, for example
 1000 - 450 = 550 ps on the mesh. Inputs are assumed to be driven by a
 ``BUFx2_ASAP7_75t_R``, and each output drives at most 4 fF.
 
-In shift mode ``scan_en`` is 1 and both clock pins run at 10 ns.
+In shift mode ``scan_en`` is 1 and both clock pins run at 10 ns. ``scan_en``
+has the scan inputs' budget: at every change, into shift and back to capture,
+it changes no earlier than the mean clock arrival at the top's registers and
+has settled 2 ns after it. The hand-off SDC of shift times it so.
 
 Reset and start-up
 ------------------

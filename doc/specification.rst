@@ -743,10 +743,16 @@ Clocks, modes and resets
      - 0
      - their own periods
    * - shift
-     - 1
+     - 1 while shifting, free in the constraints
      - 10 ns, both
 
-The partitions have ``clk`` only. The constraints are in ps and fF.
+The partitions have ``clk`` only. The constraints are in ps and fF. Func
+holds ``scan_en`` at 0 by case analysis. Shift holds no port constant, so
+that ``scan_en`` is timed, rising and falling, to every scan flop and clock
+gate that it reaches, within its input budget of 2 ns at the top and 600 ps
+at a partition pin. The layout repairs hold in shift on the routed database
+as a stage of its own, since the earlier stages repair in func, where
+``scan_en`` is constant.
 
 Both resets are active low and asynchronous at the pins. Each goes through a
 two-flop reset synchronizer in its own domain. Every other flop has a

@@ -2,11 +2,12 @@
 
 FLOW_BUILD ?= build
 PARTITIONS := lst_bank lst_port
-LAYOUT_STAGES := floorplan swap global place cts route final
+LAYOUT_STAGES := floorplan swap global place cts route shift_hold final
 FLOW_LIBRARY := $(sort $(wildcard flow/common/*.tcl))
 
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval SHIFT_SDC_$(level) ?= constraints/$(level).shift.sdc))
 
 # The top reads each partition as an abstract, a model a corner and its tied outputs
 PARTITION_VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,lef slow.lib typical.lib fast.lib constants latency,$(FLOW_BUILD)/$(part)/views/$(part).$(view)))
@@ -18,6 +19,7 @@ SCRIPT_global := flow/stages/global_place.tcl
 SCRIPT_place := flow/stages/place.tcl
 SCRIPT_cts := flow/stages/clock.tcl
 SCRIPT_route := flow/stages/route.tcl
+SCRIPT_shift_hold := flow/stages/shift_hold.tcl
 SCRIPT_final := flow/stages/final.tcl
 SCRIPT_views := flow/stages/views.tcl
 SCRIPT_picture := flow/stages/picture.tcl
@@ -30,7 +32,8 @@ FROM_global := swap
 FROM_place := global
 FROM_cts := place
 FROM_route := cts
-FROM_final := route
+FROM_shift_hold := route
+FROM_final := shift_hold
 FROM_views := final
 
 # Each level's own script for a stage
@@ -48,7 +51,7 @@ LAYOUT_THREADS_lst_port := 4
 LAYOUT_THREADS_lst_top := 8
 
 # $(call stage_env,LEVEL)
-stage_env = LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) RESERVE_SDC=$(RESERVE_SDC_$(1)) \
+stage_env = LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) RESERVE_SDC=$(RESERVE_SDC_$(1)) \
 	FLOW_BUILD=$(FLOW_BUILD) PNR_THREADS=$(LAYOUT_THREADS_$(1))
 
 # $(call run_layout,LEVEL,STAGE[,CORNER]): a failing stage shows the end of its log
@@ -63,7 +66,7 @@ endef
 stage_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(RESERVE_SDC_$(1)) $(FLOW_LIBRARY) $(SCRIPT_$(2)) \
 	$(wildcard $(PNR_HOOKS)/*.tcl) flow/$(1)/setup.tcl $(if $(LEVEL_SCRIPT_$(2)),flow/$(1)/$(LEVEL_SCRIPT_$(2))) \
 	$(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb) \
-	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(filter final,$(2)),$(wildcard flow/$(1)/closure.tcl)) $(if $(filter route,$(2)),$(wildcard flow/$(1)/clock_trim.tcl))
+	$(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(filter final,$(2)),$(wildcard flow/$(1)/closure.tcl)) $(if $(filter route,$(2)),$(wildcard flow/$(1)/clock_trim.tcl)) $(if $(filter shift_hold,$(2)),$(SHIFT_SDC_$(1)))
 
 define layout_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2).sha256: FORCE $(NETLIST_$(1)) $(if $(filter lst_top,$(1)),$(PARTITION_VIEWS)) $(if $(FROM_$(2)),$(FLOW_BUILD)/$(1)/$(FROM_$(2)).odb)

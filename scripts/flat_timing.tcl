@@ -67,7 +67,12 @@ foreach partition $partitions {
   }
 }
 set ::clock_tree_built 1
-top_reference_sdc constraints/$top.$mode.sdc [file rootname $report_path].sdc
+# FLAT_SDC replaces the mode's constraints, for the check's own bad cases
+set sdc_path constraints/$top.$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc_path $::env(FLAT_SDC)
+}
+top_reference_sdc $sdc_path [file rootname $report_path].sdc
 read_sdc [file rootname $report_path].sdc
 
 # The partitions' own constraints give their macros, which have a typical
@@ -118,6 +123,47 @@ foreach master $macro_masters {
 }
 if {$macro_count != $expected_macros} {
   fail "$mode $corner: $macro_count macros found in $top, $expected_macros expected"
+}
+
+# Scan enable. Func holds it at 0, so no path from it may be timed there.
+# Shift holds no port constant, so every endpoint that it reaches (the scan
+# flops' and the clock gates' scan enables) must be timed, for setup and hold.
+set scan_enable [get_ports -quiet scan_en]
+if {$scan_enable eq ""} {
+  fail "$mode $corner: no scan_en port in $top"
+} else {
+  set ends [get_fanout -from $scan_enable -endpoints_only -flat -trace_arcs all]
+  foreach delay {max min} {
+    set paths [find_timing_paths -from $scan_enable -path_delay $delay -group_path_count [expr {[llength $ends] + 1}] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    set timed [llength $paths]
+    if {$mode eq "func"} {
+      summary [format "%s %s: scan_en %s paths timed to %d of %d endpoints" $mode $corner \
+        [dict get {max setup min hold} $delay] $timed [llength $ends]]
+      if {$timed > 0} {
+        fail [format "%s %s: scan_en %s is timed to %d endpoints, although func holds it at 0" $mode $corner \
+          [dict get {max setup min hold} $delay] $timed]
+      }
+      continue
+    }
+    if {$timed == 0} {
+      fail [format "%s %s: scan_en %s timed to none of its %d endpoints" $mode $corner \
+        [dict get {max setup min hold} $delay] [llength $ends]]
+      continue
+    }
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    summary [format "%s %s: scan_en %s slack %.1f ps at %s, timed to %d of %d endpoints" $mode $corner \
+      [dict get {max setup min hold} $delay] $slack $endpoint $timed [llength $ends]]
+    if {$timed != [llength $ends]} {
+      fail [format "%s %s: scan_en %s timed to %d of its %d endpoints" $mode $corner \
+        [dict get {max setup min hold} $delay] $timed [llength $ends]]
+    }
+    if {$slack < 0} {
+      fail [format "%s %s: scan_en %s slack %.1f ps" $mode $corner [dict get {max setup min hold} $delay] $slack]
+    }
+  }
 }
 
 # Insertion delay and skew over the flops and macro pins of each clock

@@ -14,8 +14,11 @@ sdc = ["constraints/lst_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lst_top.shift.sdc"]
 
-# Scan ports carry nothing in functional mode, and get a small budget there
-# only so that every port is timed. Shift gives them a fifth of its period.
+# Scan ports carry nothing in functional mode. There scan_en is held at 0 by
+# case analysis and is not timed, and the scan inputs and outputs get a small
+# budget only so that they are timed. Shift holds no port constant and times
+# every scan port, scan_en to every scan enable that it reaches, with a fifth
+# of its period.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

@@ -135,7 +135,7 @@ proc hold_partition_constants {partition} {
 # SDC is read against the built tree: propagated clocks, and port budgets
 # from the tree's mean arrival.
 proc read_stage {stage} {
-  if {$stage in {cts route final eco}} {
+  if {$stage in {cts route shift_hold final eco}} {
     set ::clock_tree_built 1
   }
   read_timing_views

@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 
-read_stage route
+read_stage shift_hold
 
 # A level may mend what the route stage reported, on the routed database
 if {[file exists flow/$level/closure.tcl]} {

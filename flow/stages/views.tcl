@@ -6,11 +6,14 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # The model's arcs must not carry the input driver, which the top supplies,
-# so its SDC is the func SDC without set_driving_cell.
+# so its SDC is the func SDC without set_driving_cell. Nor does it hold
+# scan_en at 0: the model then carries scan_en's setup and hold arcs, which
+# the top's shift mode times, while the top's func mode holds the port at 0.
 set source [open $::env(SDC)]
 set model_sdc [open $views_dir/$level.model.sdc w]
 while {[gets $source line] >= 0} {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*set_driving_cell\M} $line]
+      && ![regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} {
     puts $model_sdc $line
   }
 }
