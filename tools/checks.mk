@@ -69,6 +69,26 @@ flat-timing: $(FLAT_INPUTS)
 	done; \
 	exit $$status
 
+# Flat timing on bad constraints of the port unit alone: a shift mode that
+# holds scan_en at 1 and a func mode that leaves it free must both fail on
+# scan_en. The bad shift mode must fail on nothing else. The bad func mode
+# also fails setup, on scan_en's paths at the func period.
+FLAT_SCAN_CASE ?= $(CHECKS_BUILD)/bad/flat_scan
+flat-timing-scan-cases: $(FLAT_BUILD)/lst_port/$(CHECK_STAGE).v $(FLAT_BUILD)/lst_port/final.spef
+	@rm -rf $(FLAT_SCAN_CASE) && mkdir -p $(FLAT_SCAN_CASE)
+	@sed -f tests/cases/scan_en_held_in_shift.sed constraints/lst_port.shift.sdc > $(FLAT_SCAN_CASE)/lst_port.shift.sdc
+	@sed -f tests/cases/scan_en_free_in_func.sed constraints/lst_port.func.sdc > $(FLAT_SCAN_CASE)/lst_port.func.sdc
+	@for mode in shift func; do \
+		if FLAT_LEVEL=lst_port FLAT_SDC=$(FLAT_SCAN_CASE)/lst_port.$$mode.sdc MODE=$$mode CORNER=slow STAGE=$(CHECK_STAGE) \
+			FLOW_BUILD=$(FLAT_BUILD) REPORT=$(FLAT_SCAN_CASE)/$$mode.rpt $(PNR) scripts/flat_timing.tcl \
+			> $(FLAT_SCAN_CASE)/$$mode.log 2>&1; then echo "FAIL flat timing passed the bad $$mode constraints"; exit 1; fi; \
+		test $$mode = func || ! grep "^FAIL" $(FLAT_SCAN_CASE)/$$mode.log | grep -v "scan_en" \
+			|| { echo "FAIL flat timing failed the bad $$mode constraints on more than scan_en"; exit 1; }; \
+		grep "^FAIL .*scan_en" $(FLAT_SCAN_CASE)/$$mode.log || { echo "FAIL flat timing did not name scan_en on the bad $$mode constraints"; exit 1; }; \
+	done
+	@echo "pass flat timing rejects scan_en held in shift and free in func"
+.PHONY: flat-timing-scan-cases
+
 # The partitions' timing views against their netlists at the top: each mode
 # and corner timed twice, with the same parasitics and one fixed reference
 # register, and compared pin by pin (scripts/boundary_compare.py). The views
