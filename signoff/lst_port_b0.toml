@@ -100,10 +100,11 @@ names = ["cxl_m2s_data[63]", "cxl_m2s_data[127]", "cxl_m2s_data[191]", "cxl_m2s_
 reason = "the upper opcode bit of each M2S header, 0 for both MemRd and MemWr"
 
 # B0 reuses A0's final database, which sign-off refuses as its own start, so
-# the start is A0's routed database before fill. Fill is all that the final
-# stage adds, so every cell, net, pin and the clock tree must be as routed.
+# the start is A0's final database before fill, as the final stage writes it
+# after the closure. Fill is all that the final stage adds after it, so every
+# cell, net, pin and the clock tree must be as there.
 [frozen]
-start = "build/lst_port/route.def"
+start = "build/lst_port/prefill.def"
 keep = ["ports", "netlist", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 

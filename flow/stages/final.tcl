@@ -9,6 +9,10 @@ if {[file exists flow/$level/closure.tcl]} {
   source flow/$level/closure.tcl
 }
 
+# The routed database as the closure left it, before fill: B0 reuses the
+# port unit's final database, and its frozen check starts from this one
+write_def $build_dir/prefill.def
+
 # Decap before plain filler, in each threshold flavour, since a gap between
 # two cells of one flavour takes a filler of that flavour
 set fill {}
