@@ -94,7 +94,7 @@ proc cell_class {inst} {
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold
   }
-  if {[regexp {^(input|output)[0-9]+$} $name]} {
+  if {[regexp {^(input|output|scan_en_port_buffer)[0-9]+$} $name]} {
     return ports
   }
   if {[regexp {^(rebuffer|load_slew|max_length|max_cap|max_fanout|max_slew|wire|slew_fix_|slew_fix_second_)[0-9]+$} $name]} {
