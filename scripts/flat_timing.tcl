@@ -153,6 +153,8 @@ if {$scan_enable eq ""} {
     }
     set worst [lindex $paths 0]
     set slack [get_property $worst slack]
+    with_output_to_variable text {report_checks -from $scan_enable -path_delay $delay -group_path_count 1 -fields {slew cap fanout} -digits 1}
+    puts $report $text
     set endpoint [get_full_name [get_property $worst endpoint]]
     summary [format "%s %s: scan_en %s slack %.1f ps at %s, timed to %d of %d endpoints" $mode $corner \
       [dict get {max setup min hold} $delay] $slack $endpoint $timed [llength $ends]]
