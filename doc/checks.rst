@@ -487,6 +487,17 @@ scripts and the GDS script that make the larger ones from a copy under
 Results
 -------
 
+Release 2.2 (``runs/release-2.2.rst``, commit db954ac, 23 and 24 December
+2026): ``make checks`` passed 13 of 14 and ``make checks-b0`` 11 of 12. Flat
+timing passed on both steppings: ``func`` setup +15.3 ps at SS and hold
++5.1 ps at FF, ``clk`` insertion 498.2 ps and skew 51.6 ps over 43,089 flops
+and the 88 macro pins, and ``scan_en`` timed in shift to all 43,810 of its
+endpoints (setup +2,849.2 ps, hold +24.5 ps) and in func to none (B0 +16.5 ps
+and +5.2 ps). The view comparison passed on A0 and failed on B0 at the flag
+crossing, 2.96 ps pessimistic (open as ``b0_boundary_timing``). The cell
+class check failed on the new ``scan_en`` port buffer, which it knew no class
+for; with commit ca00d4a it passes on the same build.
+
 Release 2.0 (``runs/release-2.0.rst``, commit 821bb06, 23 December 2026):
 ``make checks`` passed 13 of 14 and ``make checks-b0`` 11 of 12. Flat timing
 passed on both steppings: ``func`` setup +7.0 ps at SS and hold +6.2 ps at

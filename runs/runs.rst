@@ -1145,6 +1145,105 @@ the setup and hold slack of a ``signoff run --only slack`` on that database inst
      - 0
      - 7,962
      - 79.6%
+   * - lst_bank
+     - ``scan_en`` timed in shift, shift hold stage after routing (:doc:`scan-enable-timing`), scratch build of 21f5846; the new final report
+     - 21:55
+     - final
+     - +58
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,410
+     - 53.4%
+   * - lst_port
+     - the same build; the shift hold stage added 4 buffers on the unit's own ``scan_en`` net (-26.9 ps at SS before)
+     - 21:55
+     - final
+     - +71
+     - 0
+     - +13
+     - -
+     - 0
+     - 4,634
+     - 56.3%
+   * - lst_top
+     - the same build; 23 shift hold buffers; flat func +19.6 ps setup, +7.1 ps hold, ``clk`` skew 84.6 ps
+     - 22:00
+     - final
+     - +31
+     - 0
+     - +7
+     - -
+     - 0
+     - 8,182
+     - 79.9%
+   * - lst_bank
+     - ``scan_en`` port buffer at placement, scratch build of db954ac; 1 shift hold buffer; sign-off slack +75.6 ps, hold +9.5 ps, electrical passes
+     - 22:48
+     - final
+     - +77
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,411
+     - 53.4%
+   * - lst_port
+     - the same build; 3 shift hold buffers; sign-off slack +95.3 ps, hold +12.5 ps, electrical passes
+     - 22:49
+     - final
+     - +87
+     - 0
+     - +13
+     - -
+     - 0
+     - 4,654
+     - 56.5%
+   * - lst_top
+     - the same build; 4 shift hold buffers; flat func +15.3 ps setup, +5.1 ps hold, ``clk`` skew 51.6 ps
+     - 22:53
+     - final
+     - +15
+     - 0
+     - +3
+     - -
+     - 0
+     - 8,112
+     - 79.8%
+   * - lst_bank
+     - release 2.2, clean build of commit db954ac (:doc:`release-2.2`), 23 Dec; sign-off figures; the same layout as the scratch build of db954ac
+     - 22:56
+     - final
+     - +76
+     - 0
+     - +10
+     - -
+     - 0
+     - 3,411
+     - 53.4%
+   * - lst_port
+     - release 2.2, clean build (:doc:`release-2.2`), 23 Dec; sign-off figures
+     - -
+     - final
+     - +95
+     - 0
+     - +13
+     - -
+     - 0
+     - 4,654
+     - 56.5%
+   * - lst_top
+     - release 2.2, clean build (:doc:`release-2.2`), 23 Dec; sign-off figures; port register skew 24.1 ps
+     - 23:36
+     - final
+     - +15
+     - 0
+     - +5
+     - -
+     - 0
+     - 8,112
+     - 79.8%
 
 The times of the 23 December trials are right to about ten minutes; their flat figures come from the
 project's flat timing script on each trial's finals.
