@@ -55,7 +55,8 @@ The change
 * Every earlier layout stage repairs in func, where ``scan_en`` is constant,
   so a new stage (``flow/stages/shift_hold.tcl``) times the routed database
   in shift at SS and FF on its own extraction, buffers the ends that miss the
-  hold margin (``-hold_missed_only``, so that func's own hold paths are left
+  hold margin (the router's option for ends under the margin alone, in its
+  hook, so that func's own hold paths are left
   as func's repairs made them), and routes the changed nets again. The final
   stage goes on from it.
 

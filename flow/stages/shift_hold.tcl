@@ -45,8 +45,9 @@ report_checks -from [get_ports scan_en] -path_delay min -group_path_count 5 -fie
 global_route -start_incremental
 set cells_before [llength [get_cells *]]
 # Only ends that miss the margin get buffers: the others are func's own
-# hold paths, which func's repairs have already given their margin.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+# hold paths, which func's repairs have already given their margin. The
+# option that says so is the router's own, in its hook.
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options shift_hold]
 puts "shift_hold: [expr {[llength [get_cells *]] - $cells_before}] cells added"
 detailed_placement
 check_placement -verbose
