@@ -253,7 +253,13 @@ again to write ``prefill.def``, and the whole sign-off run of
    SIGNOFF PASS lst_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The B0 top failed the levels check, which read the port unit's failed B0
-run; it was not run again. Its electrical check is open on the flag's spare
+run. Once the B0 port unit had passed, the whole sign-off run of
+``lst_top_b0`` was repeated at 68e995e on the same build (02:33 to 03:09
+UTC)::
+
+   SIGNOFF OPEN lst_top_b0 (not signed off): 28 passed; open: ir, electrical; not applicable: antenna, rebuilt, faults, record
+
+Setup +15.4 ps, hold +4.4 ps, 371.03 mW for the block, as in the first run. Its electrical check is open on the flag's spare
 ``MAJx2``, now ``spare_36_7_MAJx2``, whose A and B inputs reach 342.2 ps at
 SS against 320 ps (release 2.1: ``spare_42_7_MAJx2`` at 333.6 ps); B0 may
 add, move or resize no cell. Every other check of the B0 top passes but the
